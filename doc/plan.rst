@@ -1,0 +1,315 @@
+Woodstockite-POE design plan
+============================
+
+The persist-order unit (POE) sits between the CXL transaction layer and the
+four DDR5 channel controllers of a persistent-memory expander. Writes arrive as
+descriptors tagged with an initiator and an epoch. A write may go to its
+channel only once every earlier epoch of its initiator is durable in every
+channel, and the initiator gets one acknowledgment per epoch, in epoch order,
+once all of its writes are durable. Write data stays in a buffer outside the
+block and is named by a handle. The ports, formats and ordering rules are in
+the interface specification (``doc/interface.rst``).
+
+The block is built in ASAP7 at 900 MHz (``clk``, 1.111 ns) as two levels:
+
+* ``poe_slice``, one per DDR5 channel, hardened once and placed four times
+  (``u_slice0`` NW at R0, ``u_slice1`` NE at MY, ``u_slice2`` SW at MX,
+  ``u_slice3`` SE at R180);
+* ``poe_top``, the spine logic between the slice columns, with the four slices.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+   * - clock
+     - ``clk`` 1.111 ns (``func``), 10 ns (``shift``, ``scan_en`` = 1)
+   * - uncertainty
+     - 33 ps setup, 8 ps hold; 5% OCV derate, 10% on typical-only macro views
+   * - corners
+     - setup at SS (0.63 V, 100 C), hold at SS and FF
+   * - throughput
+     - two descriptors admitted a cycle, one release per slice a cycle
+   * - durable-to-release latency
+     - at most 12 cycles without contention
+   * - slice utilization
+     - 56% at the end of routing
+   * - channel between slices
+     - at most 10 um
+   * - outline
+     - 5:4, wide east-west
+   * - SLVT share
+     - at most 32% of cells at each level
+   * - static IR drop
+     - 3% in all: 1% inside a slice, 2% at the top
+   * - macro power
+     - 2 mW for each 64x64 or 128x64 register file at full load
+   * - layers
+     - slice signals M1 to M6, top signals M1 to M7, M8 and M9 power only
+   * - top port budgets
+     - fabric and reset 610 ps, media 445 ps, shift 2 ns
+
+Units
+-----
+
+Top (spine):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``ingress``
+     - input registers for both lanes, opcode decode, epoch-tag check, channel
+       select from ``INTERLEAVE``, in lane order
+   * - ``config_regs``
+     - the register map of the interface specification
+   * - ``epoch_tracker``
+     - per initiator the oldest outstanding, head and open epoch (5-bit
+       numbers) and the holds vector of the open epoch, in flops
+   * - ``steer``
+     - per slice a two-lane register with the slice's write or a close marker
+   * - ``epoch_ledger``
+     - holds and durable bits per initiator and epoch in two 64x64 register
+       files, the close queue and the report pipeline
+   * - ``durable_arbiter``
+     - one durable report a cycle from the four slices, round robin
+   * - ``ack_sequencer``
+     - one acknowledgment a cycle, in epoch order per initiator, merged with
+       config read data
+   * - reset pipeline
+     - registered ``rst_n`` and the post-reset sweep
+
+Slice:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - job
+   * - ``slice_ingress``
+     - allocates up to two entries a cycle, writes the store and the matrix
+   * - ``entry_state``
+     - per entry valid, state, initiator and epoch in flops; per initiator the
+       granted epoch, the last closed epoch, the count of writes of the granted
+       epoch not yet durable and the held flag
+   * - ``dep_matrix``
+     - one 256-bit row per initiator over four 64x64 register files
+   * - ``release_picker``
+     - picks one releasable write a cycle by find-first-set over a masked row
+   * - ``desc_store``
+     - the 64-bit payload of each entry in two 128x64 register files
+   * - ``completion``
+     - completion lookup, count update, durable report and entry free
+
+Epoch accounting
+----------------
+
+Each slice reports (i, E) once, when E is granted, E is closed in the slice,
+the slice held at least one write of E, and all of them are durable. The
+count of writes of the granted epoch is loaded at grant from the popcount of
+the epoch-masked matrix row, since every write of that epoch is still blocked
+then, and counts up for each later admission. A slice that held no write of E
+never reports it: the ledger's holds bits already say which slices must
+report, and a report from another slice could arrive after the epoch retired
+and leave a stale durable bit for the epoch that reuses the tag 16 epochs
+later.
+
+The top finds an epoch durable when it is closed and its durable bits cover
+its holds bits. It then clears the epoch's bits in the same ledger write,
+advances the head and broadcasts the grant of the next epoch.
+
+Epoch numbers inside the block carry 5 bits. An epoch stays outstanding until
+its acknowledgment has left, so at most 16 are outstanding per initiator and
+a 4-bit tag is never reused while its epoch is outstanding.
+
+Durable-to-release latency
+--------------------------
+
+Every crossing between the levels is register to register, so it costs one
+cycle. Cycle 0 is the completion of the last write of epoch E at slice A's pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - where
+     - step
+   * - 1
+     - A
+     - completion registered, entry looked up, count reaches zero with E closed
+   * - 2
+     - A
+     - durable report registered at A's output
+   * - 3
+     - top
+     - report registered at the arbiter, granted
+   * - 4
+     - top
+     - ledger row read
+   * - 5
+     - top
+     - epoch found durable, head advanced, grant registered at the spine output
+   * - 6
+     - B
+     - grant registered at B's input
+   * - 7
+     - B
+     - row read address captured by the matrix register files
+   * - 8
+     - B
+     - masked row registered
+   * - 9
+     - B
+     - find-first-set, store read address captured
+   * - 10
+     - B
+     - release registered, visible at B's media pin
+
+This leaves two cycles of the 12-cycle budget for extra port registers. The
+picker queue is bypassed when empty, so that it costs no cycle here.
+
+Timing budget
+-------------
+
+At SS a stage has 1,111 ps less 33 ps of setup uncertainty. Of the remaining
+1,078 ps, the launching flop's clock-to-output (about 60 ps in LVT at SS),
+the capturing flop's setup (about 25 ps), the 5% derate on data and on the
+clock paths that do not share a tree (about 45 ps and 15 ps) leave about
+900 ps for logic and wire, which is 18 to 20 gates. A register-file read
+costs 218 ps from the clock edge in its typical view, 240 ps with the 10%
+derate that a typical-only view carries, and its inputs need 50 ps of setup.
+The find-first-set over 256 bits with the clear of the picked bit is the
+deepest planned logic.
+
+Slice port budgets, version 1
+-----------------------------
+
+Every crossing between the spine and a slice starts and ends at a register,
+so the two levels share the period. The top gets 60% of the usable period
+outside a slice pin and the slice 40% inside. The slice's constraint set
+therefore places 0.6 x 1,111 = 667 ps outside each spine-side pin, as input
+delay on ``steer_``, ``grant_``, ``durable_ready`` and ``rst_n``, and as
+output delay on ``steer_ready``, ``durable_``, ``free_count`` and
+``error_completion``. The media ports take the top's 445 ps plus the top's
+wire and buffer between the die edge and the slice pin, about 20 ps for the
+2 um strip and one port buffer, so 465 ps. These figures are version 1 of the
+slice budget, set before the first flat run. Version 2 will be set once, from
+flat timing with extracted parasitics of both levels, and each change will be
+recorded here with its reason.
+
+Floorplan
+---------
+
+First estimate, from the plan sizes, to be redone from the first synthesis:
+a slice of 24,000 cells is about 4,000 um2 of cells after scan, tree and
+repair (0.165 um2 a cell), plus 1,498 um2 of register files (two 128x64 at
+281 um2 and four 64x64 at 234 um2). Utilization is standard-cell area (logic,
+buffers, tree and taps, no fill or decap) over the core area less the macro
+area, 56% at the end of routing, so placement starts near 48%. The slice core
+is then 4,000 / 0.56 + 1,498 = 8,641 um2, near 98 x 88 um.
+
+The top holds about 15,000 cells (2,500 um2) and two ledger register files in
+a spine near 30 um wide. With two slice columns of 98 um, 2 um strips at the
+west and east edges, and a 4 um channel between the two slices of a column,
+the die is about 2 + 98 + 30 + 98 + 2 = 230 um wide and 2 x 88 + 4 = 180 um
+high (5:4 is 230 x 184).
+
+Slice, drawn in R0 with the media edge west and the spine edge east:
+
+* every orientation puts the slice's south-east corner at the die centre, so
+  all spine-side pins sit on the east edge in the half nearest that corner;
+* media pins on the west edge, mid-height;
+* the two store register files near the west edge, pins facing east, beside
+  the release output registers;
+* the four matrix register files as two columns of two in the middle, pins
+  facing a channel that holds the picker's row registers and find-first-set;
+* ingress, allocation and completion logic in the east part near the pins;
+* halos around the register files leave room for hold buffers on their
+  inputs.
+
+Register-file pins are on one long side on M4, so they are never rotated by
+90 degrees. Those facing east are mirrored (MY).
+
+Top, north to south along the spine: fabric input registers and decode,
+config registers and the acknowledgment register at the north edge; epoch
+tracker and steer; at the die centre the ledger register files, durable
+arbiter, acknowledgment sequencer and the steer and grant output registers
+facing the four slice pin clusters; reset pipeline and scan pins at the south
+edge.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - contents
+   * - top, north
+     - 293
+     - ``fab_desc_`` (259), ``fab_ack_`` (34)
+   * - top, west
+     - 166
+     - ``media0_`` and ``media2_``, 83 each
+   * - top, east
+     - 166
+     - ``media1_`` and ``media3_``
+   * - top, south
+     - 75
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` (36), ``scan_out`` (36)
+   * - slice, east
+     - 207
+     - steer, grant, durable, free count, error, scan, clock and reset
+   * - slice, west
+     - 83
+     - media
+
+Fabric pins stay within the spine's width on the north edge, on the vertical
+layers M5 and M7, alternating. Above the slices no horizontal signal layer is
+left (M7 is vertical, M8 carries power only), so a fabric pin over a slice
+could not reach the spine. M5 has a 48 nm pitch and M7 64 nm, so 293 pins
+on alternate tracks fill about 2 x 293 x 0.056 = 33 um, close to the spine's
+width; the spine widens at its north end if they do not fit. Slice spine-side
+pins run on the horizontal M4 and M6 along the south half of the east edge
+(about 44 um, 690 M6 tracks for 207 pins).
+
+Clocks
+------
+
+``clk`` enters at the south edge on the spine axis. The top's tree drives its
+own registers and the four slice clock pins, which sit at the die centre.
+Each slice builds its own tree, and the top's tree allows for the slices'
+insertion delay from their timing views. Clock gates are inferred in synthesis
+on the ASAP7 ICG cell with its test enable on ``scan_en``, so every gated
+register still scans. In ``shift`` mode the clock runs at 10 ns.
+
+Power
+-----
+
+Slices have M1/M2 rails and M5/M6 straps, and their supply pins on M6. The top
+grid adds M7 straps, which reach the slices' M6, and M8 and M9 straps for
+power only. The top is fed at points on its M9 straps, about 40 um apart per
+rail, because the chip's bump map is not given. The 3% static drop is shared
+out: 1% inside a slice and 2% at the top, since the two add. Each register
+file counts 2 mW.
+
+Scan
+----
+
+Every flop is a scan flop, with no asynchronous reset anywhere. The slice has
+8 chains and the top 4 of its own, 36 in all at the top's ports. Flops are
+swapped for ASAP7 scan flops and stitched by placement by the project's own
+OpenROAD scripts, because the stock replacement fails on ASAP7. The ASAP7
+scan flop has only an inverted output, so chains invert.
+
+Vt mix
+------
+
+Flops, the tree and most logic are LVT. SLVT is used only on critical paths,
+at or below 32% of cells at each level. DFFHQx4 is barred, since it has no
+scan twin.
