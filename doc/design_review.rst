@@ -1,0 +1,155 @@
+Design review
+=============
+
+The plan was reviewed before any design work by working concrete cases
+through it: area and pin counts against the floorplan, timing budgets across
+the levels, the clock and power plans, and the protocol's own hazards. A
+second review of the plan added cases R-1 to R-4. Each finding below states
+the failing case as it stood in the plan, its severity, what the design does
+about it, and the test or run that covers it. Bench cases are named as the
+testbench prints them, with the run that holds them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - A slice kept one closed flag and one count for its granted epoch only.
+       Close markers for epochs 0 and 1 of initiator 3 reach slice 2 before
+       epoch 0 is granted, and a write of epoch 1 lands there. At the grant of
+       epoch 1 the count is 0 and the close of epoch 1 is lost, so the slice
+       either reports epoch 1 before its write is released or never reports
+       it.
+     - serious
+     - Per initiator the slice keeps its own 5-bit open epoch, counted up by
+       every close it sees, so any number of closed epochs is remembered. The
+       count of writes of the granted epoch is loaded at grant from the
+       popcount of the epoch-masked matrix row.
+     - Murphi message model (``model/poe_messages.m``); bench case ``dr1``
+   * - DR-2
+     - With ``fab_ack_ready`` held low while one initiator makes 16 epochs
+       durable, 4-bit epoch numbers wrap and all 16 acknowledgments are lost.
+     - serious
+     - Epoch numbers are 5 bits inside the block, and an epoch stays
+       outstanding until its acknowledgment has left, so a 17th stalls the
+       link.
+     - bench case ``dr2``
+   * - DR-3
+     - Each ledger register file has one write port, yet two closes can come in
+       one cycle and close writes collide with report writes. A lost holds
+       write lets an epoch retire early; a lost clear deadlocks.
+     - serious
+     - One writer per register file: a two-deep close queue writes the holds
+       file, the report pipeline alone writes the durable file and clears an
+       epoch's bits in the write that retires it, with bypass of its own
+       writes in flight and of the close queue.
+     - Murphi pipeline model (``model/poe_pipeline.m``); bench case ``dr3``
+   * - DR-4
+     - Two admissions and a release clear can hit one matrix register file in
+       one cycle; a lost set strands a write and a lost clear releases a reused
+       entry under the wrong initiator.
+     - serious
+     - The clear is registered and written a cycle after the pick, and the
+       allocator keeps out of the register file being cleared.
+     - assertion of one write per matrix register file a cycle in
+       ``dep_matrix``; bench case ``dr4``
+   * - DR-5
+     - A write admitted in the cycle its initiator's row is read is missed and
+       stranded; requeueing the row released a write twice; ORing every
+       admission released open-epoch writes early.
+     - serious
+     - A row is held from the cycle its read is issued and drained as a
+       snapshot. An admission of the granted epoch to a held row sets a
+       requeue flag, and the initiator goes to the tail of the picker queue
+       when its row empties. The load mask drops entries picked since the
+       read.
+     - Murphi pipeline model; bench case ``dr5``; assertion that no entry is
+       released twice
+   * - DR-6
+     - After a reset of the block while a channel still holds released
+       writes, a stale completion matches a reused entry and acknowledges a
+       write before its data is written.
+     - serious
+     - ``rst_n`` resets the whole memory subsystem, and the interface
+       specification gives a minimum reset length (see R-3). A completion
+       whose entry is not in flight is dropped and counted in
+       ``CPL_ERRORS``.
+     - bench case ``dr6``
+   * - DR-7
+     - Fabric pins spread along the north edge over the slices could not reach
+       the spine, since no horizontal signal layer is left above M6.
+     - serious
+     - All fabric pins stay within the spine's width on M5 and M7.
+     - floorplan check script (pin sides and spans) on the placed top
+   * - DR-8
+     - The latency table counted a register-file read as no cycle.
+     - minor
+     - Table corrected to 10 cycles; the picker queue is bypassed when empty.
+     - bench run ``test=latency`` (``FIGURE durable_to_release_cycles``)
+   * - DR-9
+     - The first slice outline gave 50% utilization, not 56%.
+     - minor
+     - Outline recomputed, and redone from the first synthesis.
+     - floorplan check script (utilization)
+   * - DR-10
+     - ``fab_desc_ready`` as an AND of four slices' ready signals is not
+       register to register.
+     - minor
+     - ``fab_desc_ready`` is a register computed a cycle ahead, and each slice
+       takes lanes for six cycles after lowering ``steer_ready``.
+     - top timing in ``func`` at SS; bench back-pressure cases
+   * - DR-11
+     - Slices touching the die edges leave no rows for the top's port
+       buffers.
+     - minor
+     - Slices sit about 2 um in from the west and east edges.
+     - floorplan check script; sign-off electrical check at the top
+   * - DR-12
+     - A 64-cycle sweep cannot clear the 128-row descriptor store.
+     - minor
+     - The store is not swept, since every entry is written before it is
+       read.
+     - gate-level simulation from random memory contents (sign-off gatesim)
+   * - R-1
+     - A slice that held no write of an epoch still reported it. Its late
+       report reached the ledger after the epoch retired and left a stale
+       durable bit, which completed the epoch that reused the tag 16 epochs
+       later while another slice's write was still pending.
+     - serious
+     - A slice reports an epoch only if it held a write of it (a per-initiator
+       held flag, set by a nonzero count at grant or by a later admission).
+       The holds bits alone say which slices must report.
+     - Murphi message model; bench case ``stale_report``
+   * - R-2
+     - An initiator streaming writes of its granted epoch into one slice kept
+       its matrix row from ever emptying, because each new write was ORed into
+       the held row, so other initiators were never served.
+     - serious
+     - Snapshot drain with a requeue flag and tail requeue (as in DR-5). The
+       interface specification bounds the wait of a releasable write at 512
+       cycles.
+     - bench case ``starvation``
+   * - R-3
+     - With no minimum reset length, a one-cycle reset let the channel
+       controllers accept a release the slice still presented after they had
+       left reset, and its completion later hit a reused entry.
+     - serious
+     - The interface specification sets the minimum ``rst_n`` length at 8
+       cycles. Outputs are at their reset value from the 4th edge at which
+       ``rst_n`` is sampled low, so the controllers stay in reset for at
+       least 5 cycles after the last release the block could present.
+     - bench case ``short_reset``
+   * - R-4
+     - Two writes to one line in one epoch had no stated order, and the
+       picker can send them in either order.
+     - minor
+     - The interface specification states that writes of one epoch, also to
+       one line and also of different initiators, are unordered, and that a
+       barrier between them orders them. The reference model accepts either
+       order.
+     - bench case ``same_line``

@@ -1,0 +1,55 @@
+include = "signoff/poe_slice.limits.toml"
+design = "designs/poe_slice.json"
+
+[files]
+synth = "build/poe_slice/synth/1_synth.v"
+odb = "build/poe_slice/final/6_final.odb"
+gds = "build/poe_slice/final/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/poe_slice_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/poe_slice_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["model/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["model/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after placement"
+
+# Slice port budget, version 1: 60% of the period outside each spine-side
+# pin, and the top's media budget plus its edge strip on the media pins.
+[[timing.port]]
+name = "media*"
+modes = ["func"]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.667]
+output_ns = [0.0, 0.667]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
