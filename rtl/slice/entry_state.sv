@@ -1,0 +1,301 @@
+// Entry and epoch state of the slice. Each entry keeps its state (free,
+// blocked, picked, in flight), initiator and 4-bit epoch in flops. Each
+// initiator keeps its open and granted epoch as 5-bit numbers, the count of
+// its granted epoch's writes not yet durable and a held flag. The count is
+// loaded at grant from the popcount of the epoch-masked row, then follows
+// admissions of the granted epoch and completions.
+module entry_state #(
+  parameter int ENTRIES = 256
+) (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                grant_valid,
+  input  logic [5:0]          grant_initiator,
+  input  logic [3:0]          grant_epoch,
+  output logic                granted_valid,
+  output logic [5:0]          granted_initiator,
+  output logic [3:0]          granted_tag,
+
+  input  logic [1:0]          lane_valid,
+  input  logic [1:0]          lane_write,
+  input  logic [1:0]          lane_close,
+  input  logic [1:0][5:0]     lane_initiator,
+  input  logic [1:0][7:0]     lane_entry,
+  output logic [1:0]          lane_releasable,
+
+  input  logic                pick_valid,
+  input  logic [7:0]          pick_entry,
+  input  logic                taken_valid,
+  input  logic [7:0]          taken_entry,
+  input  logic                load_valid,
+  input  logic [5:0]          load_initiator,
+  input  logic [8:0]          load_count,
+
+  input  logic                free_valid,
+  input  logic [7:0]          free_entry,
+  input  logic [5:0]          free_initiator,
+
+  output logic [255:0]        entry_free,
+  output logic [255:0]        entry_blocked,
+  output logic [255:0]        entry_inflight,
+  output logic [255:0][5:0]   entry_initiator,
+  output logic [255:0][3:0]   entry_epoch,
+  output logic [63:0][3:0]    granted_epoch,
+  output logic [63:0]         report_now,
+  output logic [63:0]         last_write,
+  output logic [8:0]          free_count
+);
+
+  // one-hot decoders
+  function automatic logic [255:0] decode_entry(logic enable, logic [7:0] entry);
+    logic [15:0]  high;
+    logic [15:0]  low;
+    logic [255:0] onehot;
+    high = enable ? 16'd1 << entry[7:4] : 16'd0;
+    low  = 16'd1 << entry[3:0];
+    for (int e = 0; e < 256; e++) begin
+      onehot[e] = high[e / 16] & low[e % 16];
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [63:0] decode_initiator(logic enable, logic [5:0] initiator);
+    logic [7:0]  high;
+    logic [7:0]  low;
+    logic [63:0] onehot;
+    high = enable ? 8'd1 << initiator[5:3] : 8'd0;
+    low  = 8'd1 << initiator[2:0];
+    for (int i = 0; i < 64; i++) begin
+      onehot[i] = high[i / 8] & low[i % 8];
+    end
+    return onehot;
+  endfunction
+
+  logic [ENTRIES-1:0] allocate0_select;
+  logic [ENTRIES-1:0] allocate1_select;
+  logic [ENTRIES-1:0] pick_select;
+  logic [ENTRIES-1:0] taken_select;
+  logic [ENTRIES-1:0] free_select;
+  logic [63:0]  grant_select;
+  logic [63:0]  lane0_select;
+  logic [63:0]  lane1_select;
+  logic [63:0]  completion_select;
+  logic [63:0]  load_select;
+
+  assign allocate0_select  = ENTRIES'(decode_entry(lane_write[0], lane_entry[0]));
+  assign allocate1_select  = ENTRIES'(decode_entry(lane_write[1], lane_entry[1]));
+  assign pick_select       = ENTRIES'(decode_entry(pick_valid, pick_entry));
+  assign taken_select      = ENTRIES'(decode_entry(taken_valid, taken_entry));
+  assign free_select       = ENTRIES'(decode_entry(free_valid, free_entry));
+  assign grant_select      = decode_initiator(granted_valid, granted_initiator);
+  assign lane0_select      = decode_initiator(lane_valid[0], lane_initiator[0]);
+  assign lane1_select      = decode_initiator(lane_valid[1], lane_initiator[1]);
+  assign completion_select = decode_initiator(free_valid, free_initiator);
+  assign load_select       = decode_initiator(load_valid, load_initiator);
+
+  // grant input register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted_valid <= 1'b0;
+    end else begin
+      granted_valid <= grant_valid;
+    end
+    granted_initiator <= grant_initiator;
+    granted_tag       <= grant_epoch;
+  end
+
+  // per initiator
+  logic [63:0][4:0] open;
+  logic [63:0][4:0] granted;
+  logic [63:0][8:0] count;
+  logic [63:0]      held;
+  logic [63:0]      increment0;
+  logic [63:0]      increment1;
+  logic [8:0]       loaded_count;
+
+  logic same_initiator;
+  assign same_initiator = lane_valid[0] && lane_close[0] && lane_initiator[0] == lane_initiator[1];
+
+  for (genvar i = 0; i < 64; i++) begin : g_initiator
+    logic       grant_hit;
+    logic       lane0_hit;
+    logic       lane1_hit;
+    logic       open_granted;
+    logic       next_granted;
+    logic [1:0] closes;
+    logic [4:0] distance;
+    logic       closed;
+    logic       completion_hit;
+    logic       load_hit;
+    logic [2:0] step;
+
+    assign grant_hit    = grant_select[i];
+    assign lane0_hit    = lane0_select[i];
+    assign lane1_hit    = lane1_select[i];
+
+    // A write joins the granted epoch's count if its epoch is granted by now,
+    // counting a grant of this cycle. The epoch of lane 1 is one past the
+    // open epoch when lane 0 closed it.
+    assign distance      = open[i] - granted[i];
+    assign open_granted  = grant_hit ? distance == 5'd1 : distance == 5'd0;
+    assign next_granted  = grant_hit ? distance == 5'd0 : distance == 5'd31;
+    assign increment0[i] = lane0_hit && lane_write[0] && open_granted;
+    assign increment1[i] = lane1_hit && lane_write[1] && (same_initiator ? next_granted : open_granted);
+
+    assign closes   = 2'(lane0_hit && lane_close[0]) + 2'(lane1_hit && lane_close[1]);
+    assign closed   = distance != 5'd0 && distance <= 5'd16;
+
+    assign completion_hit = completion_select[i];
+    assign load_hit       = load_select[i];
+    assign step           = 3'(increment0[i]) + 3'(increment1[i]) - 3'(completion_hit);
+
+    assign report_now[i]    = held[i] && closed && count[i] == 9'd0;
+    assign last_write[i]    = held[i] && closed && count[i] == 9'd1 && !increment0[i] && !increment1[i] && !load_hit;
+    assign granted_epoch[i] = granted[i][3:0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        open[i]    <= '0;
+        granted[i] <= '0;
+        count[i]   <= '0;
+        held[i]    <= 1'b0;
+      end else begin
+        open[i]    <= open[i] + 5'(closes);
+        granted[i] <= granted[i] + 5'(grant_hit);
+        if (load_hit) begin
+          count[i] <= loaded_count;
+        end else begin
+          count[i] <= count[i] + 9'(signed'(step));
+        end
+        if (grant_hit) begin
+          held[i] <= increment0[i] | increment1[i];
+        end else begin
+          held[i] <= (held[i] && !report_now[i] && !(completion_hit && last_write[i]))
+                     || increment0[i] || increment1[i] || (load_hit && load_count != 9'd0);
+        end
+      end
+    end
+
+    // The top grants epochs in order, and only once the previous one is durable.
+    always @(posedge clk) begin
+      if (rst_n && grant_hit) begin
+        assert (granted_tag == granted[i][3:0] + 4'd1)
+          else $error("entry_state: grant of tag %0d out of order for initiator %0d", granted_tag, i);
+        assert (count[i] == 9'd0)
+          else $error("entry_state: grant for initiator %0d with %0d writes outstanding", i, count[i]);
+      end
+    end
+  end
+
+  // The grant count arrives for one initiator at a time, so one adder
+  // serves all of them. None of that epoch's writes is released yet, so no
+  // completion can meet it.
+  assign loaded_count = load_count + count[load_initiator] + 9'(increment0[load_initiator]) + 9'(increment1[load_initiator]);
+
+  always @(posedge clk) begin
+    if (rst_n && load_valid) begin
+      assert (!(free_valid && free_initiator == load_initiator))
+        else $error("entry_state: completion for initiator %0d while its count loads", load_initiator);
+    end
+  end
+
+  assign lane_releasable[0] = |increment0;
+  assign lane_releasable[1] = |increment1;
+
+  // epoch of each admitted write
+  logic [1:0][3:0] lane_epoch;
+  assign lane_epoch[0] = open[lane_initiator[0]][3:0];
+  assign lane_epoch[1] = open[lane_initiator[1]][3:0] + 4'(same_initiator);
+
+  // Two writes of one cycle are in different banks, so each entry takes its
+  // initiator and epoch from its bank's lane.
+  logic [1:0][5:0] bank_initiator;
+  logic [1:0][3:0] bank_epoch;
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic from_lane0;
+    assign from_lane0        = lane_write[0] && lane_entry[0][0] == 1'(b);
+    assign bank_initiator[b] = from_lane0 ? lane_initiator[0] : lane_initiator[1];
+    assign bank_epoch[b]     = from_lane0 ? lane_epoch[0] : lane_epoch[1];
+  end
+
+  // per entry
+  for (genvar e = 0; e < 256; e++) begin : g_entry
+    if (e < ENTRIES) begin : g_present
+      logic       waiting;
+      logic       released;
+      logic [5:0] initiator;
+      logic [3:0] epoch;
+      logic       allocate0;
+      logic       allocate1;
+
+      assign allocate0 = allocate0_select[e];
+      assign allocate1 = allocate1_select[e];
+
+      // {released, waiting}: free 00, blocked 01, picked 11, in flight 10
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          waiting <= 1'b0;
+        end else if (allocate0 || allocate1) begin
+          waiting <= 1'b1;
+        end else if (taken_select[e]) begin
+          waiting <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          released <= 1'b0;
+        end else if (pick_select[e]) begin
+          released <= 1'b1;
+        end else if (free_select[e]) begin
+          released <= 1'b0;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (allocate0 || allocate1) begin
+          initiator <= bank_initiator[e % 2];
+          epoch     <= bank_epoch[e % 2];
+        end
+      end
+
+      assign entry_free[e]     = !waiting && !released;
+      assign entry_blocked[e]  = waiting && !released;
+      assign entry_inflight[e] = !waiting && released;
+      assign entry_initiator[e] = initiator;
+      assign entry_epoch[e]     = epoch;
+    end else begin : g_absent
+      assign entry_free[e]      = 1'b0;
+      assign entry_blocked[e]   = 1'b0;
+      assign entry_inflight[e]  = 1'b0;
+      assign entry_initiator[e] = '0;
+      assign entry_epoch[e]     = '0;
+    end
+  end
+
+  // every transition starts from the state it expects
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!lane_write[0] || entry_free[lane_entry[0]])
+        else $error("entry_state: entry %0d allocated while in use", lane_entry[0]);
+      assert (!lane_write[1] || entry_free[lane_entry[1]])
+        else $error("entry_state: entry %0d allocated while in use", lane_entry[1]);
+      assert (!pick_valid || entry_blocked[pick_entry])
+        else $error("entry_state: entry %0d picked while not blocked", pick_entry);
+      assert (!taken_valid || !(entry_free[taken_entry] || entry_blocked[taken_entry] || entry_inflight[taken_entry]))
+        else $error("entry_state: entry %0d taken while not picked", taken_entry);
+    end
+  end
+
+  // free entries
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_count <= 9'(ENTRIES);
+    end else begin
+      free_count <= free_count - 9'(lane_write[0]) - 9'(lane_write[1]) + 9'(free_valid);
+    end
+  end
+
+endmodule
