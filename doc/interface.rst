@@ -412,8 +412,11 @@ Slice ports (``poe_slice``)
 ---------------------------
 
 The slice is a hardened partition, placed four times. Every port is
-registered inside the slice next to its pin. Its parameter ``ENTRIES`` (192
-to 256) sets the pending entries, and entry tags run from 0 to ENTRIES-1.
+registered inside the slice next to its pin, except that the two ready
+inputs (``durable_ready``, ``media_wr_ready``) drive only the load enable of
+their own output register. Its parameter ``ENTRIES`` (192 to 256, a multiple
+of 4, 192 as built) sets the pending entries, and entry tags run from 0 to
+ENTRIES-1.
 
 .. list-table::
    :header-rows: 1
@@ -509,7 +512,7 @@ and it held at least one write of (i, E). The slice holds
 ``durable_valid`` and the fields steady until ``durable_ready``.
 
 Latency: without contention, a grant at the slice pin in cycle t gives the
-first release of that epoch at the media pin in cycle t+4 at the latest, and
+first release of that epoch at the media pin in cycle t+5 at the latest, and
 a completion at the pin in cycle t gives the durable report at the pin in
 cycle t+2. The durable-to-release latency of the whole block, from the cycle
 of slice A's completion of the last write of epoch E (cycle 0) to the cycle of

@@ -126,6 +126,31 @@ Epoch numbers inside the block carry 5 bits. An epoch stays outstanding until
 its acknowledgment has left, so at most 16 are outstanding per initiator and
 a 4-bit tag is never reused while its epoch is outstanding.
 
+Protocol model findings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models (``model/README.rst`` gives their sizes and what they leave
+out) found no error in the rules above, and every deliberately broken variant
+gave a counterexample. Writing them fixed these rules:
+
+* A slice keeps its own 5-bit granted and closed epoch numbers per initiator,
+  and epoch E counts as closed in the slice when the closed number less E,
+  modulo 32, is between 1 and 16. A grant can reach a slice before the close
+  marker of the epoch before it, when that slice held no write of it. The
+  16-epoch limit keeps a slice less than 16 closes behind the tracker, so the
+  comparison never wraps.
+* Writes and close markers are handled in link order inside the slice, so a
+  marker never passes a write that waits for an entry.
+* The count loaded at grant is the popcount of the row as loaded, including
+  writes admitted while the row read was in flight. Those are not counted a
+  second time, and each later admission of the granted epoch adds one.
+* The ledger's report stage bypasses the durable and holds writes made at the
+  edge that captures its row read, and every close still in the queue. Holds
+  bits of a retired epoch stay until the next close of the same tag
+  overwrites them, which is harmless because retiring clears the durable bits.
+* Without the 16-epoch limit a close can land on a ledger slot that is still
+  in use, so the limit is part of the protocol, not only of flow control.
+
 Durable-to-release latency
 --------------------------
 
