@@ -121,7 +121,7 @@ module config_regs (
       end else if (address == ADDRESS_DESC_ERRORS) begin
         data = (lane == 0) ? desc_errors : desc_errors_lane0;
       end else if (address == ADDRESS_CPL_ERRORS) begin
-        data = cpl_errors;
+        data = (lane == 1 && clear_errors[0]) ? 16'd0 : cpl_errors;
       end
     end
   end
