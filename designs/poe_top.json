@@ -61,7 +61,8 @@
   "model": "model/poe_ref.sv",
   "macros": [
     "fakeregfile_64x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "poe_slice"
   ],
   "platform": "asap7",
   "flow": {
