@@ -25,6 +25,13 @@
     "active": "low",
     "sync": true
   },
+  "spec": "doc/interface.rst",
+  "model": "model/poe_ref.sv",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
   "bench": {
     "top": "poe_tb",
     "files": [
@@ -35,6 +42,7 @@
       "rtl/top/steer.sv",
       "rtl/top/epoch_ledger.sv",
       "rtl/top/durable_arbiter.sv",
+      "rtl/top/rotating_priority.sv",
       "rtl/top/ack_sequencer.sv",
       "rtl/poe_top.sv",
       "model/poe_ref.sv",
@@ -58,13 +66,10 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"
   },
-  "spec": "doc/interface.rst",
-  "model": "model/poe_ref.sv",
   "macros": [
     "fakeregfile_64x64",
     "fakeregfile_128x64"
   ],
-  "platform": "asap7",
   "flow": {
     "config": "flow/poe_slice/config.mk",
     "sdc": [
@@ -74,9 +79,5 @@
   "goal": {
     "figure": "bench_release_per_kcycle",
     "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
   }
 }

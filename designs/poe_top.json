@@ -18,6 +18,7 @@
     "rtl/top/steer.sv",
     "rtl/top/epoch_ledger.sv",
     "rtl/top/durable_arbiter.sv",
+    "rtl/top/rotating_priority.sv",
     "rtl/top/ack_sequencer.sv",
     "rtl/poe_top.sv"
   ],
@@ -33,6 +34,13 @@
     "port": "rst_n",
     "active": "low",
     "sync": true
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/poe_ref.sv",
+  "platform": "asap7",
+  "lineage": {
+    "kind": "own",
+    "documents": []
   },
   "bench": {
     "top": "poe_tb",
@@ -57,14 +65,11 @@
     ],
     "timescale": "1ns/1ps"
   },
-  "spec": "doc/interface.rst",
-  "model": "model/poe_ref.sv",
   "macros": [
     "fakeregfile_64x64",
     "fakeregfile_128x64",
     "poe_slice"
   ],
-  "platform": "asap7",
   "flow": {
     "config": "flow/poe_top/config.mk",
     "sdc": [
@@ -74,9 +79,5 @@
   "goal": {
     "figure": "bench_admit_per_kcycle",
     "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
   }
 }
