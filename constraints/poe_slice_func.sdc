@@ -1,0 +1,48 @@
+# poe_slice, functional mode (times in ps, loads in fF)
+
+source /opt/signoff/sdc.tcl
+
+# Clock
+create_clock -name clk -period 1111 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Scan shift is off in this mode, so the scan-enable side of every scan flop and
+# clock gate is held at its functional value.
+set_case_analysis 0 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The register files have a typical view only, so they take twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
+
+# Port drivers and loads
+set spine_inputs [get_ports {steer_valid* steer_data* grant_* durable_ready rst_n scan_en scan_in*}]
+set spine_outputs [get_ports {steer_ready durable_valid durable_initiator* durable_epoch* free_count* error_completion scan_out*}]
+set media_inputs [get_ports {media_wr_ready media_cpl_*}]
+set media_outputs [get_ports {media_wr_valid media_wr_data*}]
+
+# Left out when the block's timing views are written, because write_timing_model
+# would otherwise count the driver into every arc.
+if {![info exists ::poe_block_views] || !$::poe_block_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
+set_load 4 [all_outputs]
+
+# Spine side, version 1 budget: 60% of the period outside the pin
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max 667 $spine_inputs
+set_input_delay {*}$outside -min 0 $spine_inputs
+set_output_delay {*}$outside -max 667 $spine_outputs
+set_output_delay {*}$outside -min 0 $spine_outputs
+
+# Media side, the top's media budget plus its edge strip
+set_input_delay {*}$outside -max 465 $media_inputs
+set_input_delay {*}$outside -min 0 $media_inputs
+set_output_delay {*}$outside -max 465 $media_outputs
+set_output_delay {*}$outside -min 0 $media_outputs

@@ -1,0 +1,19 @@
+# Physical flow entry points, one sub-make per level
+# make synth-poe_slice, floorplan-poe_slice, place-poe_slice, check-floorplan-poe_slice, views-poe_slice,
+# and the same for poe_top
+
+FLOW_LEVELS := poe_slice poe_top
+FLOW_STAGES := synth floorplan place views check-floorplan
+NUM_CORES ?= 4
+export NUM_CORES
+
+STAGE_MAKE = $(MAKE) --no-print-directory -f flow/stages.mk LEVEL=$(1) $(2)
+
+.PHONY: $(foreach stage,$(FLOW_STAGES),$(addprefix $(stage)-,$(FLOW_LEVELS))) \
+	$(addprefix clean-,$(FLOW_LEVELS))
+
+$(foreach stage,$(FLOW_STAGES),$(addprefix $(stage)-,$(FLOW_LEVELS))):
+	@$(call STAGE_MAKE,$(lastword $(subst -, ,$@)),$(patsubst %-$(lastword $(subst -, ,$@)),%,$@))
+
+$(addprefix clean-,$(FLOW_LEVELS)):
+	rm -rf build/$(patsubst clean-%,%,$@)

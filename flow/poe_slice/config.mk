@@ -1,0 +1,36 @@
+# poe_slice settings, by stage
+
+# Synthesis
+RTL_LIST := rtl/slice.f
+MACROS := fakeregfile_64x64 fakeregfile_128x64
+export SYNTH_BLACKBOXES :=
+export BLOCK_PARAMETERS :=
+
+# Floorplan
+# Standard cells with scan over the core less macros, so that placement lands near 48%
+export UTILIZATION := 0.47
+# Shape solved so that four slices, the spine, two edge strips and the column
+# channel make a 5:4 die
+export ASPECT := 1.25
+export TOP_SPINE_WIDTH := 30
+export TOP_EDGE_STRIP := 2
+export TOP_COLUMN_CHANNEL := 4
+export CORE_MARGIN := 0.54
+export MACRO_HALO := 2.0
+export HOLD_BUFFER_STRIP := 4.0
+export MATRIX_CHANNEL := 16
+export SCAN_CHAINS := 8
+export SCAN_FIRST_BIT := 0
+export MAX_ROUTING_LAYER := M6
+export SUPPLY_PIN_LAYER := M6
+# M4 only: the top mirrors the slice, and no block height puts mirrored pins on
+# both the M4 and the M6 track grids, whose offsets differ
+export PIN_LAYERS := M4
+export MEDIA_PIN_SPAN := 12
+LEVEL_FLOORPLAN_SETTINGS := TOP_SPINE_WIDTH TOP_EDGE_STRIP TOP_COLUMN_CHANNEL HOLD_BUFFER_STRIP MATRIX_CHANNEL \
+	SUPPLY_PIN_LAYER PIN_LAYERS MEDIA_PIN_SPAN
+
+# Placement
+export PLACE_DENSITY := 0.60
+# Share of failing endpoints that timing repair works on at this stage
+export PLACE_REPAIR_TNS := 0

@@ -1,0 +1,34 @@
+# poe_top settings, by stage
+
+# Synthesis, with the slice as a hardened block
+RTL_LIST := rtl/files.f
+# The 128x64 view only serves the store wrapper in the file list, which the
+# black-boxed slice uses
+MACROS := fakeregfile_64x64 fakeregfile_128x64
+export SYNTH_BLACKBOXES := poe_slice
+export BLOCK_PARAMETERS := ENTRIES
+
+# Floorplan
+export BLOCK_LEFS := build/poe_slice/views/poe_slice.lef
+export BLOCK_LIB_FILES := build/poe_slice/views/poe_slice_SS.lib
+export ASPECT := 1.25
+export TOP_SPINE_WIDTH := 30
+export TOP_EDGE_STRIP := 2
+export TOP_COLUMN_CHANNEL := 4
+# Rows north and south of the slices for the fabric and scan pins' buffers
+export TOP_END_STRIP := 4
+export CORE_MARGIN := 0.54
+export MACRO_HALO := 2.0
+export HOLD_BUFFER_STRIP := 4.0
+export SCAN_CHAINS := 4
+export SCAN_FIRST_BIT := 32
+export MAX_ROUTING_LAYER := M7
+export SUPPLY_PIN_LAYER := M9
+export PIN_LAYERS := M4 M6
+export FABRIC_PIN_LAYERS := M5 M7
+LEVEL_FLOORPLAN_SETTINGS := TOP_SPINE_WIDTH TOP_EDGE_STRIP TOP_COLUMN_CHANNEL TOP_END_STRIP \
+	HOLD_BUFFER_STRIP SUPPLY_PIN_LAYER PIN_LAYERS FABRIC_PIN_LAYERS BLOCK_LIB_FILES
+
+# Placement
+export PLACE_DENSITY := 0.60
+export PLACE_REPAIR_TNS := 0

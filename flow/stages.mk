@@ -1,0 +1,124 @@
+# Stages of one level, run as: make -f flow/stages.mk LEVEL=poe_slice place
+# A stage is redone when the hash of its inputs' contents and settings changes.
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+ifeq ($(LEVEL),)
+$(error LEVEL is not set)
+endif
+
+export FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+export NUM_CORES
+export LEVEL
+export DESIGN := $(LEVEL)
+OUT := build/$(LEVEL)
+
+# Kit
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_LVT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
+export SS_LIB_FILES := $(call corner_libs,SS)
+export TT_LIB_FILES := $(call corner_libs,TT)
+export FF_LIB_FILES := $(call corner_libs,FF)
+export DFF_LIB_FILE := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export TAP_CELL := TAPCELL_ASAP7_75t_L
+export SITE := asap7sc7p5t
+
+include flow/$(LEVEL)/config.mk
+
+export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
+export MACRO_LIB_FILES := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export BLOCK_LIB_FILES
+RTL_FILES := $(shell grep -v -e '^\s*\(//\|#\|$$\)' $(RTL_LIST) | sed 's/\s*\/\/.*//')
+export RTL_FILES
+
+# Stamp of a stage: $(1) name, $(2) input files, $(3) settings
+define stamp
+	@mkdir -p $(@D)
+	@{ printf '%s\n' $(foreach var,$(3),'$(var)=$($(var))'); sha256sum $(2) | cut -c1-64; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
+endef
+
+.PHONY: synth floorplan place views check-floorplan FORCE
+
+# Synthesis
+export LIB_FILES := $(SS_LIB_FILES)
+export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L
+export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
+export CLOCK_GATE_MIN_FLOPS ?= 4
+export ABC_SCRIPT ?= $(FLOW_HOME)/scripts/abc_area.script
+export ABC_DRIVER_CELL := BUFx2_ASAP7_75t_L
+export ABC_LOAD_IN_FF := 3.898
+export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_L H
+export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
+export MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
+export CLOCK_PERIOD_PS := 1111
+SYNTH_SETTINGS := DESIGN LIB_FILES MACRO_LIB_FILES DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS \
+	ABC_SCRIPT CLOCK_PERIOD_PS SYNTH_BLACKBOXES BLOCK_PARAMETERS RTL_FILES
+
+synth: $(OUT)/synth/1_synth.v
+
+$(OUT)/synth/inputs.hash: $(RTL_FILES) $(RTL_LIST) flow/common/synth.tcl flow/stages.mk flow/$(LEVEL)/config.mk FORCE
+	$(call stamp,synth,$(filter-out FORCE,$^) $(ABC_SCRIPT),$(SYNTH_SETTINGS))
+
+$(OUT)/synth/1_synth.v: $(OUT)/synth/inputs.hash
+	STAGE_DIR=$(@D) yosys -q -l $(@D)/synth.log -c flow/common/synth.tcl > /dev/null
+	@python3 flow/common/cell_count.py $(@D)/synth_stat.txt | tee $(@D)/cells.txt
+
+# Floorplan: scan flops, outline, macros, taps, pins and grid
+export SDC_FUNC := constraints/$(LEVEL)_func.sdc
+FLOORPLAN_SETTINGS := SC_LEF MACRO_LEFS UTILIZATION ASPECT CORE_MARGIN MACRO_HALO SCAN_CHAINS \
+	MAX_ROUTING_LAYER $(LEVEL_FLOORPLAN_SETTINGS)
+FLOORPLAN_SCRIPTS := flow/common/open.tcl flow/common/scan.tcl $(wildcard flow/$(LEVEL)/*.tcl)
+
+floorplan: $(OUT)/floorplan/2_floorplan.odb
+
+$(OUT)/floorplan/inputs.hash: $(OUT)/synth/1_synth.v $(SDC_FUNC) $(FLOORPLAN_SCRIPTS) $(BLOCK_LEFS) FORCE
+	$(call stamp,floorplan,$(filter-out FORCE,$^),$(FLOORPLAN_SETTINGS))
+
+$(OUT)/floorplan/2_floorplan.odb: $(OUT)/floorplan/inputs.hash
+	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		-log $(@D)/floorplan.log flow/$(LEVEL)/floorplan.tcl > /dev/null
+
+# Placement, scan stitching and the placement checks
+PLACE_SETTINGS := PLACE_DENSITY MAX_ROUTING_LAYER SCAN_CHAINS HOLD_BUFFER_STRIP PLACE_REPAIR_TNS
+PLACE_SCRIPTS := flow/common/open.tcl flow/common/scan.tcl flow/common/place.tcl flow/common/checks.tcl
+
+place: $(OUT)/place/3_place.odb
+
+$(OUT)/place/inputs.hash: $(OUT)/floorplan/2_floorplan.odb $(SDC_FUNC) $(PLACE_SCRIPTS) FORCE
+	$(call stamp,place,$(filter-out FORCE,$^),$(PLACE_SETTINGS))
+
+$(OUT)/place/3_place.odb: $(OUT)/place/inputs.hash
+	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		-log $(@D)/place.log flow/common/place.tcl > /dev/null
+
+# Hardened-block views of the placed level, one corner a session
+VIEW_CORNERS := SS TT FF
+
+views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib) $(OUT)/views/$(LEVEL).lef
+
+$(OUT)/views/inputs.hash: $(OUT)/place/3_place.odb $(SDC_FUNC) flow/common/open.tcl flow/common/views.tcl FORCE
+	$(call stamp,views,$(filter-out FORCE,$^),)
+
+# The slow corner's session writes the abstract too
+$(OUT)/views/$(LEVEL).lef: $(OUT)/views/$(LEVEL)_SS.lib
+	@test -f $@
+
+$(OUT)/views/$(LEVEL)_%.lib: $(OUT)/views/inputs.hash
+	STAGE_DIR=$(@D) VIEW_CORNER=$* openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		-log $(@D)/lib_$*.log flow/common/views.tcl > /dev/null
+
+# Floorplan and scan targets on the placed level
+check-floorplan: $(OUT)/place/3_place.odb
+	FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=flow/$(LEVEL)/config.mk openroad -exit -no_init -no_splash -threads 1 \
+		scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan)'

@@ -1,0 +1,116 @@
+Physical runs
+=============
+
+Figures at placement are at SS with scan flops, clock gates, 5% OCV, the
+register files' 10% and the setup uncertainty, with ideal clocks and
+placement parasitics. Overflow and DRC counts come with global and detailed
+routing, so they are empty until then. Cells count every instance but the
+macros, taps and port buffers included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - cells
+     - commit, notes
+   * - s1
+     - poe_slice
+     - synthesis stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - FSM extraction ran past half an hour (see ``synth_fsm.rst``)
+   * - s2
+     - poe_slice
+     - placement, checks failed
+     - -162.9
+     - -143,849
+     - 10.8
+     -
+     -
+     - 7,215
+     - 53,699
+     - ENTRIES 256, ABC speed script, 65,039 cells from synthesis
+       (see ``place_checks.rst``)
+   * - s3
+     - poe_slice
+     - placement
+     - -105.8
+     - -110,970
+     - 11.7
+     -
+     -
+     - 7,281
+     - 55,770
+     - ENTRIES 256, ABC area script, 48,782 cells from synthesis
+       (see ``synth_abc.rst``), utilization 50.1%
+   * - s4
+     - poe_slice
+     - placement
+     - -80.1
+     - -79,784
+     - 10.8
+     -
+     -
+     - 6,372
+     - 49,283
+     - ENTRIES 192, utilization 49.5%
+   * - s5
+     - poe_slice
+     - placement
+     - -27.4
+     - -7,858
+     - 10.8
+     -
+     -
+     - 6,808
+     - 53,736
+     - spine pins on M4 only (see ``slice_pins.rst``), 49,489 cells from
+       synthesis, utilization 48.5%
+   * - s6
+     - poe_slice
+     - placement
+     - -6.5
+     - -92
+     - 10.8
+     -
+     -
+     - 6,213
+     - 46,975
+     - RTL of 22:10, 44,389 cells from synthesis, 6,601 flops,
+       utilization 48.2%, early sign-off checks pass
+   * - t1
+     - poe_top
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 3,263
+     - 23,521
+     - slice as a black box, 3,772 flops, 11 clock gates
+   * - t2
+     - poe_top
+     - placement
+     - -58.3
+     - -230
+     - 10.6
+     -
+     -
+     - 3,268
+     - 27,218
+     - slice views of run s5, die 300.1 x 242.7 um, utilization 38.6%;
+       only the four ``mediaN_wr_ready`` inputs into the slices fail
