@@ -1,0 +1,30 @@
+# Woodstockite-POE build entry points
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+
+.PHONY: all check model bench mutants early signoff clean-signoff
+
+all: check
+
+include flow/flow.mk
+
+# Protocol models (outside CI, a few minutes)
+model:
+	$(MAKE) -C model
+
+# Testbench on RTL through the sign-off command
+bench:
+	$(SIGNOFF) run signoff/poe_top.toml --only lock,design,bench --out build/signoff-bench/poe_top
+
+mutants:
+	$(SIGNOFF) run signoff/poe_top.toml --only lock,design,bench,mutants --out build/signoff-mutants/poe_top
+
+# What CI runs on every landing
+check:
+	bash scripts/check.sh
+
+# Every level to GDS, then the whole sign-off run, slice first
+signoff: final-poe_slice views-poe_slice final-poe_top
+	$(SIGNOFF) run signoff/poe_slice.toml
+	$(SIGNOFF) run signoff/poe_top.toml
