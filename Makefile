@@ -24,7 +24,7 @@ mutants:
 check:
 	bash scripts/check.sh
 
-# Every level to GDS, then the whole sign-off run, slice first
-signoff: final-poe_slice views-poe_slice final-poe_top
+# Every level as far as the flow goes (placement), then the whole sign-off run
+signoff: place-poe_slice views-poe_slice place-poe_top
 	$(SIGNOFF) run signoff/poe_slice.toml
 	$(SIGNOFF) run signoff/poe_top.toml
