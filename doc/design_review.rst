@@ -30,7 +30,7 @@ testbench prints them, with the run that holds them.
        every close it sees, so any number of closed epochs is remembered. The
        count of writes of the granted epoch is loaded at grant from the
        popcount of the epoch-masked matrix row.
-     - Murphi message model (``model/poe_messages.m``); bench case ``dr1``
+     - Murphi message model (``model/poe_messages.m``); bench case ``dr1`` (run ``test=collide``)
    * - DR-2
      - With ``fab_ack_ready`` held low while one initiator makes 16 epochs
        durable, 4-bit epoch numbers wrap and all 16 acknowledgments are lost.
@@ -38,7 +38,7 @@ testbench prints them, with the run that holds them.
      - Epoch numbers are 5 bits inside the block, and an epoch stays
        outstanding until its acknowledgment has left, so a 17th stalls the
        link.
-     - bench case ``dr2``
+     - bench case ``dr2`` (run ``test=limits``)
    * - DR-3
      - Each ledger register file has one write port, yet two closes can come in
        one cycle and close writes collide with report writes. A lost holds
@@ -48,7 +48,7 @@ testbench prints them, with the run that holds them.
        file, the report pipeline alone writes the durable file and clears an
        epoch's bits in the write that retires it, with bypass of its own
        writes in flight and of the close queue.
-     - Murphi pipeline model (``model/poe_pipeline.m``); bench case ``dr3``
+     - Murphi pipeline model (``model/poe_pipeline.m``); bench case ``dr3`` (run ``test=collide``)
    * - DR-4
      - Two admissions and a release clear can hit one matrix register file in
        one cycle; a lost set strands a write and a lost clear releases a reused
@@ -57,7 +57,7 @@ testbench prints them, with the run that holds them.
      - The clear is registered and written a cycle after the pick, and the
        allocator keeps out of the register file being cleared.
      - assertion of one write per matrix register file a cycle in
-       ``dep_matrix``; bench case ``dr4``
+       ``dep_matrix``; bench case ``dr4`` (run ``test=collide``)
    * - DR-5
      - A write admitted in the cycle its initiator's row is read is missed and
        stranded; requeueing the row released a write twice; ORing every
@@ -68,7 +68,7 @@ testbench prints them, with the run that holds them.
        requeue flag, and the initiator goes to the tail of the picker queue
        when its row empties. The load mask drops entries picked since the
        read.
-     - Murphi pipeline model; bench case ``dr5``; assertion that no entry is
+     - Murphi pipeline model; bench case ``dr5`` (run ``test=collide``); assertion that no entry is
        released twice
    * - DR-6
      - After a reset of the block while a channel still holds released
@@ -79,7 +79,7 @@ testbench prints them, with the run that holds them.
        specification gives a minimum reset length (see R-3). A completion
        whose entry is not in flight is dropped and counted in
        ``CPL_ERRORS``.
-     - bench case ``dr6``
+     - bench case ``dr6`` (run ``test=reset``)
    * - DR-7
      - Fabric pins spread along the north edge over the slices could not reach
        the spine, since no horizontal signal layer is left above M6.
@@ -124,7 +124,7 @@ testbench prints them, with the run that holds them.
      - A slice reports an epoch only if it held a write of it (a per-initiator
        held flag, set by a nonzero count at grant or by a later admission).
        The holds bits alone say which slices must report.
-     - Murphi message model; bench case ``stale_report``
+     - Murphi message model; bench case ``stale_report`` (run ``test=collide``)
    * - R-2
      - An initiator streaming writes of its granted epoch into one slice kept
        its matrix row from ever emptying, because each new write was ORed into
@@ -133,7 +133,7 @@ testbench prints them, with the run that holds them.
      - Snapshot drain with a requeue flag and tail requeue (as in DR-5). The
        interface specification bounds the wait of a releasable write at 512
        cycles.
-     - bench case ``starvation``
+     - bench case ``starvation`` (run ``test=limits``)
    * - R-3
      - With no minimum reset length, a one-cycle reset let the channel
        controllers accept a release the slice still presented after they had
@@ -143,7 +143,7 @@ testbench prints them, with the run that holds them.
        cycles. Outputs are at their reset value from the 4th edge at which
        ``rst_n`` is sampled low, so the controllers stay in reset for at
        least 5 cycles after the last release the block could present.
-     - bench case ``short_reset``
+     - bench case ``short_reset`` (run ``test=reset``)
    * - R-4
      - Two writes to one line in one epoch had no stated order, and the
        picker can send them in either order.
@@ -152,4 +152,4 @@ testbench prints them, with the run that holds them.
        one line and also of different initiators, are unordered, and that a
        barrier between them orders them. The reference model accepts either
        order.
-     - bench case ``same_line``
+     - bench case ``same_line`` (run ``test=collide``)
