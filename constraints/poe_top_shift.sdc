@@ -23,8 +23,8 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
-set_load 10 [get_ports {fab_desc_ready fab_ack_valid fab_ack_data* scan_out*}]
-set_load 4 [get_ports {media*_wr_valid media*_wr_data*}]
+# The tester loads every output alike, media ports included.
+set_load 10 [all_outputs]
 
 # Every port, tester budget
 set outside [at_mean_arrival clk]
