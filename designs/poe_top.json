@@ -3,7 +3,6 @@
   "files": [
     "rtl/mem/rf_64x64.sv",
     "rtl/mem/rf_128x64.sv",
-    "rtl/slice/round_robin.sv",
     "rtl/slice/slice_ingress.sv",
     "rtl/slice/entry_state.sv",
     "rtl/slice/dep_matrix.sv",
@@ -17,6 +16,7 @@
     "rtl/top/ingress.sv",
     "rtl/top/steer.sv",
     "rtl/top/epoch_ledger.sv",
+    "rtl/top/round_robin.sv",
     "rtl/top/durable_arbiter.sv",
     "rtl/top/rotating_priority.sv",
     "rtl/top/ack_sequencer.sv",
@@ -61,7 +61,8 @@
       "+test=limits",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=fill"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,5 @@
 rtl/mem/rf_64x64.sv
 rtl/mem/rf_128x64.sv
-rtl/slice/round_robin.sv
 rtl/slice/slice_ingress.sv
 rtl/slice/entry_state.sv
 rtl/slice/dep_matrix.sv
@@ -14,6 +13,7 @@ rtl/top/epoch_tracker.sv
 rtl/top/ingress.sv
 rtl/top/steer.sv
 rtl/top/epoch_ledger.sv
+rtl/top/round_robin.sv
 rtl/top/durable_arbiter.sv
 rtl/top/rotating_priority.sv
 rtl/top/ack_sequencer.sv

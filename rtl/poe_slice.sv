@@ -1,6 +1,6 @@
 // Channel slice of the persist-order unit
 module poe_slice #(
-  parameter int ENTRIES = 256
+  parameter int ENTRIES = 192
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -34,6 +34,11 @@ module poe_slice #(
   output logic [7:0]   scan_out
 );
 
+  // parameter range
+  if (ENTRIES < 192 || ENTRIES > 256 || ENTRIES % 4 != 0) begin : g_entries_check
+    $error("poe_slice: ENTRIES must be a multiple of 4 from 192 to 256");
+  end
+
   // reset input register
   logic reset_n;
 
@@ -44,52 +49,54 @@ module poe_slice #(
   assign scan_out = '0;
 
   // admission
-  logic              sweep_busy;
-  logic [1:0]        lane_valid;
-  logic [1:0]        lane_write;
-  logic [1:0]        lane_close;
-  logic [1:0][5:0]   lane_initiator;
-  logic [1:0][7:0]   lane_entry;
-  logic [1:0][63:0]  lane_payload;
-  logic [1:0]        lane_releasable;
+  logic                    sweep_busy;
+  logic [1:0]              lane_valid;
+  logic [1:0]              lane_write;
+  logic [1:0]              lane_close;
+  logic [1:0][5:0]         lane_initiator;
+  logic [1:0][7:0]         lane_entry;
+  logic [1:0][63:0]        lane_payload;
+  logic [1:0]              lane_releasable;
 
   // entry state
-  logic [255:0]      entry_free;
-  logic [255:0]      entry_blocked;
-  logic [255:0]      entry_inflight;
-  logic [255:0][5:0] entry_initiator;
-  logic [255:0][3:0] entry_epoch;
-  logic [63:0][3:0]  granted_epoch;
-  logic [63:0]       report_now;
-  logic [63:0]       last_write;
-  logic              granted_valid;
-  logic [5:0]        granted_initiator;
-  logic [3:0]        granted_tag;
+  logic [ENTRIES-1:0]      entry_free;
+  logic [ENTRIES-1:0]      entry_blocked;
+  logic [ENTRIES-1:0]      entry_inflight;
+  logic [ENTRIES-1:0][5:0] entry_initiator;
+  logic [ENTRIES-1:0][3:0] entry_epoch;
+  logic [63:0][3:0]        granted_epoch;
+  logic [63:0]             report_now;
+  logic                    last_completion;
+  logic                    granted_valid;
+  logic [5:0]              granted_initiator;
+  logic [3:0]              granted_tag;
 
   // release
-  logic              matrix_read_valid;
-  logic [5:0]        matrix_read_initiator;
-  logic [255:0]      matrix_read_data;
-  logic              clear_valid;
-  logic [5:0]        clear_initiator;
-  logic [7:0]        clear_entry;
-  logic              store_read_valid;
-  logic [7:0]        store_read_entry;
-  logic [63:0]       store_read_data;
-  logic              pick_valid;
-  logic [7:0]        pick_entry;
-  logic              taken_valid;
-  logic [7:0]        taken_entry;
-  logic              load_valid;
-  logic [5:0]        load_initiator;
-  logic [8:0]        load_count;
+  logic                    matrix_read_valid;
+  logic [5:0]              matrix_read_initiator;
+  logic [ENTRIES-1:0]      matrix_read_data;
+  logic                    clear_valid;
+  logic [5:0]              clear_initiator;
+  logic [7:0]              clear_entry;
+  logic                    store_read_valid;
+  logic [7:0]              store_read_entry;
+  logic [63:0]             store_read_data;
+  logic                    pick_valid;
+  logic [7:0]              pick_entry;
+  logic                    taken_valid;
+  logic [7:0]              taken_entry;
+  logic                    load_valid;
+  logic [5:0]              load_initiator;
+  logic [8:0]              load_count;
 
   // completion
-  logic              free_valid;
-  logic [7:0]        free_entry;
-  logic [5:0]        free_initiator;
+  logic                    free_valid;
+  logic [7:0]              free_entry;
+  logic [5:0]              free_initiator;
 
-  slice_ingress u_slice_ingress (
+  slice_ingress #(
+    .ENTRIES (ENTRIES)
+  ) u_slice_ingress (
     .clk            (clk),
     .rst_n          (reset_n),
     .sweep_busy     (sweep_busy),
@@ -98,7 +105,7 @@ module poe_slice #(
     .steer_ready    (steer_ready),
     .entry_free     (entry_free),
     .clear_valid    (clear_valid),
-    .clear_macro    (clear_entry[7:6]),
+    .clear_macro    (clear_entry[1:0]),
     .lane_valid     (lane_valid),
     .lane_write     (lane_write),
     .lane_close     (lane_close),
@@ -141,11 +148,13 @@ module poe_slice #(
     .entry_epoch       (entry_epoch),
     .granted_epoch     (granted_epoch),
     .report_now        (report_now),
-    .last_write        (last_write),
+    .last_completion   (last_completion),
     .free_count        (free_count)
   );
 
-  dep_matrix u_dep_matrix (
+  dep_matrix #(
+    .ENTRIES (ENTRIES)
+  ) u_dep_matrix (
     .clk             (clk),
     .rst_n           (reset_n),
     .sweep_busy      (sweep_busy),
@@ -160,7 +169,9 @@ module poe_slice #(
     .clear_entry     (clear_entry)
   );
 
-  release_picker u_release_picker (
+  release_picker #(
+    .ENTRIES (ENTRIES)
+  ) u_release_picker (
     .clk                   (clk),
     .rst_n                 (reset_n),
     .granted_valid         (granted_valid),
@@ -203,7 +214,9 @@ module poe_slice #(
     .read_data     (store_read_data)
   );
 
-  completion u_completion (
+  completion #(
+    .ENTRIES (ENTRIES)
+  ) u_completion (
     .clk               (clk),
     .rst_n             (reset_n),
     .sweep_busy        (sweep_busy),
@@ -213,7 +226,7 @@ module poe_slice #(
     .entry_initiator   (entry_initiator),
     .granted_epoch     (granted_epoch),
     .report_now        (report_now),
-    .last_write        (last_write),
+    .last_completion   (last_completion),
     .free_valid        (free_valid),
     .free_entry        (free_entry),
     .free_initiator    (free_initiator),

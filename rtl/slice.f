@@ -1,6 +1,5 @@
 rtl/mem/rf_64x64.sv
 rtl/mem/rf_128x64.sv
-rtl/slice/round_robin.sv
 rtl/slice/slice_ingress.sv
 rtl/slice/entry_state.sv
 rtl/slice/dep_matrix.sv

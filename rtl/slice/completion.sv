@@ -3,31 +3,69 @@
 // other completion is dropped with a pulse on error_completion. A completion
 // that empties a closed, held epoch is reported straight away when the output
 // is free, and every other report waits in a pending bit per initiator.
-module completion (
-  input  logic               clk,
-  input  logic               rst_n,
-  input  logic               sweep_busy,
+module completion #(
+  parameter int ENTRIES = 192
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    sweep_busy,
 
-  input  logic               media_cpl_valid,
-  input  logic [7:0]         media_cpl_tag,
+  input  logic                    media_cpl_valid,
+  input  logic [7:0]              media_cpl_tag,
 
-  input  logic [255:0]       entry_inflight,
-  input  logic [255:0][5:0]  entry_initiator,
-  input  logic [63:0][3:0]   granted_epoch,
-  input  logic [63:0]        report_now,
-  input  logic [63:0]        last_write,
+  input  logic [ENTRIES-1:0]      entry_inflight,
+  input  logic [ENTRIES-1:0][5:0] entry_initiator,
+  input  logic [63:0][3:0]        granted_epoch,
+  input  logic [63:0]             report_now,
+  input  logic                    last_completion,
 
-  output logic               free_valid,
-  output logic [7:0]         free_entry,
-  output logic [5:0]         free_initiator,
+  output logic                    free_valid,
+  output logic [7:0]              free_entry,
+  output logic [5:0]              free_initiator,
 
-  output logic               error_completion,
+  output logic                    error_completion,
 
-  output logic               durable_valid,
-  output logic [5:0]         durable_initiator,
-  output logic [3:0]         durable_epoch,
-  input  logic               durable_ready
+  output logic                    durable_valid,
+  output logic [5:0]              durable_initiator,
+  output logic [3:0]              durable_epoch,
+  input  logic                    durable_ready
 );
+
+  function automatic logic [2:0] first_of_eight(logic [7:0] value);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (value[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  function automatic logic [63:0] one_hot(logic [5:0] index);
+    logic [7:0]  high;
+    logic [7:0]  low;
+    logic [63:0] decoded;
+    high = 8'd1 << index[5:3];
+    low  = 8'd1 << index[2:0];
+    for (int i = 0; i < 64; i++) begin
+      decoded[i] = high[i / 8] & low[i % 8];
+    end
+    return decoded;
+  endfunction
+
+  // find-first-set in eight groups of eight
+  function automatic logic [5:0] first_of_64(logic [63:0] value);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_index;
+    logic [2:0]      group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g]   = |value[8 * g +: 8];
+      group_index[g] = first_of_eight(value[8 * g +: 8]);
+    end
+    group = first_of_eight(group_any);
+    return {group, group_index[group]};
+  endfunction
 
   // completion input register
   logic       completion_valid;
@@ -42,10 +80,15 @@ module completion (
     completion_tag <= media_cpl_tag;
   end
 
-  // lookup
-  logic accepted;
-  assign accepted       = completion_valid && !sweep_busy;
-  assign free_valid     = accepted && entry_inflight[completion_tag];
+  // lookup, a tag past the last entry is never in flight
+  logic         accepted;
+  logic [255:0] inflight_padded;
+  logic         in_flight;
+
+  assign accepted        = completion_valid && !sweep_busy;
+  assign inflight_padded = 256'(entry_inflight);
+  assign in_flight       = inflight_padded[completion_tag];
+  assign free_valid     = accepted && in_flight;
   assign free_entry     = completion_tag;
   assign free_initiator = entry_initiator[completion_tag];
 
@@ -53,7 +96,7 @@ module completion (
     if (!rst_n) begin
       error_completion <= 1'b0;
     end else begin
-      error_completion <= accepted && !entry_inflight[completion_tag];
+      error_completion <= accepted && !in_flight;
     end
   end
 
@@ -66,30 +109,40 @@ module completion (
   logic        take_pending;
   logic        take_direct;
 
-  assign direct       = free_valid && last_write[free_initiator];
+  assign direct       = last_completion;
   assign output_free  = !durable_valid || durable_ready;
   assign take_pending = output_free && pending_valid;
   assign take_direct  = output_free && !pending_valid && direct;
 
-  round_robin #(
-    .WIDTH (64),
-    .INDEX (6)
-  ) u_pending_arbiter (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .request    (pending),
-    .advance    (take_pending),
-    .pick_valid (pending_valid),
-    .pick_index (pending_initiator)
-  );
+  // The pending report is picked a cycle ahead in round-robin order and
+  // stays pending until it is taken.
+  logic [63:0] pick_search;
+  logic [63:0] pick_after;
+  logic [5:0]  pick_next;
+
+  assign pick_search = pending & ~({64{pending_valid}} & one_hot(pending_initiator));
+  assign pick_after  = pick_search & ({64{1'b1}} << (7'(pending_initiator) + 7'd1));
+  assign pick_next   = (|pick_after) ? first_of_64(pick_after) : first_of_64(pick_search);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pending_valid     <= 1'b0;
+      pending_initiator <= '0;
+    end else if (take_pending || !pending_valid) begin
+      pending_valid <= |pick_search;
+      if (|pick_search) begin
+        pending_initiator <= pick_next;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= '0;
     end else begin
-      pending <= (pending & ~(64'(take_pending) << pending_initiator))
+      pending <= (pending & ~({64{take_pending}} & one_hot(pending_initiator)))
                  | report_now
-                 | (64'(direct && !take_direct) << free_initiator);
+                 | ({64{direct && !take_direct}} & one_hot(free_initiator));
     end
   end
 
@@ -101,13 +154,14 @@ module completion (
     end
   end
 
+  // A pending report goes first, so the choice does not wait for durable_ready.
+  logic [5:0] report_initiator;
+  assign report_initiator = pending_valid ? pending_initiator : free_initiator;
+
   always_ff @(posedge clk) begin
-    if (take_pending) begin
-      durable_initiator <= pending_initiator;
-      durable_epoch     <= granted_epoch[pending_initiator];
-    end else if (take_direct) begin
-      durable_initiator <= free_initiator;
-      durable_epoch     <= granted_epoch[free_initiator];
+    if (take_pending || take_direct) begin
+      durable_initiator <= report_initiator;
+      durable_epoch     <= granted_epoch[report_initiator];
     end
   end
 

@@ -1,24 +1,31 @@
-// Dependency matrix: one 256-bit row per initiator over four 64x64 register
-// files, macro = entry bits 7:6, bit = entry bits 5:0. Bits are set at
-// admission and cleared at release by masked writes. After reset every row is
-// swept to zero, one row a cycle in all four macros.
-module dep_matrix (
-  input  logic              clk,
-  input  logic              rst_n,
-  output logic              sweep_busy,
+// Dependency matrix: one row per initiator over four 64x64 register files,
+// with entry e in macro e[1:0] at bit e[7:2], so every macro holds a quarter
+// of the entries. Bits are set at admission and cleared at release by masked
+// writes. After reset every row is swept to zero, one row a cycle in all four
+// macros. Row bits above ENTRIES/4 are never written and are dropped at the
+// read, since their contents stay unknown.
+module dep_matrix #(
+  parameter int ENTRIES = 192
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  output logic               sweep_busy,
 
-  input  logic              read_valid,
-  input  logic [5:0]        read_initiator,
-  output logic [255:0]      read_data,
+  input  logic               read_valid,
+  input  logic [5:0]         read_initiator,
+  output logic [ENTRIES-1:0] read_data,
 
-  input  logic [1:0]        set_valid,
-  input  logic [1:0][5:0]   set_initiator,
-  input  logic [1:0][7:0]   set_entry,
+  input  logic [1:0]         set_valid,
+  input  logic [1:0][5:0]    set_initiator,
+  input  logic [1:0][7:0]    set_entry,
 
-  input  logic              clear_valid,
-  input  logic [5:0]        clear_initiator,
-  input  logic [7:0]        clear_entry
+  input  logic               clear_valid,
+  input  logic [5:0]         clear_initiator,
+  input  logic [7:0]         clear_entry
 );
+
+  localparam int          MEMBERS  = ENTRIES / 4;
+  localparam logic [63:0] ROW_USED = {64{1'b1}} >> (64 - MEMBERS);
 
   // post-reset sweep
   logic [5:0] sweep_row;
@@ -43,12 +50,12 @@ module dep_matrix (
     logic [7:0] high;
     logic [7:0] low;
 
-    assign position = (k == 2) ? clear_entry[5:0] : set_entry[k][5:0];
+    assign position = (k == 2) ? clear_entry[7:2] : set_entry[k][7:2];
     assign high     = 8'd1 << position[5:3];
     assign low      = 8'd1 << position[2:0];
 
     for (genvar b = 0; b < 64; b++) begin : g_position
-      assign bit_select[k][b] = high[b / 8] & low[b % 8];
+      assign bit_select[k][b] = high[b / 8] & low[b % 8] & ROW_USED[b];
     end
   end
 
@@ -57,36 +64,25 @@ module dep_matrix (
   logic [3:0][5:0]  write_address;
   logic [3:0][63:0] write_data;
   logic [3:0][63:0] write_mask;
+  logic [3:0][63:0] macro_data;
 
   for (genvar m = 0; m < 4; m++) begin : g_port
     logic set0;
     logic set1;
     logic clear;
 
-    assign set0  = set_valid[0] && set_entry[0][7:6] == 2'(m);
-    assign set1  = set_valid[1] && set_entry[1][7:6] == 2'(m);
-    assign clear = clear_valid && clear_entry[7:6] == 2'(m);
+    assign set0  = set_valid[0] && set_entry[0][1:0] == 2'(m);
+    assign set1  = set_valid[1] && set_entry[1][1:0] == 2'(m);
+    assign clear = clear_valid && clear_entry[1:0] == 2'(m);
 
-    always_comb begin
-      write_enable[m]  = sweep_busy | set0 | set1 | clear;
-      write_data[m]    = '0;
-      write_mask[m]    = '1;
-      write_address[m] = sweep_row;
-      if (sweep_busy) begin
-        write_address[m] = sweep_row;
-      end else if (clear) begin
-        write_address[m] = clear_initiator;
-        write_mask[m]    = bit_select[2];
-      end else if (set0) begin
-        write_address[m] = set_initiator[0];
-        write_data[m]    = '1;
-        write_mask[m]    = bit_select[0];
-      end else if (set1) begin
-        write_address[m] = set_initiator[1];
-        write_data[m]    = '1;
-        write_mask[m]    = bit_select[1];
-      end
-    end
+    // The four sources never meet in one macro (see below), so the port is
+    // an AND-OR of them, which keeps the late admission signals shallow.
+    assign write_enable[m]  = sweep_busy | set0 | set1 | clear;
+    assign write_data[m]    = {64{set0 | set1}};
+    assign write_mask[m]    = ({64{sweep_busy}} & ROW_USED) | ({64{clear}} & bit_select[2])
+                              | ({64{set0}} & bit_select[0]) | ({64{set1}} & bit_select[1]);
+    assign write_address[m] = ({6{sweep_busy}} & sweep_row) | ({6{clear}} & clear_initiator)
+                              | ({6{set0}} & set_initiator[0]) | ({6{set1}} & set_initiator[1]);
 
     // The allocator keeps both admissions out of each other's macro and out
     // of the macro being cleared, so a second write would be lost here.
@@ -96,6 +92,10 @@ module dep_matrix (
           else $error("dep_matrix: more than one write to macro %0d", m);
       end
     end
+
+    for (genvar k = 0; k < MEMBERS; k++) begin : g_read
+      assign read_data[4 * k + m] = macro_data[m][k];
+    end
   end
 
   // macros
@@ -103,7 +103,7 @@ module dep_matrix (
     .clk           (clk),
     .read_enable   (read_valid),
     .read_address  (read_initiator),
-    .read_data     (read_data[63:0]),
+    .read_data     (macro_data[0]),
     .write_enable  (write_enable[0]),
     .write_address (write_address[0]),
     .write_data    (write_data[0]),
@@ -114,7 +114,7 @@ module dep_matrix (
     .clk           (clk),
     .read_enable   (read_valid),
     .read_address  (read_initiator),
-    .read_data     (read_data[127:64]),
+    .read_data     (macro_data[1]),
     .write_enable  (write_enable[1]),
     .write_address (write_address[1]),
     .write_data    (write_data[1]),
@@ -125,7 +125,7 @@ module dep_matrix (
     .clk           (clk),
     .read_enable   (read_valid),
     .read_address  (read_initiator),
-    .read_data     (read_data[191:128]),
+    .read_data     (macro_data[2]),
     .write_enable  (write_enable[2]),
     .write_address (write_address[2]),
     .write_data    (write_data[2]),
@@ -136,7 +136,7 @@ module dep_matrix (
     .clk           (clk),
     .read_enable   (read_valid),
     .read_address  (read_initiator),
-    .read_data     (read_data[255:192]),
+    .read_data     (macro_data[3]),
     .write_enable  (write_enable[3]),
     .write_address (write_address[3]),
     .write_data    (write_data[3]),

@@ -1,50 +1,53 @@
 // Entry and epoch state of the slice. Each entry keeps its state (free,
 // blocked, picked, in flight), initiator and 4-bit epoch in flops. Each
-// initiator keeps its open and granted epoch as 5-bit numbers, the count of
-// its granted epoch's writes not yet durable and a held flag. The count is
-// loaded at grant from the popcount of the epoch-masked row, then follows
-// admissions of the granted epoch and completions.
+// initiator keeps its granted epoch tag, the distance from there to its open
+// epoch (5 bits, modulo 32), the count of its granted epoch's writes not yet
+// durable and a held flag. The count is loaded at grant from the popcount of
+// the epoch-masked row, then follows admissions of the granted epoch and
+// completions. Those two settle late in the cycle, so they are registered
+// and land in the count register a cycle later. The count of the current
+// cycle is the register plus the registered events.
 module entry_state #(
-  parameter int ENTRIES = 256
+  parameter int ENTRIES = 192
 ) (
-  input  logic                clk,
-  input  logic                rst_n,
+  input  logic                    clk,
+  input  logic                    rst_n,
 
-  input  logic                grant_valid,
-  input  logic [5:0]          grant_initiator,
-  input  logic [3:0]          grant_epoch,
-  output logic                granted_valid,
-  output logic [5:0]          granted_initiator,
-  output logic [3:0]          granted_tag,
+  input  logic                    grant_valid,
+  input  logic [5:0]              grant_initiator,
+  input  logic [3:0]              grant_epoch,
+  output logic                    granted_valid,
+  output logic [5:0]              granted_initiator,
+  output logic [3:0]              granted_tag,
 
-  input  logic [1:0]          lane_valid,
-  input  logic [1:0]          lane_write,
-  input  logic [1:0]          lane_close,
-  input  logic [1:0][5:0]     lane_initiator,
-  input  logic [1:0][7:0]     lane_entry,
-  output logic [1:0]          lane_releasable,
+  input  logic [1:0]              lane_valid,
+  input  logic [1:0]              lane_write,
+  input  logic [1:0]              lane_close,
+  input  logic [1:0][5:0]         lane_initiator,
+  input  logic [1:0][7:0]         lane_entry,
+  output logic [1:0]              lane_releasable,
 
-  input  logic                pick_valid,
-  input  logic [7:0]          pick_entry,
-  input  logic                taken_valid,
-  input  logic [7:0]          taken_entry,
-  input  logic                load_valid,
-  input  logic [5:0]          load_initiator,
-  input  logic [8:0]          load_count,
+  input  logic                    pick_valid,
+  input  logic [7:0]              pick_entry,
+  input  logic                    taken_valid,
+  input  logic [7:0]              taken_entry,
+  input  logic                    load_valid,
+  input  logic [5:0]              load_initiator,
+  input  logic [8:0]              load_count,
 
-  input  logic                free_valid,
-  input  logic [7:0]          free_entry,
-  input  logic [5:0]          free_initiator,
+  input  logic                    free_valid,
+  input  logic [7:0]              free_entry,
+  input  logic [5:0]              free_initiator,
 
-  output logic [255:0]        entry_free,
-  output logic [255:0]        entry_blocked,
-  output logic [255:0]        entry_inflight,
-  output logic [255:0][5:0]   entry_initiator,
-  output logic [255:0][3:0]   entry_epoch,
-  output logic [63:0][3:0]    granted_epoch,
-  output logic [63:0]         report_now,
-  output logic [63:0]         last_write,
-  output logic [8:0]          free_count
+  output logic [ENTRIES-1:0]      entry_free,
+  output logic [ENTRIES-1:0]      entry_blocked,
+  output logic [ENTRIES-1:0]      entry_inflight,
+  output logic [ENTRIES-1:0][5:0] entry_initiator,
+  output logic [ENTRIES-1:0][3:0] entry_epoch,
+  output logic [63:0][3:0]        granted_epoch,
+  output logic [63:0]             report_now,
+  output logic                    last_completion,
+  output logic [8:0]              free_count
 );
 
   // one-hot decoders
@@ -105,14 +108,47 @@ module entry_state #(
     granted_tag       <= grant_epoch;
   end
 
-  // per initiator
-  logic [63:0][4:0] open;
-  logic [63:0][4:0] granted;
+  // per initiator, with the open epoch kept as its distance from the granted one
+  logic [63:0][3:0] granted;
+  logic [63:0][4:0] distance;
   logic [63:0][8:0] count;
   logic [63:0]      held;
   logic [63:0]      increment0;
   logic [63:0]      increment1;
-  logic [8:0]       loaded_count;
+  logic [63:0]      open_granted;
+  logic [63:0]      next_granted;
+  logic [63:0]      last_ready;
+  logic [63:0]      last_write;
+  logic [63:0][1:0] added;
+  logic [63:0]      removed;
+  logic [63:0][8:0] count_now;
+
+  logic [8:0] load_base;
+
+  // count events of the last cycle
+  logic [1:0]      added_valid;
+  logic [1:0][5:0] added_initiator;
+  logic            removed_valid;
+  logic [5:0]      removed_initiator;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      added_valid   <= '0;
+      removed_valid <= 1'b0;
+    end else begin
+      added_valid   <= lane_releasable;
+      removed_valid <= free_valid;
+    end
+    added_initiator   <= lane_initiator;
+    removed_initiator <= free_initiator;
+  end
+
+  logic [1:0][63:0] added_select;
+  logic [63:0]      removed_select;
+
+  assign added_select[0] = decode_initiator(added_valid[0], added_initiator[0]);
+  assign added_select[1] = decode_initiator(added_valid[1], added_initiator[1]);
+  assign removed_select  = decode_initiator(removed_valid, removed_initiator);
 
   logic same_initiator;
   assign same_initiator = lane_valid[0] && lane_close[0] && lane_initiator[0] == lane_initiator[1];
@@ -121,10 +157,7 @@ module entry_state #(
     logic       grant_hit;
     logic       lane0_hit;
     logic       lane1_hit;
-    logic       open_granted;
-    logic       next_granted;
     logic [1:0] closes;
-    logic [4:0] distance;
     logic       closed;
     logic       completion_hit;
     logic       load_hit;
@@ -137,37 +170,37 @@ module entry_state #(
     // A write joins the granted epoch's count if its epoch is granted by now,
     // counting a grant of this cycle. The epoch of lane 1 is one past the
     // open epoch when lane 0 closed it.
-    assign distance      = open[i] - granted[i];
-    assign open_granted  = grant_hit ? distance == 5'd1 : distance == 5'd0;
-    assign next_granted  = grant_hit ? distance == 5'd0 : distance == 5'd31;
-    assign increment0[i] = lane0_hit && lane_write[0] && open_granted;
-    assign increment1[i] = lane1_hit && lane_write[1] && (same_initiator ? next_granted : open_granted);
+    assign open_granted[i] = grant_hit ? distance[i] == 5'd1 : distance[i] == 5'd0;
+    assign next_granted[i] = grant_hit ? distance[i] == 5'd0 : distance[i] == 5'd31;
+    assign increment0[i]   = lane0_hit && lane_write[0] && open_granted[i];
+    assign increment1[i]   = lane1_hit && lane_write[1] && (same_initiator ? next_granted[i] : open_granted[i]);
 
     assign closes   = 2'(lane0_hit && lane_close[0]) + 2'(lane1_hit && lane_close[1]);
-    assign closed   = distance != 5'd0 && distance <= 5'd16;
+    assign closed   = distance[i] != 5'd0 && distance[i] <= 5'd16;
 
     assign completion_hit = completion_select[i];
     assign load_hit       = load_select[i];
-    assign step           = 3'(increment0[i]) + 3'(increment1[i]) - 3'(completion_hit);
 
-    assign report_now[i]    = held[i] && closed && count[i] == 9'd0;
-    assign last_write[i]    = held[i] && closed && count[i] == 9'd1 && !increment0[i] && !increment1[i] && !load_hit;
-    assign granted_epoch[i] = granted[i][3:0];
+    assign added[i]     = 2'(added_select[0][i]) + 2'(added_select[1][i]);
+    assign removed[i]   = removed_select[i];
+    assign step         = 3'(added[i]) - 3'(removed[i]);
+    assign count_now[i] = count[i] + 9'(signed'(step));
+
+    assign report_now[i]    = held[i] && closed && count_now[i] == 9'd0;
+    assign last_ready[i]    = held[i] && closed && count_now[i] == 9'd1;
+    assign last_write[i]    = last_ready[i] && !increment0[i] && !increment1[i] && !load_hit;
+    assign granted_epoch[i] = granted[i];
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        open[i]    <= '0;
-        granted[i] <= '0;
-        count[i]   <= '0;
-        held[i]    <= 1'b0;
+        granted[i]  <= '0;
+        distance[i] <= '0;
+        count[i]    <= '0;
+        held[i]     <= 1'b0;
       end else begin
-        open[i]    <= open[i] + 5'(closes);
-        granted[i] <= granted[i] + 5'(grant_hit);
-        if (load_hit) begin
-          count[i] <= loaded_count;
-        end else begin
-          count[i] <= count[i] + 9'(signed'(step));
-        end
+        granted[i]  <= granted[i] + 4'(grant_hit);
+        distance[i] <= distance[i] + 5'(closes) - 5'(grant_hit);
+        count[i]    <= load_hit ? load_base : count_now[i];
         if (grant_hit) begin
           held[i] <= increment0[i] | increment1[i];
         end else begin
@@ -180,10 +213,10 @@ module entry_state #(
     // The top grants epochs in order, and only once the previous one is durable.
     always @(posedge clk) begin
       if (rst_n && grant_hit) begin
-        assert (granted_tag == granted[i][3:0] + 4'd1)
+        assert (granted_tag == granted[i] + 4'd1)
           else $error("entry_state: grant of tag %0d out of order for initiator %0d", granted_tag, i);
-        assert (count[i] == 9'd0)
-          else $error("entry_state: grant for initiator %0d with %0d writes outstanding", i, count[i]);
+        assert (count_now[i] == 9'd0)
+          else $error("entry_state: grant for initiator %0d with %0d writes outstanding", i, count_now[i]);
       end
     end
   end
@@ -191,7 +224,7 @@ module entry_state #(
   // The grant count arrives for one initiator at a time, so one adder
   // serves all of them. None of that epoch's writes is released yet, so no
   // completion can meet it.
-  assign loaded_count = load_count + count[load_initiator] + 9'(increment0[load_initiator]) + 9'(increment1[load_initiator]);
+  assign load_base = load_count + count[load_initiator] + 9'(added[load_initiator]) - 9'(removed[load_initiator]);
 
   always @(posedge clk) begin
     if (rst_n && load_valid) begin
@@ -200,13 +233,28 @@ module entry_state #(
     end
   end
 
-  assign lane_releasable[0] = |increment0;
-  assign lane_releasable[1] = |increment1;
+  // equal to |increment0 and |increment1, taken from the lane's own initiator to keep the path short
+  assign lane_releasable[0] = lane_write[0] && open_granted[lane_initiator[0]];
+  assign lane_releasable[1] = lane_write[1] && (same_initiator ? next_granted[lane_initiator[1]] : open_granted[lane_initiator[1]]);
+
+  // A completion that empties its initiator's closed epoch is reported
+  // straight away. The lookup settles late, so the admissions of the cycle
+  // are matched by initiator rather than through last_write.
+  assign last_completion = free_valid && last_ready[free_initiator]
+                           && !(lane_releasable[0] && lane_initiator[0] == free_initiator)
+                           && !(lane_releasable[1] && lane_initiator[1] == free_initiator)
+                           && !(load_valid && load_initiator == free_initiator);
 
   // epoch of each admitted write
-  logic [1:0][3:0] lane_epoch;
-  assign lane_epoch[0] = open[lane_initiator[0]][3:0];
-  assign lane_epoch[1] = open[lane_initiator[1]][3:0] + 4'(same_initiator);
+  logic [63:0][3:0] open_epoch;
+  logic [1:0][3:0]  lane_epoch;
+
+  for (genvar i = 0; i < 64; i++) begin : g_open
+    assign open_epoch[i] = granted[i] + distance[i][3:0];
+  end
+
+  assign lane_epoch[0] = open_epoch[lane_initiator[0]];
+  assign lane_epoch[1] = open_epoch[lane_initiator[1]] + 4'(same_initiator);
 
   // Two writes of one cycle are in different banks, so each entry takes its
   // initiator and epoch from its bank's lane.
@@ -221,71 +269,68 @@ module entry_state #(
   end
 
   // per entry
-  for (genvar e = 0; e < 256; e++) begin : g_entry
-    if (e < ENTRIES) begin : g_present
-      logic       waiting;
-      logic       released;
-      logic [5:0] initiator;
-      logic [3:0] epoch;
-      logic       allocate0;
-      logic       allocate1;
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic       waiting;
+    logic       released;
+    logic [5:0] initiator;
+    logic [3:0] epoch;
+    logic       allocate0;
+    logic       allocate1;
 
-      assign allocate0 = allocate0_select[e];
-      assign allocate1 = allocate1_select[e];
+    assign allocate0 = allocate0_select[e];
+    assign allocate1 = allocate1_select[e];
 
-      // {released, waiting}: free 00, blocked 01, picked 11, in flight 10
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          waiting <= 1'b0;
-        end else if (allocate0 || allocate1) begin
-          waiting <= 1'b1;
-        end else if (taken_select[e]) begin
-          waiting <= 1'b0;
-        end
+    // {released, waiting}: free 00, blocked 01, picked 11, in flight 10
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        waiting <= 1'b0;
+      end else if (allocate0 || allocate1) begin
+        waiting <= 1'b1;
+      end else if (taken_select[e]) begin
+        waiting <= 1'b0;
       end
-
-      always_ff @(posedge clk) begin
-        if (!rst_n) begin
-          released <= 1'b0;
-        end else if (pick_select[e]) begin
-          released <= 1'b1;
-        end else if (free_select[e]) begin
-          released <= 1'b0;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (allocate0 || allocate1) begin
-          initiator <= bank_initiator[e % 2];
-          epoch     <= bank_epoch[e % 2];
-        end
-      end
-
-      assign entry_free[e]     = !waiting && !released;
-      assign entry_blocked[e]  = waiting && !released;
-      assign entry_inflight[e] = !waiting && released;
-      assign entry_initiator[e] = initiator;
-      assign entry_epoch[e]     = epoch;
-    end else begin : g_absent
-      assign entry_free[e]      = 1'b0;
-      assign entry_blocked[e]   = 1'b0;
-      assign entry_inflight[e]  = 1'b0;
-      assign entry_initiator[e] = '0;
-      assign entry_epoch[e]     = '0;
     end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        released <= 1'b0;
+      end else if (pick_select[e]) begin
+        released <= 1'b1;
+      end else if (free_select[e]) begin
+        released <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate0 || allocate1) begin
+        initiator <= bank_initiator[e % 2];
+        epoch     <= bank_epoch[e % 2];
+      end
+    end
+
+    // every transition starts from the state it expects
+    always @(posedge clk) begin
+      if (rst_n) begin
+        assert (!((allocate0 || allocate1) && (waiting || released)) && !(pick_select[e] && !(waiting && !released))
+                && !(taken_select[e] && !(waiting && released)))
+          else $error("entry_state: entry %0d allocated, picked or taken from the wrong state", e);
+      end
+    end
+
+    assign entry_free[e]     = !waiting && !released;
+    assign entry_blocked[e]  = waiting && !released;
+    assign entry_inflight[e] = !waiting && released;
+    assign entry_initiator[e] = initiator;
+    assign entry_epoch[e]     = epoch;
   end
 
-  // every transition starts from the state it expects
+  // every allocation names an entry of the slice
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (!lane_write[0] || entry_free[lane_entry[0]])
-        else $error("entry_state: entry %0d allocated while in use", lane_entry[0]);
-      assert (!lane_write[1] || entry_free[lane_entry[1]])
-        else $error("entry_state: entry %0d allocated while in use", lane_entry[1]);
-      assert (!pick_valid || entry_blocked[pick_entry])
-        else $error("entry_state: entry %0d picked while not blocked", pick_entry);
-      assert (!taken_valid || !(entry_free[taken_entry] || entry_blocked[taken_entry] || entry_inflight[taken_entry]))
-        else $error("entry_state: entry %0d taken while not picked", taken_entry);
+      assert (!lane_write[0] || 9'(lane_entry[0]) < 9'(ENTRIES))
+        else $error("entry_state: lane 0 allocated entry %0d", lane_entry[0]);
+      assert (!lane_write[1] || 9'(lane_entry[1]) < 9'(ENTRIES))
+        else $error("entry_state: lane 1 allocated entry %0d", lane_entry[1]);
     end
   end
 

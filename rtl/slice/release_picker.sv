@@ -4,43 +4,45 @@
 // registers, and the oldest row gives one entry a cycle by find-first-set.
 // A write admitted to an initiator whose row is held sets the row's requeue
 // flag instead of joining it, so a streaming initiator cannot starve others.
-module release_picker (
-  input  logic               clk,
-  input  logic               rst_n,
+module release_picker #(
+  parameter int ENTRIES = 192
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
 
-  input  logic               granted_valid,
-  input  logic [5:0]         granted_initiator,
-  input  logic [3:0]         granted_tag,
+  input  logic                    granted_valid,
+  input  logic [5:0]              granted_initiator,
+  input  logic [3:0]              granted_tag,
 
-  input  logic [1:0]         lane_releasable,
-  input  logic [1:0][5:0]    lane_initiator,
+  input  logic [1:0]              lane_releasable,
+  input  logic [1:0][5:0]         lane_initiator,
 
-  input  logic [255:0]       entry_blocked,
-  input  logic [255:0][3:0]  entry_epoch,
-  input  logic [63:0][3:0]   granted_epoch,
+  input  logic [ENTRIES-1:0]      entry_blocked,
+  input  logic [ENTRIES-1:0][3:0] entry_epoch,
+  input  logic [63:0][3:0]        granted_epoch,
 
-  output logic               matrix_read_valid,
-  output logic [5:0]         matrix_read_initiator,
-  input  logic [255:0]       matrix_read_data,
-  output logic               clear_valid,
-  output logic [5:0]         clear_initiator,
-  output logic [7:0]         clear_entry,
+  output logic                    matrix_read_valid,
+  output logic [5:0]              matrix_read_initiator,
+  input  logic [ENTRIES-1:0]      matrix_read_data,
+  output logic                    clear_valid,
+  output logic [5:0]              clear_initiator,
+  output logic [7:0]              clear_entry,
 
-  output logic               store_read_valid,
-  output logic [7:0]         store_read_entry,
-  input  logic [63:0]        store_read_data,
+  output logic                    store_read_valid,
+  output logic [7:0]              store_read_entry,
+  input  logic [63:0]             store_read_data,
 
-  output logic               pick_valid,
-  output logic [7:0]         pick_entry,
-  output logic               taken_valid,
-  output logic [7:0]         taken_entry,
-  output logic               load_valid,
-  output logic [5:0]         load_initiator,
-  output logic [8:0]         load_count,
+  output logic                    pick_valid,
+  output logic [7:0]              pick_entry,
+  output logic                    taken_valid,
+  output logic [7:0]              taken_entry,
+  output logic                    load_valid,
+  output logic [5:0]              load_initiator,
+  output logic [8:0]              load_count,
 
-  output logic               media_wr_valid,
-  output logic [71:0]        media_wr_data,
-  input  logic               media_wr_ready
+  output logic                    media_wr_valid,
+  output logic [71:0]             media_wr_data,
+  input  logic                    media_wr_ready
 );
 
   localparam logic [1:0] FREE     = 2'd0;
@@ -69,11 +71,35 @@ module release_picker (
     return index;
   endfunction
 
+  function automatic logic [2:0] first_of_eight(logic [7:0] value);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (value[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
+
+  // find-first-set in eight groups of eight
+  function automatic logic [5:0] first_of_64(logic [63:0] value);
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_index;
+    logic [2:0]      group;
+    for (int g = 0; g < 8; g++) begin
+      group_any[g]   = |value[8 * g +: 8];
+      group_index[g] = first_of_eight(value[8 * g +: 8]);
+    end
+    group = first_of_eight(group_any);
+    return {group, group_index[group]};
+  endfunction
+
   // row registers
   logic [2:0][1:0]   slot_state;
   logic [2:0][5:0]   slot_initiator;
   logic [2:0]        slot_requeue;
-  logic [2:0][255:0] slot_row;
+  logic [2:0][ENTRIES-1:0] slot_row;
   logic [1:0]        head;
   logic [1:0]        tail;
   logic [2:0]        slot_busy;
@@ -91,17 +117,27 @@ module release_picker (
   logic [5:0]  queue_initiator;
   logic        queue_issue;
 
-  round_robin #(
-    .WIDTH (64),
-    .INDEX (6)
-  ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .request    (queued),
-    .advance    (queue_issue),
-    .pick_valid (queue_valid),
-    .pick_index (queue_initiator)
-  );
+  // The next queued initiator is picked a cycle ahead in round-robin order
+  // and stays queued until its row read issues.
+  logic [63:0] pick_search;
+  logic [63:0] pick_after;
+  logic [5:0]  pick_next;
+
+  assign pick_search = queued & ~(queue_valid ? 64'd1 << queue_initiator : 64'd0);
+  assign pick_after  = pick_search & ({64{1'b1}} << (7'(queue_initiator) + 7'd1));
+  assign pick_next   = (|pick_after) ? first_of_64(pick_after) : first_of_64(pick_search);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_valid     <= 1'b0;
+      queue_initiator <= '0;
+    end else if (queue_issue || !queue_valid) begin
+      queue_valid <= |pick_search;
+      if (|pick_search) begin
+        queue_initiator <= pick_next;
+      end
+    end
+  end
 
   // row read issue, a grant first
   logic [2:0] grant_slot;
@@ -132,7 +168,7 @@ module release_picker (
   logic [1:0]   read_slot;
   logic [5:0]   read_initiator;
   logic [3:0]   read_epoch;
-  logic [255:0] masked_row;
+  logic [ENTRIES-1:0] masked_row;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -147,7 +183,7 @@ module release_picker (
     read_epoch     <= issue_epoch;
   end
 
-  for (genvar e = 0; e < 256; e++) begin : g_mask
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_mask
     assign masked_row[e] = matrix_read_data[e] && entry_blocked[e] && entry_epoch[e] == read_epoch;
   end
 
@@ -158,6 +194,9 @@ module release_picker (
   logic [15:0][4:0] count_part;
   logic            load_loaded;
   logic [8:0]      load_count_sum;
+  logic [255:0]    masked_padded;
+
+  assign masked_padded = 256'(masked_row);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,7 +209,7 @@ module release_picker (
     count_initiator <= read_initiator;
     count_loaded    <= read_load;
     for (int j = 0; j < 16; j++) begin
-      count_part[j] <= 5'($countones(masked_row[16 * j +: 16]));
+      count_part[j] <= 5'($countones(masked_padded[16 * j +: 16]));
     end
     load_initiator <= count_initiator;
     load_loaded    <= count_loaded;
@@ -198,22 +237,26 @@ module release_picker (
   assign mark_valid[2]     = load_valid && load_count != 9'd0 && !load_loaded;
   assign mark_initiator[2] = load_initiator;
 
+  for (genvar x = 0; x < 3; x++) begin : g_mark
+    for (genvar s = 0; s < 3; s++) begin : g_slot
+      assign mark_slot[x][s] = mark_valid[x] && slot_busy[s] && slot_initiator[s] == mark_initiator[x];
+    end
+    assign mark_new[x] = mark_valid[x] && issue_load && issue_initiator == mark_initiator[x];
+  end
+
   always_comb begin
     mark_queue = '0;
     for (int x = 0; x < 3; x++) begin
-      for (int s = 0; s < 3; s++) begin
-        mark_slot[x][s] = mark_valid[x] && slot_busy[s] && slot_initiator[s] == mark_initiator[x];
-      end
-      mark_new[x] = mark_valid[x] && issue_load && issue_initiator == mark_initiator[x];
       if (mark_valid[x] && !(|mark_slot[x]) && !mark_new[x]) begin
-        mark_queue[mark_initiator[x]] = 1'b1;
+        mark_queue = mark_queue | (64'd1 << mark_initiator[x]);
       end
     end
   end
 
   // find-first-set over the oldest row: 32 chunks of 8 in 4 groups
   logic               head_loaded;
-  logic [255:0]       row;
+  logic [ENTRIES-1:0] row;
+  logic [255:0]       padded;
   logic [31:0]        chunk_any;
   logic [31:0]        chunk_multi;
   logic [31:0][7:0]   chunk_first;
@@ -225,15 +268,16 @@ module release_picker (
   logic               row_any;
   logic               row_multi;
   logic [31:0]        chunk_select;
-  logic [255:0]       pick_onehot;
+  logic [ENTRIES-1:0] pick_onehot;
   logic [7:0]         pick_index;
 
   assign head_loaded = slot_state[head] == LOADED;
   assign row         = slot_row[head];
+  assign padded      = 256'(row);
 
   for (genvar c = 0; c < 32; c++) begin : g_chunk
     logic [7:0] bits;
-    assign bits           = row[8 * c +: 8];
+    assign bits           = padded[8 * c +: 8];
     assign chunk_any[c]   = |bits;
     assign chunk_first[c] = bits & (~bits + 8'd1);
     assign chunk_multi[c] = |(bits & ~chunk_first[c]);
@@ -253,8 +297,11 @@ module release_picker (
   assign row_multi = |group_multi || |(group_any & ~top_first);
 
   for (genvar c = 0; c < 32; c++) begin : g_select
-    assign chunk_select[c]          = top_first[c / 8] && group_first[c / 8][c % 8];
-    assign pick_onehot[8 * c +: 8]  = chunk_select[c] ? chunk_first[c] : 8'd0;
+    assign chunk_select[c] = top_first[c / 8] && group_first[c / 8][c % 8];
+  end
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_picked
+    assign pick_onehot[e] = chunk_select[e / 8] && chunk_first[e / 8][e % 8];
   end
 
   always_comb begin

@@ -1,11 +1,12 @@
 // Steer lanes into entries. Lanes are registered at the pins and queued in
 // link order, and each cycle the two oldest are handled, lane 0 first. A close
 // marker takes no entry. A write takes a free entry from a candidate chosen a
-// cycle ahead in each of the eight classes of macro (entry bits 7:6) and bank
-// (entry bit 0), so that two writes of one cycle never share a bank or a
-// matrix macro and neither lands in the macro that the picker clears.
+// cycle ahead in each matrix macro (entry bits 1:0). Two writes of one cycle
+// go to different store banks (entry bit 0), hence different macros, and
+// neither lands in the macro that the picker clears.
 module slice_ingress #(
-  parameter int DEPTH = 24
+  parameter int ENTRIES = 192,
+  parameter int DEPTH   = 24
 ) (
   input  logic               clk,
   input  logic               rst_n,
@@ -15,7 +16,7 @@ module slice_ingress #(
   input  logic [151:0]       steer_data,
   output logic               steer_ready,
 
-  input  logic [255:0]       entry_free,
+  input  logic [ENTRIES-1:0] entry_free,
   input  logic               clear_valid,
   input  logic [1:0]         clear_macro,
 
@@ -53,13 +54,14 @@ module slice_ingress #(
 
   // Two consecutive places are always in different halves (even and odd),
   // so each half has one write and one read port.
-  logic [71:0] queue [2][DEPTH / 2];
-  logic [4:0]  write_pointer;
-  logic [4:0]  read_pointer;
-  logic [4:0]  fill;
-  logic [1:0]  push_count;
-  logic [1:0]  pop_count;
-  logic [4:0]  fill_next;
+  logic [71:0]     queue [2][DEPTH / 2];
+  logic [4:0]      write_pointer;
+  logic            read_half;
+  logic [1:0][3:0] read_row;
+  logic [4:0]      fill;
+  logic [1:0]      push_count;
+  logic [1:0]      pop_count;
+  logic [4:0]      fill_next;
 
   function automatic logic [4:0] advance(logic [4:0] pointer, logic [1:0] step);
     logic [5:0] sum;
@@ -71,21 +73,30 @@ module slice_ingress #(
   assign fill_next  = fill + 5'(push_count) - 5'(pop_count);
 
   logic [3:0]       write_next;
-  logic [3:0]       read_next;
   logic [1:0][71:0] half_read;
 
   assign write_next = 4'(advance(write_pointer, 2'd1) >> 1);
-  assign read_next  = 4'(advance(read_pointer, 2'd1) >> 1);
 
   for (genvar h = 0; h < 2; h++) begin : g_half
     logic       first;
     logic [3:0] write_index;
-    logic [3:0] read_index;
+    logic       popped;
 
-    assign first       = write_pointer[0] == 1'(h);
-    assign write_index = first ? write_pointer[4:1] : write_next;
-    assign read_index  = (read_pointer[0] == 1'(h)) ? read_pointer[4:1] : read_next;
-    assign half_read[h] = queue[h][read_index];
+    assign first        = write_pointer[0] == 1'(h);
+    assign write_index  = first ? write_pointer[4:1] : write_next;
+    assign half_read[h] = queue[h][read_row[h]];
+
+    // The read side keeps a row per half and the half of the oldest lane, so
+    // that the read needs no pointer arithmetic.
+    assign popped = pop_count == 2'd2 || (pop_count == 2'd1 && read_half == 1'(h));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        read_row[h] <= '0;
+      end else if (popped) begin
+        read_row[h] <= (read_row[h] == 4'(DEPTH / 2 - 1)) ? 4'd0 : read_row[h] + 4'd1;
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (first ? |steer_valid_q : &steer_valid_q) begin
@@ -97,12 +108,12 @@ module slice_ingress #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pointer <= '0;
-      read_pointer  <= '0;
+      read_half     <= 1'b0;
       fill          <= '0;
       steer_ready   <= 1'b0;
     end else begin
       write_pointer <= advance(write_pointer, push_count);
-      read_pointer  <= advance(read_pointer, pop_count);
+      read_half     <= read_half ^ pop_count[0];
       fill          <= fill_next;
       steer_ready   <= !sweep_busy && fill_next <= 5'(THRESHOLD);
     end
@@ -121,8 +132,8 @@ module slice_ingress #(
   logic [1:0]       head_write;
   logic [1:0]       head_marker;
 
-  assign head[0]       = half_read[read_pointer[0]];
-  assign head[1]       = half_read[!read_pointer[0]];
+  assign head[0]       = half_read[read_half];
+  assign head[1]       = half_read[!read_half];
   assign head_valid[0] = !sweep_busy && fill != 5'd0;
   assign head_valid[1] = !sweep_busy && fill >= 5'd2;
 
@@ -133,102 +144,101 @@ module slice_ingress #(
     assign lane_payload[k]   = head[k][63:0];
   end
 
-  // candidates, class = macro * 2 + bank
-  logic [7:0]       candidate_valid;
-  logic [7:0][4:0]  candidate_index;
-  logic [7:0]       consumed;
+  // one candidate per macro
+  localparam int MEMBERS = ENTRIES / 4;
 
-  for (genvar c = 0; c < 8; c++) begin : g_class
-    logic [31:0] class_free;
-    logic [31:0] search;
-    logic [31:0] first;
-    logic [4:0]  first_index;
-
-    for (genvar k = 0; k < 32; k++) begin : g_member
-      assign class_free[k] = entry_free[(c / 2) * 64 + k * 2 + (c % 2)];
-    end
-
-    assign search = class_free & ~(consumed[c] ? 32'd1 << candidate_index[c] : 32'd0);
-    assign first  = search & (~search + 32'd1);
-
-    always_comb begin
-      first_index = '0;
-      for (int k = 0; k < 32; k++) begin
-        if (first[k]) begin
-          first_index = first_index | 5'(k);
-        end
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        candidate_valid[c] <= 1'b0;
-      end else if (consumed[c] || !candidate_valid[c]) begin
-        candidate_valid[c] <= |search;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (consumed[c] || !candidate_valid[c]) begin
-        candidate_index[c] <= first_index;
-      end
-    end
-  end
-
-  // class choice, macros one-hot
-  function automatic logic [3:0] first_of_four(logic [3:0] value);
-    return value & (~value + 4'd1);
-  endfunction
-
-  function automatic logic [1:0] encode_four(logic [3:0] onehot);
+  function automatic logic [1:0] first_of_four(logic [3:0] value);
     logic [1:0] index;
     index = '0;
-    for (int i = 0; i < 4; i++) begin
-      index = index | (onehot[i] ? 2'(i) : 2'd0);
+    for (int i = 3; i >= 0; i--) begin
+      if (value[i]) begin
+        index = 2'(i);
+      end
     end
     return index;
   endfunction
 
-  logic [3:0] cleared_macro;
-  logic [3:0] available0;
-  logic [3:0] available1;
+  function automatic logic [2:0] first_of_eight(logic [7:0] value);
+    logic [2:0] index;
+    index = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (value[i]) begin
+        index = 3'(i);
+      end
+    end
+    return index;
+  endfunction
 
-  assign cleared_macro = clear_valid ? 4'd1 << clear_macro : 4'd0;
+  logic [3:0]      candidate_valid;
+  logic [3:0][5:0] candidate_index;
+  logic [3:0]      consumed;
 
-  for (genvar m = 0; m < 4; m++) begin : g_available
-    assign available0[m] = candidate_valid[m * 2] && !cleared_macro[m];
-    assign available1[m] = candidate_valid[m * 2 + 1] && !cleared_macro[m];
+  for (genvar m = 0; m < 4; m++) begin : g_macro
+    logic [MEMBERS-1:0] macro_free;
+    logic [MEMBERS-1:0] current;
+    logic [MEMBERS-1:0] search;
+    logic [5:0]         first_index;
+    logic               found;
+
+    for (genvar k = 0; k < MEMBERS; k++) begin : g_member
+      assign macro_free[k] = entry_free[4 * k + m];
+      assign current[k]    = candidate_valid[m] && candidate_index[m] == 6'(k);
+    end
+
+    // The current candidate is still free until its allocation lands, so it
+    // is left out of the search for the next one.
+    assign search = macro_free & ~current;
+    assign found  = |search;
+
+    // find-first-set in eight groups of eight
+    logic [63:0]     padded;
+    logic [7:0]      group_any;
+    logic [7:0][2:0] group_index;
+    logic [2:0]      group_first;
+
+    assign padded = 64'(search);
+
+    for (genvar g = 0; g < 8; g++) begin : g_group
+      assign group_any[g]   = |padded[8 * g +: 8];
+      assign group_index[g] = first_of_eight(padded[8 * g +: 8]);
+    end
+
+    assign group_first = first_of_eight(group_any);
+    assign first_index = {group_first, group_index[group_first]};
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        candidate_valid[m] <= 1'b0;
+      end else if (consumed[m] || !candidate_valid[m]) begin
+        candidate_valid[m] <= found;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (consumed[m] || !candidate_valid[m]) begin
+        candidate_index[m] <= first_index;
+      end
+    end
   end
 
-  // pairs: bank 0 for lane 0 and bank 1 for lane 1, in different macros
-  logic [3:0] pair_a1;
-  logic [3:0] pair_a0;
-  logic [3:0] pair_b0;
-  logic [3:0] pair_b1;
-  logic       pair_a;
-  logic       pair_b;
+  // macro choice
+  logic [3:0] available;
   logic       pair_ok;
-  logic [3:0] pair_macro0;
-  logic [3:0] pair_macro1;
-
-  assign pair_a1     = first_of_four(available1);
-  assign pair_a0     = first_of_four(available0 & ~pair_a1);
-  assign pair_b0     = first_of_four(available0);
-  assign pair_b1     = first_of_four(available1 & ~pair_b0);
-  assign pair_a      = |pair_a0 && |pair_a1;
-  assign pair_b      = |pair_b0 && |pair_b1;
-  assign pair_ok     = pair_a || pair_b;
-  assign pair_macro0 = pair_a ? pair_a0 : pair_b0;
-  assign pair_macro1 = pair_a ? pair_a1 : pair_b1;
-
-  // single write
+  logic [1:0] pair_macro0;
+  logic [1:0] pair_macro1;
   logic       single_ok;
-  logic       single_bank;
-  logic [3:0] single_macro;
+  logic [1:0] single_macro;
 
-  assign single_ok    = |available0 || |available1;
-  assign single_bank  = !(|available0);
-  assign single_macro = first_of_four(single_bank ? available1 : available0);
+  for (genvar m = 0; m < 4; m++) begin : g_available
+    assign available[m] = candidate_valid[m] && !(clear_valid && clear_macro == 2'(m));
+  end
+
+  // a pair takes bank 0 for lane 0 and bank 1 for lane 1
+  assign pair_ok      = (available[0] || available[2]) && (available[1] || available[3]);
+  assign pair_macro0  = available[0] ? 2'd0 : 2'd2;
+  assign pair_macro1  = available[1] ? 2'd1 : 2'd3;
+  assign single_ok    = |available;
+  assign single_macro = first_of_four(available);
 
   // lanes taken this cycle, in order
   logic       use_pair;
@@ -249,12 +259,8 @@ module slice_ingress #(
 
   assign pop_count = 2'(take[0]) + 2'(take[1]);
 
-  logic [1:0]      lane_bank;
-  logic [1:0][3:0] lane_macro;
-  logic [1:0][2:0] lane_class;
+  logic [1:0][1:0] lane_macro;
 
-  assign lane_bank[0]  = use_pair ? 1'b0 : single_bank;
-  assign lane_bank[1]  = use_pair ? 1'b1 : single_bank;
   assign lane_macro[0] = use_pair ? pair_macro0 : single_macro;
   assign lane_macro[1] = use_pair ? pair_macro1 : single_macro;
 
@@ -262,12 +268,11 @@ module slice_ingress #(
     assign lane_valid[k] = take[k];
     assign lane_write[k] = take[k] && head_write[k];
     assign lane_close[k] = take[k] && (head_marker[k] || head[k][64]);
-    assign lane_class[k] = {encode_four(lane_macro[k]), lane_bank[k]};
-    assign lane_entry[k] = {encode_four(lane_macro[k]), candidate_index[lane_class[k]], lane_bank[k]};
+    assign lane_entry[k] = {candidate_index[lane_macro[k]], lane_macro[k]};
   end
 
-  for (genvar c = 0; c < 8; c++) begin : g_consumed
-    assign consumed[c] = (lane_write[0] && lane_class[0] == 3'(c)) || (lane_write[1] && lane_class[1] == 3'(c));
+  for (genvar m = 0; m < 4; m++) begin : g_consumed
+    assign consumed[m] = (lane_write[0] && lane_macro[0] == 2'(m)) || (lane_write[1] && lane_macro[1] == 2'(m));
   end
 
 endmodule
