@@ -97,7 +97,8 @@ Slice:
        granted epoch, the last closed epoch, the count of writes of the granted
        epoch not yet durable and the held flag
    * - ``dep_matrix``
-     - one 256-bit row per initiator over four 64x64 register files
+     - one row of ENTRIES bits per initiator over four 64x64 register files
+       (entry bits [1:0] select the file, bits [7:2] the bit)
    * - ``release_picker``
      - picks one releasable write a cycle by find-first-set over a masked row
    * - ``desc_store``
@@ -207,7 +208,7 @@ clock paths that do not share a tree (about 45 ps and 15 ps) leave about
 900 ps for logic and wire, which is 18 to 20 gates. A register-file read
 costs 218 ps from the clock edge in its typical view, 240 ps with the 10%
 derate that a typical-only view carries, and its inputs need 50 ps of setup.
-The find-first-set over 256 bits with the clear of the picked bit is the
+The find-first-set over a row (192 bits as built) with the clear of the picked bit is the
 deepest planned logic.
 
 Slice port budgets, version 1
@@ -300,8 +301,10 @@ left (M7 is vertical, M8 carries power only), so a fabric pin over a slice
 could not reach the spine. M5 has a 48 nm pitch and M7 64 nm, so 293 pins
 on alternate tracks fill about 2 x 293 x 0.056 = 33 um, close to the spine's
 width; the spine widens at its north end if they do not fit. Slice spine-side
-pins run on the horizontal M4 and M6 along the south half of the east edge
-(about 44 um, 690 M6 tracks for 207 pins).
+pins run on the horizontal M4 along the south half of the east edge. M6 is
+not used for pins, because the M4 and M6 track grids have different offsets,
+and a slice mirrored about the x axis can put only one of the two layers on
+the top's grid.
 
 Clocks
 ------

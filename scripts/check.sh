@@ -38,7 +38,7 @@ run_step lock signoff lock
 run_step rtl_top signoff run signoff/poe_top.toml -j "$THREADS" \
     --only lock,design,bench,mutants --out build/check/signoff/poe_top
 run_step rtl_slice signoff run signoff/poe_slice.toml -j "$THREADS" \
-    --only lock,design --out build/check/signoff/poe_slice
+    --only lock,design,bench --out build/check/signoff/poe_slice
 
 # Slice through global placement, failing on unconstrained endpoints,
 # unmatched constraints, illegal macros and unconnected supplies
