@@ -114,3 +114,28 @@ macros, taps and port buffers included.
      - 27,218
      - slice views of run s5, die 300.1 x 242.7 um, utilization 38.6%;
        only the four ``mediaN_wr_ready`` inputs into the slices fail
+   * - s7
+     - poe_slice
+     - placement
+     - -1.4
+     - -1
+     - 10.7
+     -
+     -
+     - 6,192
+     - 46,683
+     - commit 0daa5ae, ENTRIES 192 on four matrix files, 44,134 cells and
+       6,605 flops from synthesis, utilization 48.1%
+   * - t3
+     - poe_top
+     - placement
+     - -4.2
+     - -31
+     - 10.8
+     -
+     -
+     - 3,284
+     - 27,352
+     - commit 0daa5ae with slice views of run s7, 23,256 cells from
+       synthesis, die 289.7 x 234.0 um, utilization 40.3%; worst path
+       ingress ``lane_select`` to ``epoch_tracker.open_epoch``
