@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 
-.PHONY: all check model bench mutants early signoff clean-signoff
+.PHONY: all check model bench mutants signoff image
 
 all: check
 
@@ -28,3 +28,8 @@ check:
 signoff: place-poe_slice views-poe_slice place-poe_top
 	$(SIGNOFF) run signoff/poe_slice.toml
 	$(SIGNOFF) run signoff/poe_top.toml
+
+# README picture of the placed top (committed, redone by hand after a new placement)
+image: place-poe_top
+	QT_QPA_PLATFORM=offscreen RESOLUTION=0.6 ODB=build/poe_top/place/3_place.odb PNG=doc/layout_top.png \
+		openroad -no_splash -exit scripts/layout_image.tcl
