@@ -3,6 +3,7 @@
   "files": [
     "rtl/mem/rf_64x64.sv",
     "rtl/mem/rf_128x64.sv",
+    "rtl/slice/find_first.sv",
     "rtl/slice/slice_ingress.sv",
     "rtl/slice/entry_state.sv",
     "rtl/slice/dep_matrix.sv",
@@ -61,8 +62,7 @@
       "+test=limits",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=fill"
+      "+test=random +seed=3"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

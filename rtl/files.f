@@ -1,5 +1,6 @@
 rtl/mem/rf_64x64.sv
 rtl/mem/rf_128x64.sv
+rtl/slice/find_first.sv
 rtl/slice/slice_ingress.sv
 rtl/slice/entry_state.sv
 rtl/slice/dep_matrix.sv

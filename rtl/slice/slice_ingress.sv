@@ -28,6 +28,8 @@ module slice_ingress #(
   output logic [1:0][63:0]   lane_payload
 );
 
+  import find_first::*;
+
   // The top may present lanes up to the 6th cycle after steer_ready is first
   // low at the pin. Counting the pin register, 9 cycles of two lanes can still
   // arrive after the fill that cleared steer_ready, so the threshold keeps
@@ -146,28 +148,6 @@ module slice_ingress #(
 
   // one candidate per macro
   localparam int MEMBERS = ENTRIES / 4;
-
-  function automatic logic [1:0] first_of_four(logic [3:0] value);
-    logic [1:0] index;
-    index = '0;
-    for (int i = 3; i >= 0; i--) begin
-      if (value[i]) begin
-        index = 2'(i);
-      end
-    end
-    return index;
-  endfunction
-
-  function automatic logic [2:0] first_of_eight(logic [7:0] value);
-    logic [2:0] index;
-    index = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (value[i]) begin
-        index = 3'(i);
-      end
-    end
-    return index;
-  endfunction
 
   logic [3:0]      candidate_valid;
   logic [3:0][5:0] candidate_index;
