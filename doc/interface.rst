@@ -190,7 +190,10 @@ its epoch is outstanding, a tag always names exactly one epoch.
 ``fab_desc_ready`` is a registered output. It can fall at any cycle; a packet
 presented while it is low is simply not taken. Reasons are: a slice without
 room for more writes, the 16-epoch limit, config read data waiting to leave
-(at most 4), and the reset sweep. A stall on any lane stops both lanes and
+(at most 4 in the read queue), and the reset sweep. Because the ready is
+registered, up to two more cycles of packets can be taken after the cause
+arises. They wait inside the block and take effect in link order, so a
+barrier held by the 16-epoch limit also holds the packets taken behind it. A stall on any lane stops both lanes and
 every later packet, since packets are taken in order.
 
 Ordering rules
@@ -350,9 +353,9 @@ with ``rst_n`` low, and until the sweep has ended:
 * completions are ignored.
 
 After ``rst_n`` rises, the block clears every row of the dependency matrix
-and the epoch ledger (the post-reset sweep, 64 cycles). ``fab_desc_ready``
-first rises between 64 and 80 cycles after the first rising edge at which
-``rst_n`` is sampled high. A packet presented in the first cycle after reset
+and the epoch ledger (the post-reset sweep, 64 cycles). Counting the first
+rising edge at which ``rst_n`` is sampled high as edge 0, the first edge at
+which ``fab_desc_ready`` is sampled high is edge 64 to edge 81. A packet presented in the first cycle after reset
 is taken only once ``fab_desc_ready`` is high, exactly once. The registers
 are at their reset values, every initiator has epoch 0 open and granted, and
 every slice has ENTRIES free entries.
