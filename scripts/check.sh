@@ -49,6 +49,10 @@ run_step synth_top make synth-poe_top NUM_CORES="$THREADS"
 run_step early_top signoff run signoff/poe_top.toml -j "$THREADS" \
     --early build/poe_top/synth/1_synth.v --out build/check/signoff/poe_top.early
 
+# Four-state reset check in Icarus, and its failing case
+run_step four_state bash scripts/four_state.sh
+run_step four_state_bad bash tests/cases/four_state_bad.sh
+
 # Floorplan and scan targets on the placed slice, and the check's own bad input
 run_step floorplan_slice make check-floorplan-poe_slice
 run_step floorplan_bad bash tests/cases/check_floorplan_bad.sh
