@@ -27,7 +27,7 @@ run_step() {
         echo "--- $name FAILED ($((SECONDS - start)) s), last lines of $LOGS/$name.log:"
         tail -n 30 "$LOGS/$name.log"
     fi
-    tail -n 3 "$LOGS/$name.log" | sed 's/^/    /'
+    tail -n 3 "$LOGS/$name.log" | sed 's/^/    | /'
 }
 
 # Design descriptions follow the committed file lists
