@@ -62,7 +62,8 @@
       "+test=limits",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=fill"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

@@ -164,6 +164,7 @@ module poe_tb;
   longint        admitted_lanes = 0;
   int            releases[4] = '{0, 0, 0, 0};
   longint        last_release[4] = '{-1, -1, -1, -1};
+  bit            tag_used[4][256];
 
   bit            ack_pending = 0;
   logic [31:0]  ack_pending_data = '0;
@@ -252,6 +253,7 @@ module poe_tb;
         if (media_wr_valid[c] && media_wr_ready[c]) begin
           sb.release_write(c, media_wr_data[c]);
           releases[c]++;
+          tag_used[c][media_wr_data[c][71:64]] = 1'b1;
           last_release[c] = cycle;
           last_activity = cycle;
         end
@@ -735,7 +737,10 @@ module poe_tb;
   // Last completion of epoch E in slice A to the first release of E+1 in slice B
   task automatic run_latency();
     int worst;
+    int pair_worst[4][4];
     int initiator;
+    int a;
+    int b;
     int latency;
     int waited;
     logic [19:0] closing;
@@ -743,36 +748,50 @@ module poe_tb;
 
     set_channels(100, 6, 6);
     worst = 0;
+    for (a = 0; a < 4; a++)
+      for (b = 0; b < 4; b++)
+        pair_worst[a][b] = 0;
     begin_case("durable_to_release");
-    for (int a = 0; a < 4; a++)
-      for (int b = 0; b < 4; b++) begin
-        initiator = 16 + 4 * a + b;
-        channel_hold_completions[a] <= 1'b1;
-        step(2);
-        send_write(initiator, a, 1, closing);
-        send_write(initiator, b, 0, blocked);
-        wait_until_released(closing, "latency");
-        step(40);
-        watch_handle = blocked;
-        watch_first_valid = -1;
-        release_completion(a);
-        waited = 0;
-        while (watch_first_valid < 0) begin
-          @(posedge clk);
-          waited++;
-          if (waited > 500) begin
-            sb.fail($sformatf("latency: write of epoch E+1 in slice %0d never presented", b));
-            $finish;
-          end
+
+    // every initiator completes its epoch in every slice
+    for (int index = 0; index < 256; index++) begin
+      a = index / 64;
+      b = index % 4;
+      initiator = (16 + index) % 64;
+      channel_hold_completions[a] <= 1'b1;
+      step(2);
+      send_write(initiator, a, 1, closing);
+      send_write(initiator, b, 0, blocked);
+      wait_until_released(closing, "latency");
+      step(40);
+      watch_handle = blocked;
+      watch_first_valid = -1;
+      release_completion(a);
+      waited = 0;
+      while (watch_first_valid < 0) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 500) begin
+          sb.fail($sformatf("latency: write of epoch E+1 in slice %0d never presented", b));
+          $finish;
         end
-        latency = int'(watch_first_valid - sb.completion_cycle[int'(closing)]);
-        $display("bench: durable-to-release from slice %0d to slice %0d is %0d cycles", a, b, latency);
-        if (latency > worst)
-          worst = latency;
-        channel_hold_completions[a] <= 1'b0;
-        wait_quiet("latency");
       end
+      latency = int'(watch_first_valid - sb.completion_cycle[int'(closing)]);
+      if (latency > 12)
+        sb.fail($sformatf("latency: initiator %0d durable-to-release from slice %0d to slice %0d is %0d cycles, limit 12",
+                          initiator, a, b, latency));
+      if (latency > pair_worst[a][b])
+        pair_worst[a][b] = latency;
+      if (latency > worst)
+        worst = latency;
+      channel_hold_completions[a] <= 1'b0;
+      wait_quiet("latency");
+    end
     watch_handle = '0;
+    for (a = 0; a < 4; a++)
+      for (b = 0; b < 4; b++)
+        $display("bench: durable-to-release from slice %0d to slice %0d is at most %0d cycles", a, b,
+                 pair_worst[a][b]);
     $display("FIGURE durable_to_release_cycles %0d", worst);
     end_case("durable_to_release");
   endtask
@@ -1382,6 +1401,217 @@ module poe_tb;
     write_register(ADDRESS_INTERLEAVE, 0);
   endtask
 
+  // Full slices, stalled beats and report fairness
+
+  task automatic clear_tags_used();
+    for (int c = 0; c < 4; c++)
+      for (int t = 0; t < 256; t++)
+        tag_used[c][t] = 1'b0;
+  endtask
+
+  task automatic check_tags_used(string what);
+    int missing;
+    int first;
+    for (int c = 0; c < 4; c++) begin
+      missing = 0;
+      first = -1;
+      for (int t = 0; t < sb.entries; t++)
+        if (!tag_used[c][t]) begin
+          missing++;
+          if (first < 0)
+            first = t;
+        end
+      if (missing != 0)
+        sb.fail($sformatf("%s: media%0d never carried %0d of its %0d entry tags, the first being %0d",
+                          what, c, missing, sb.entries, first));
+    end
+  endtask
+
+  // A dropped descriptor for lane 1, never a write that takes an entry
+  function automatic logic [127:0] bad_lane(int index);
+    logic [127:0] lane;
+    int initiator;
+    if (index % 2 == 0) begin
+      lane = {random32(), random32(), random32(), random32()};
+      lane[127:124] = 4'(random_bit() ? 0 : random_range(4, 15));
+      return lane;
+    end
+    initiator = random_below(64);
+    return write_lane(initiator, (open_epoch[initiator] + random_range(1, 15)) & 15, random_bit(), random_line(),
+                      20'hFFFFF);
+  endfunction
+
+  task automatic wait_link_stalled(string what, int idle = 300);
+    longint lanes;
+    int still;
+    int waited;
+    lanes = admitted_lanes;
+    still = 0;
+    waited = 0;
+    while (still < idle) begin
+      @(posedge clk);
+      still = (admitted_lanes == lanes) ? still + 1 : 0;
+      lanes = admitted_lanes;
+      waited++;
+      if (waited > 5000) begin
+        sb.fail($sformatf("%s: link still taking packets after %0d cycles", what, waited));
+        $finish;
+      end
+    end
+  endtask
+
+  task automatic run_fill();
+    logic [19:0] handle;
+    logic [19:0] victim;
+    logic [19:0] follower;
+    logic [127:0] lane0;
+    logic [127:0] lane1;
+    int base[4];
+    int waited;
+    int epoch;
+    int next;
+    longint streamed;
+    longint victim_done;
+
+    set_channels(100, 4, 20);
+    ack_ready_percent = 100;
+
+    // Every channel held not ready and writes to all four slices in turn, so they fill together. Lane 1 of
+    // every beat is dropped, so the beat that waits in the block while the link stalls carries an error, and
+    // the DESC_ERRORS read afterwards must still count each one once.
+    begin_case("full_slices");
+    write_register(ADDRESS_CONTROL, 1);
+    wait_quiet("full_slices");
+    clear_tags_used();
+    for (int c = 0; c < 4; c++) begin
+      base[c] = sb.accepted_total[c];
+      channel_hold_ready[c] <= 1'b1;
+    end
+    step(2);
+    for (int k = 0; k < 4 * (sb.entries + 40); k++) begin
+      lane0 = make_write(random_below(64), k % 4, 0, handle);
+      lane1 = bad_lane(k);
+      push(2'b11, lane0, lane1, 2'b10);
+    end
+    wait_link_stalled("full_slices");
+    for (int c = 0; c < 4; c++) begin
+      $display("bench: slice %0d took %0d writes of %0d entries before the link stalled", c,
+               sb.accepted_total[c] - base[c], sb.entries);
+      if (sb.accepted_total[c] - base[c] < sb.entries)
+        sb.fail($sformatf("full_slices: link stalled after %0d writes to slice %0d of %0d entries",
+                          sb.accepted_total[c] - base[c], c, sb.entries));
+    end
+    if (pairs.size() == 0)
+      sb.fail("full_slices: every packet was taken, so no slice filled");
+    for (int c = 0; c < 4; c++)
+      channel_hold_ready[c] <= 1'b0;
+    wait_quiet("full_slices");
+    check_tags_used("full_slices");
+    check_idle_registers("full_slices");
+    end_case("full_slices");
+
+    // One slice at a time with its completions held, so every entry goes in flight
+    begin_case("full_in_flight");
+    clear_tags_used();
+    for (int s = 0; s < 4; s++) begin
+      channel_hold_completions[s] <= 1'b1;
+      step(2);
+      base[s] = sb.accepted_total[s];
+      for (int k = 0; k < sb.entries + 40; k += 2) begin
+        lane0 = make_write(random_below(64), s, 0, handle);
+        lane1 = make_write(random_below(64), s, 0, handle);
+        push(2'b11, lane0, lane1);
+      end
+      wait_link_stalled("full_in_flight");
+      $display("bench: slice %0d took %0d writes with %0d in flight", s, sb.accepted_total[s] - base[s],
+               sb.in_flight_count[s]);
+      if (sb.in_flight_count[s] != sb.entries)
+        sb.fail($sformatf("full_in_flight: %0d writes in flight at media%0d, expected all %0d entries",
+                          sb.in_flight_count[s], s, sb.entries));
+      channel_hold_completions[s] <= 1'b0;
+      wait_quiet("full_in_flight");
+    end
+    check_tags_used("full_in_flight");
+    check_idle_registers("full_in_flight");
+    end_case("full_in_flight");
+
+    // A dropped descriptor and a config write beside barriers that wait at the 16-epoch limit
+    begin_case("stalled_errors");
+    write_register(ADDRESS_CONTROL, 1);
+    wait_quiet("stalled_errors");
+    ack_hold = 1;
+    epoch = open_epoch[20];
+    for (int k = 0; k < 15; k++)
+      send_write(20, k % 4, 1, handle);
+    lane0 = make_write(20, 0, 1, handle);
+    push(2'b11, lane0, bad_lane(0), 2'b10);
+    lane0 = make_write(20, 1, 1, handle);
+    push(2'b11, lane0, make_config_write(ADDRESS_INTERLEAVE, 2));
+    for (int k = 0; k < 6; k++)
+      send_write(21, k % 4, 0, handle);
+    wait_link_stalled("stalled_errors");
+    if (pairs.size() == 0 && !presenting)
+      sb.fail("stalled_errors: link did not stall at the 16-epoch limit");
+    ack_hold = 0;
+    for (int k = 0; k < 17; k++)
+      wait_until_acked(20, epoch + k, "stalled_errors");
+    lane0 = make_write(21, 2, 1, handle);
+    push(2'b11, lane0, config_read_lane(ADDRESS_INTERLEAVE));
+    send_write(21, 3, 1, handle);
+    wait_quiet("stalled_errors");
+    write_register(ADDRESS_INTERLEAVE, 0);
+    check_idle_registers("stalled_errors");
+    end_case("stalled_errors");
+
+    // Every streamed epoch holds a write in slice 0 and one in slice 1, so those two have more durable reports
+    // than the top can take, while one epoch of initiator 63 waits in slice 2. Its next epoch is granted once
+    // that write completes, so the write of it in the idle slice 3 falls under the 512-cycle release bound.
+    begin_case("report_fairness");
+    set_channels(100, 2, 6);
+    wait_quiet("report_fairness");
+    epoch = open_epoch[63];
+    victim = '0;
+    follower = '0;
+    victim_done = -1;
+    next = 0;
+    streamed = 0;
+    for (int k = 0; k < 3000; k++) begin
+      if (k == 300) begin
+        send_write(63, 2, 1, victim);
+        send_write(63, 3, 1, follower);
+      end
+      if (pairs.size() < 2) begin
+        lane0 = make_write(next, 0, 0, handle);
+        lane1 = make_write(next, 1, 1, handle);
+        push(2'b11, lane0, lane1);
+        next = (next + 1) % 62;
+        streamed++;
+      end
+      @(posedge clk);
+      if (victim_done < 0 && victim != '0 && sb.ack_cycle.exists(epoch_key(63, epoch)))
+        victim_done = sb.ack_cycle[epoch_key(63, epoch)];
+    end
+    if (victim_done < 0)
+      sb.fail($sformatf("report_fairness: initiator 63 epoch %0d in slice 2 not acknowledged during a stream of %0d epochs",
+                        epoch, streamed));
+    else
+      $display("bench: initiator 63 acknowledged %0d cycles after its write completed, among %0d streamed epochs",
+               victim_done - sb.completion_cycle[int'(victim)], streamed);
+    if (!sb.completion_cycle.exists(int'(victim)))
+      sb.fail("report_fairness: the write of initiator 63 in slice 2 never completed");
+    else if (!sb.release_cycle.exists(int'(follower)))
+      sb.fail("report_fairness: the next epoch of initiator 63 was never released");
+    else begin
+      waited = int'(sb.release_cycle[int'(follower)] - sb.completion_cycle[int'(victim)]);
+      $display("bench: its next epoch released in slice 3 %0d cycles later", waited);
+      if (waited > 512)
+        sb.fail($sformatf("report_fairness: next epoch of initiator 63 released %0d cycles after it was granted, limit 512",
+                          waited));
+    end
+    wait_quiet("report_fairness");
+    end_case("report_fairness");
+  endtask
+
   initial begin
     int value;
     sb = new();
@@ -1406,6 +1636,7 @@ module poe_tb;
       "collide":   run_collide();
       "limits":    run_limits();
       "random":    run_random();
+      "fill":      run_fill();
       default: begin
         sb.fail($sformatf("unknown test %s", test_name));
         $finish;
