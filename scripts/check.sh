@@ -57,6 +57,10 @@ run_step four_state_bad bash tests/cases/four_state_bad.sh
 run_step floorplan_slice make check-floorplan-poe_slice
 run_step floorplan_bad bash tests/cases/check_floorplan_bad.sh
 
+# Scan shift through the placed slice's chains, and its failing case
+run_step scan_slice bash scripts/scan_shift.sh poe_slice
+run_step scan_bad bash tests/cases/scan_shift_bad.sh
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failed_names[*]}"
