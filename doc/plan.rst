@@ -244,6 +244,14 @@ west and east edges, and a 4 um channel between the two slices of a column,
 the die is about 2 + 98 + 30 + 98 + 2 = 230 um wide and 2 x 88 + 4 = 180 um
 high (5:4 is 230 x 184).
 
+The first synthesis changed these figures (``runs/entries.rst``). Every
+allowed ``ENTRIES`` gives a slice above 24,000 cells, so ``ENTRIES`` is 192,
+and the slice maps to 44,134 cells (about 6,200 um2 placed with taps and
+repair buffers) and the top to 23,256. At 48% placement utilization the slice
+outline is 127.9 x 114.5 um, and the die 289.7 x 234.0 um with a spine about
+20 um wide. Placed utilization, outline and channels are measured on each
+placement and recorded in ``runs/runs.rst``.
+
 Slice, drawn in R0 with the media edge west and the spine edge east:
 
 * every orientation puts the slice's south-east corner at the die centre, so
