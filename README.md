@@ -18,9 +18,9 @@ run are not done yet. The testbench passes on the RTL.
 
 | item | target | measured | run |
 |---|---|---|---|
-| descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | bench `test=workload`, commit 0daa5ae |
-| releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | bench `test=workload`, commit 0daa5ae |
-| durable-to-release latency | at most 12 cycles | 10 | bench `test=latency`, commit 0daa5ae |
+| descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | bench `test=workload`, commit 5a88d16 |
+| releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | bench `test=workload`, commit 5a88d16 |
+| durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | bench `test=latency`, commit 5a88d16 |
 | slice cells | 24,000 planned, 48,000 at most | 44,134 synthesized, 46,683 placed | runs s7 (`runs/entries.rst`) |
 | top cells (own logic) | 15,000 planned, 30,000 at most | 23,256 synthesized, 27,352 placed | run t3 |
 | slice setup slack at SS, placed | no worse than -55 ps at placement, 0 at sign-off | -1.4 ps (TNS -1.4 ps) | run s7 |
@@ -28,7 +28,9 @@ run are not done yet. The testbench passes on the RTL.
 | hold slack at SS, placed | 0 | +10.7 ps slice, +10.8 ps top | runs s7, t3 |
 | slice utilization | 56% after routing | 48.1% at placement | run s7 |
 | outline | 5:4 | 289.7 x 234.0 um (1.238) | run t3 |
-| mutants caught | 26 of 30, 14 of 20 in control | see `tb/pending` | sign-off `mutants` |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off `mutants`, commit 5a88d16 |
+| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, commit 132b8af |
+| control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh`, commit 0d80fcc |
 | static IR drop, SLVT share, skew, DRC, LVS | specification | not measured yet | |
 
 Figures at placement rest on ideal clocks, placement parasitics and the
@@ -80,5 +82,7 @@ inputs changes.
 It runs sign-off on the RTL of both levels (lock, design, bench, and mutants
 on the top), takes the slice through global placement, runs the early
 constraint checks on the placed slice and the synthesized top, and runs the
-floorplan check and its failing case. It ends with an `N passed, N failed`
+project's own checks with their failing cases: the four-state reset
+simulation, the floorplan check and the scan shift simulation of the placed
+slice. It ends with an `N passed, N failed`
 line.
