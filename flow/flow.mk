@@ -1,9 +1,10 @@
 # Physical flow entry points, one sub-make per level
-# make synth-poe_slice, floorplan-poe_slice, place-poe_slice, check-floorplan-poe_slice, views-poe_slice,
+# make synth-poe_slice, floorplan-poe_slice, place-poe_slice, cts-poe_slice, route-poe_slice,
+# final-poe_slice, check-floorplan-poe_slice, views-poe_slice,
 # and the same for poe_top
 
 FLOW_LEVELS := poe_slice poe_top
-FLOW_STAGES := synth floorplan place views check-floorplan
+FLOW_STAGES := synth floorplan place cts route final views check-floorplan
 NUM_CORES ?= 4
 export NUM_CORES
 

@@ -48,7 +48,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place views check-floorplan FORCE
+.PHONY: synth floorplan place cts route final views check-floorplan FORCE
 
 # Synthesis
 export LIB_FILES := $(SS_LIB_FILES)
@@ -101,6 +101,54 @@ $(OUT)/place/inputs.hash: $(OUT)/floorplan/2_floorplan.odb $(SDC_FUNC) $(PLACE_S
 $(OUT)/place/3_place.odb: $(OUT)/place/inputs.hash
 	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 		-log $(@D)/place.log flow/common/place.tcl > /dev/null
+
+# Clock tree, and repair against the propagated clock
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_REPAIR_TNS HOLD_MARGIN MAX_ROUTING_LAYER
+LAYOUT_SCRIPTS := flow/common/open.tcl flow/common/checks.tcl flow/common/layout.tcl
+
+cts: $(OUT)/cts/4_cts.odb
+
+$(OUT)/cts/inputs.hash: $(OUT)/place/3_place.odb $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/common/cts.tcl FORCE
+	$(call stamp,cts,$(filter-out FORCE,$^),$(CTS_SETTINGS))
+
+$(OUT)/cts/4_cts.odb: $(OUT)/cts/inputs.hash
+	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		-log $(@D)/cts.log flow/common/cts.tcl > /dev/null
+
+# Global and detailed routing
+ROUTE_SETTINGS := MAX_ROUTING_LAYER HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT
+
+route: $(OUT)/route/5_route.odb
+
+$(OUT)/route/inputs.hash: $(OUT)/cts/4_cts.odb $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/common/route.tcl FORCE
+	$(call stamp,route,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
+
+$(OUT)/route/5_route.odb: $(OUT)/route/inputs.hash
+	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		-log $(@D)/route.log flow/common/route.tcl > /dev/null
+
+# Fill, final database and the merged GDS. The register files have no layout
+# of their own, so the merge takes their cells empty.
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export GDS_ALLOW_EMPTY := fakeregfile.*
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(BLOCK_GDS)
+FINAL_SETTINGS := FILL_CELLS GDS_ALLOW_EMPTY
+
+final: $(OUT)/final/6_final.gds
+
+$(OUT)/final/inputs.hash: $(OUT)/route/5_route.odb $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/common/final.tcl $(GDS_FILES) FORCE
+	$(call stamp,final,$(filter-out FORCE,$^),$(FINAL_SETTINGS))
+
+$(OUT)/final/6_final.odb: $(OUT)/final/inputs.hash
+	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		-log $(@D)/final.log flow/common/final.tcl > /dev/null
+
+$(OUT)/final/6_final.gds: $(OUT)/final/6_final.odb
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(@D)
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final.def -rd in_files="$(GDS_FILES)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
 
 # Hardened-block views of the placed level, one corner a session
 VIEW_CORNERS := SS TT FF

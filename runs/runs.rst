@@ -139,3 +139,42 @@ macros, taps and port buffers included.
      - commit 0daa5ae with slice views of run s7, 23,256 cells from
        synthesis, die 289.7 x 234.0 um, utilization 40.3%; worst path
        ingress ``lane_select`` to ``epoch_tracker.open_epoch``
+   * - c1
+     - poe_slice
+     - clock tree
+     - -9.5
+     - -12
+     - 4.2
+     -
+     -
+     - 6,921
+     - 51,705
+     - placement of 44,171 synthesised cells (WNS +13.1 ps, 46,447 cells),
+       523 buffers on ``scan_en`` and 3,391 hold buffers (see
+       ``slice_cts.rst``); hold at FF
+   * - c2
+     - poe_slice
+     - clock tree
+     - -9.8
+     - -13
+     - -0.1
+     -
+     -
+     - 6,698
+     - 49,880
+     - ``scan_en`` left alone by ``repair_design``, no hold margin, 2,089
+       hold buffers; insertion delay 321 to 388 ps at SS; hold at FF
+   * - r1
+     - poe_slice
+     - detailed route, stopped
+     - -24.8
+     -
+     - 0.0
+     - 0
+     - 15,398
+     -
+     - 50,442
+     - global route on M2 to M6 without overflow, repair on its parasitics
+       (230 hold buffers); 15,398 violations after the router's first
+       pass of 23 minutes at 8 threads, stopped in the second (see
+       ``slice_route.rst``)

@@ -34,3 +34,16 @@ LEVEL_FLOORPLAN_SETTINGS := TOP_SPINE_WIDTH TOP_EDGE_STRIP TOP_COLUMN_CHANNEL HO
 export PLACE_DENSITY := 0.60
 # Share of failing endpoints that timing repair works on at this stage
 export PLACE_REPAIR_TNS := 0
+
+# Clock tree
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_REPAIR_TNS := 100
+# Hold is repaired to the SDC's uncertainty alone, since every hold buffer
+# counts against the cell limit
+export HOLD_MARGIN := 0
+
+# Routing
+# Share of each layer's global-route capacity held back, so that detailed
+# routing finds room for pin access
+export ROUTE_LAYER_ADJUSTMENT := 0.3

@@ -10,6 +10,7 @@ export BLOCK_PARAMETERS := ENTRIES
 
 # Floorplan
 export BLOCK_LEFS := build/poe_slice/views/poe_slice.lef
+export BLOCK_GDS := build/poe_slice/final/6_final.gds
 export BLOCK_LIB_FILES := build/poe_slice/views/poe_slice_SS.lib
 export ASPECT := 1.25
 export TOP_SPINE_WIDTH := 30
@@ -32,3 +33,16 @@ LEVEL_FLOORPLAN_SETTINGS := TOP_SPINE_WIDTH TOP_EDGE_STRIP TOP_COLUMN_CHANNEL TO
 # Placement
 export PLACE_DENSITY := 0.60
 export PLACE_REPAIR_TNS := 0
+
+# Clock tree
+export CTS_BUFFERS := BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
+export CTS_REPAIR_TNS := 100
+# Hold is repaired to the SDC's uncertainty alone, since every hold buffer
+# counts against the cell limit
+export HOLD_MARGIN := 0
+
+# Routing
+# Share of each layer's global-route capacity held back, so that detailed
+# routing finds room for pin access
+export ROUTE_LAYER_ADJUSTMENT := 0.3

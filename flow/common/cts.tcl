@@ -1,0 +1,138 @@
+# Clock tree, then setup and hold repair against the propagated clock
+
+source flow/common/open.tcl
+source flow/common/checks.tcl
+source flow/common/layout.tcl
+
+set level $::env(LEVEL)
+set out $::env(STAGE_DIR)
+
+poe_read_corners
+read_db build/$level/place/3_place.odb
+poe_read_sdc $::env(SDC_FUNC)
+poe_set_rc
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+
+# Clock wires are routed on M4 and above, so the stock clock estimate of M2's
+# resistance would overstate the insertion delay.
+set_wire_rc -clock -layer M5
+
+# Register-file clock pins off the tree
+# Left on, the tree builder gives the macros a tree of their own that reaches
+# them well before the registers. They go onto the nearest register leaf after.
+set block [ord::get_db_block]
+set macro_clocks {}
+foreach inst [poe_macros] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL" && [[$iterm getMTerm] getName] in {rclk wclk}} {
+            lappend macro_clocks $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "macro clock pins off the tree: [llength $macro_clocks]"
+
+# Tree
+repair_clock_inverters
+# No dummy loads: they only trim skew and cost cells against the limit
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) \
+    -root_buf $::env(CTS_ROOT_BUFFER) -dont_use_dummy_load
+
+# Leaves of the free-running tree: buffers that drive register clock pins and
+# are reached from the clock port through buffers alone, so never behind a
+# clock gate
+proc poe_free_leaf {inst} {
+    while {[string match BUF* [[$inst getMaster] getName]]} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal]} {
+                set net [$iterm getNet]
+            }
+        }
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+    }
+    return 0
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst getFirstOutput] getNet]
+    set sinks 0
+    foreach iterm [$net getITerms] {
+        if {[string match SDF* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr sinks
+        }
+    }
+    if {$sinks && [poe_free_leaf $inst]} {
+        lappend leaves [list $inst $net]
+    }
+}
+puts "free register leaves: [llength $leaves]"
+
+foreach iterm $macro_clocks {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [lindex $leaf 1]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    $iterm connect $best
+    puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [poe_um $best_distance]]
+}
+
+# Legal placement of the tree
+detailed_placement
+estimate_parasitics -placement
+
+# Port delays against the built tree
+poe_read_sdc_built $::env(SDC_FUNC)
+estimate_parasitics -placement
+report_clock_skew
+puts [format "before repair: setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps, cells %d" \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [poe_slack min SS] [poe_slack min FF] [poe_cells]]
+
+# Repair, then hold on the functional paths and on the scan chains
+repair_design
+repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+poe_free_scan_enable
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+poe_hold_scan_enable
+global_connect
+
+detailed_placement
+optimize_mirroring
+detailed_placement
+estimate_parasitics -placement
+
+# Checks
+poe_check_constrained
+poe_check_supplies
+poe_check_legal
+
+# Reports
+poe_write_reports $out/reports.txt
+poe_write_metrics $out/metrics.txt {}
+
+poe_finish $out/4_cts.odb
