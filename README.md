@@ -13,8 +13,10 @@ a spine of top logic (`poe_top`).
 ## Status
 
 The design is not signed off. Both levels are synthesized at full size and
-placed on their floorplans; clock trees, routing, GDS and the full sign-off
-run are not done yet. The testbench passes on the RTL.
+placed on their floorplans. The slice has a clock tree (run c2) and a global
+route without overflow, but its detailed routing did not converge in its
+first attempt (run r1). The top has no clock tree or routing yet, and no
+level has GDS or a full sign-off run. The testbench passes on the RTL.
 
 | item | target | measured | run |
 |---|---|---|---|
@@ -31,7 +33,9 @@ run are not done yet. The testbench passes on the RTL.
 | mutants caught | 26 of 30, and 14 of 20 in control logic | 26 of 30, 18 of 20 | sign-off `mutants`, commit 5a88d16 |
 | scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, commit 132b8af |
 | control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh`, commit 0d80fcc |
-| static IR drop, SLVT share, skew, DRC, LVS | specification | not measured yet | |
+| slice clock tree at SS | skew within 5% of the period or 30 ps at port registers | insertion 328 to 388 ps, about 60 ps skew over all registers | run c2 |
+| slice cells after the clock tree | 48,000 at most | 49,880 with 2,089 hold buffers | run c2 |
+| static IR drop, SLVT share, DRC, LVS | specification | not measured yet | |
 
 Figures at placement rest on ideal clocks, placement parasitics and the
 register files' typical-only timing views, so they are estimates.
