@@ -149,7 +149,8 @@ macros, taps and port buffers included.
      -
      - 6,921
      - 51,705
-     - placement of 44,171 synthesised cells (WNS +13.1 ps, 46,447 cells),
+     - RTL of b43f208, flow of c00549c; placement of 44,171 synthesised
+       cells (WNS +13.1 ps, 46,447 cells),
        523 buffers on ``scan_en`` and 3,391 hold buffers (see
        ``slice_cts.rst``); hold at FF
    * - c2
@@ -162,7 +163,8 @@ macros, taps and port buffers included.
      -
      - 6,698
      - 49,880
-     - ``scan_en`` left alone by ``repair_design``, no hold margin, 2,089
+     - flow of c00549c; ``scan_en`` left alone by ``repair_design``, no
+       hold margin, 2,089
        hold buffers; insertion delay 321 to 388 ps at SS; hold at FF
    * - r1
      - poe_slice
@@ -174,7 +176,8 @@ macros, taps and port buffers included.
      - 15,398
      -
      - 50,442
-     - global route on M2 to M6 without overflow, repair on its parasitics
+     - flow of c00549c; global route on M2 to M6 without overflow, repair
+       on its parasitics
        (230 hold buffers); 15,398 violations after the router's first
        pass of 23 minutes at 8 threads, stopped in the second (see
        ``slice_route.rst``)
