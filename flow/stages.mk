@@ -139,9 +139,20 @@ eco: $(OUT)/eco/5_eco.odb
 $(OUT)/eco/inputs.hash: $(OUT)/route/5_route.odb $(OUT)/route/5_route.spef $(SDC_FUNC) $(BLOCK_VIEWS) $(LAYOUT_SCRIPTS) flow/common/eco.tcl FORCE
 	$(call stamp,eco,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
 
+# The detailed router can stop on a pin with no access point (DRT-1231) that
+# other nets' wires cover. The pin goes into the stage's list, and the next
+# attempt opens the nets around it as well, up to four attempts.
 $(OUT)/eco/5_eco.odb: $(OUT)/eco/inputs.hash
-	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
-		-log $(@D)/eco.log flow/common/eco.tcl > /dev/null
+	rm -f $(@D)/no_access.txt
+	for attempt in 1 2 3 4; do \
+		STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+			-log $(@D)/eco.log flow/common/eco.tcl > /dev/null && exit 0; \
+		cp $(@D)/eco.log $(@D)/eco.$$attempt.log; \
+		pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(@D)/eco.log); \
+		if [ -z "$$pins" ]; then echo "eco: attempt $$attempt failed, not on DRT-1231"; exit 1; fi; \
+		echo "$$pins" >> $(@D)/no_access.txt; \
+		echo "eco: attempt $$attempt stopped on DRT-1231 at $$pins"; \
+	done; exit 1
 
 $(OUT)/eco/5_eco.spef: $(OUT)/eco/5_eco.odb
 	@test -f $@

@@ -116,12 +116,18 @@ result [expr {$utilization >= [dict get $target low] && $utilization <= [dict ge
     [format "%.1f%% (%.0f um2 of cells over %.0f um2), band %s-%s%%" $utilization $cell_area $free \
         [dict get $target low] [dict get $target high]]
 
-# Macros: never turned by 90 degrees, and a halo with no row in it
+# Macros: never turned by 90 degrees, and register files with a halo free of rows
 set halo [setting MACRO_HALO]
 result [expr {$halo > 0}] halo_setting "MACRO_HALO $halo um"
 foreach inst $macros {
     set orient [$inst getOrient]
     result [expr {$orient in {R0 MX MY R180}}] orientation "[$inst getName] $orient"
+
+    # The halo keeps room for the register files' pin buffers. A slice's pins
+    # are reached by wire, and its edge strips hold rows for port buffers.
+    if {[[$inst getMaster] getName] eq "poe_slice"} {
+        continue
+    }
     set box [$inst getBBox]
     set grow [expr {round($halo * $dbu) - 1}]
     set intruders 0
@@ -133,6 +139,78 @@ foreach inst $macros {
         }
     }
     result [expr {$intruders == 0}] keepout "[$inst getName]: $intruders rows within the $halo um halo"
+}
+
+# Edge strips: beside each slice, between it and the nearer die edge, rows
+# with a tap each over the slice's whole height, and the cells on every media
+# port within that strip
+set slice_insts [lsearch -all -inline -exact -index 1 [lmap inst $macros {list $inst [[$inst getMaster] getName]}] poe_slice]
+set die [$block getDieArea]
+set taps_by_row {}
+if {[llength $slice_insts]} {
+    foreach cell [$block getInsts] {
+        if {[[$cell getMaster] getType] eq "CORE_WELLTAP"} {
+            set c [$cell getBBox]
+            dict lappend taps_by_row [$c yMin] [list [$c xMin] [$c xMax]]
+        }
+    }
+}
+foreach pair $slice_insts {
+    set inst [lindex $pair 0]
+    set box [$inst getBBox]
+    if {[$box xMin] + [$box xMax] < [$die xMin] + [$die xMax]} {
+        set x0 [$die xMin]
+        set x1 [$box xMin]
+    } else {
+        set x0 [$box xMax]
+        set x1 [$die xMax]
+    }
+    set covered 0
+    set tapless 0
+    foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[$r xMin] < $x0 || [$r xMax] > $x1 || [$r yMin] < [$box yMin] || [$r yMax] > [$box yMax]} {
+            continue
+        }
+        incr covered [expr {[$r yMax] - [$r yMin]}]
+        set taps 0
+        if {[dict exists $taps_by_row [$r yMin]]} {
+            foreach span [dict get $taps_by_row [$r yMin]] {
+                if {[lindex $span 0] >= [$r xMin] && [lindex $span 1] <= [$r xMax]} {
+                    incr taps
+                }
+            }
+        }
+        if {$taps == 0} {
+            incr tapless
+        }
+    }
+    # Rows cover the height less the half row that the site grid may leave at each end
+    set height [expr {[$box yMax] - [$box yMin]}]
+    result [expr {$covered > 0 && $height - $covered < round(0.54 * $dbu) && $tapless == 0}] edge_strip \
+        [format "%s: rows over %.2f of %.2f um between %.3f and %.3f um, %d rows without a tap" \
+            [$inst getName] [um $covered] [um $height] [um $x0] [um $x1] $tapless]
+    set channel [string index [$inst getName] end]
+    set outside 0
+    set port_cells 0
+    foreach bterm [$block getBTerms] {
+        if {![string match "media${channel}_*" [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+            continue
+        }
+        foreach iterm [[$bterm getNet] getITerms] {
+            set cell [$iterm getInst]
+            if {[[$cell getMaster] isBlock]} {
+                continue
+            }
+            incr port_cells
+            set c [$cell getBBox]
+            if {[$c xMin] < $x0 || [$c xMax] > $x1} {
+                incr outside
+            }
+        }
+    }
+    result [expr {$port_cells > 0 && $outside == 0}] strip_port_cells \
+        "[$inst getName]: $port_cells cells on media${channel} ports, $outside outside the strip"
 }
 
 # Pins: side and span by level

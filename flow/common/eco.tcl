@@ -120,6 +120,54 @@ foreach inst [$block getInsts] {
         dict set touched [[$pin getNet] getName] [$pin getNet]
     }
 }
+# Pins that an earlier attempt's router found no access point for (DRT-1231,
+# which ends the run; the stage's rule then starts it again). The nets of
+# cells near such a pin, and those globally routed over it on M1 to M3, are
+# opened too.
+set no_access {}
+if {[file exists $out/no_access.txt]} {
+    set no_access [lsort -unique [split [string trim [read [open $out/no_access.txt]]] "\n"]]
+}
+foreach pin $no_access {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} {
+        error "eco: no instance for pin $pin"
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set y0 [expr {[$box yMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y1 [expr {[$box yMax] + $reach}]
+    set opened 0
+    foreach near [$block getInsts] {
+        set nb [$near getBBox]
+        if {[[$near getMaster] isBlock] || [$nb xMin] > $x1 || [$nb xMax] < $x0 || [$nb yMin] > $y1 || [$nb yMax] < $y0} {
+            continue
+        }
+        foreach iterm [$near getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+                incr opened
+            }
+        }
+    }
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+        }
+        foreach guide [$net getGuides] {
+            set gb [$guide getBox]
+            if {[[$guide getLayer] getName] in {M1 M2 M3} && [$gb xMin] <= $x1 && [$gb xMax] >= $x0
+                    && [$gb yMin] <= $y1 && [$gb yMax] >= $y0} {
+                dict set touched [$net getName] $net
+                incr opened
+                break
+            }
+        }
+    }
+    puts "eco: pin $pin without access point before, $opened nets opened around it"
+}
 puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 dict for {name net} $touched {
     set wire [$net getWire]

@@ -43,6 +43,71 @@ source flow/poe_top/macros.tcl
 tapcell -distance 25 -tapcell_master $::env(TAP_CELL) -endcap_master $::env(TAP_CELL) \
     -halo_width_x $::env(MACRO_HALO) -halo_width_y $::env(MACRO_HALO)
 
+# Rows in the edge strips
+# The macro halo cuts every row beside the slices, and at 2 um it takes the
+# whole strip, so the media port buffers would be placed in the spine, far from
+# their slice pins. Beside each slice the strip gets its rows back, with a tap
+# at both ends. The register files keep their halo.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set row_orients {}
+foreach row [$block getRows] {
+    set row_site [$row getSite]
+    dict set row_orients [[$row getBBox] yMin] [$row getOrient]
+}
+set site_width [$row_site getWidth]
+set row_height [$row_site getHeight]
+set tap [[ord::get_db] findMaster $::env(TAP_CELL)]
+set strip_rows 0
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set box [[$block findInst $name] getBBox]
+    if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
+        set x_min [$core xMin]
+        set x_max [$box xMin]
+    } else {
+        set x_min [$box xMax]
+        set x_max [$core xMax]
+    }
+    set x_min [expr {[$core xMin] + int(ceil(double($x_min - [$core xMin]) / $site_width)) * $site_width}]
+    set sites [expr {($x_max - $x_min) / $site_width}]
+    if {$sites * $site_width < 2 * [$tap getWidth] + $site_width} {
+        error "floorplan: the strip beside $name is too narrow for a row"
+    }
+    foreach y [lsort -integer [dict keys $row_orients]] {
+        if {$y < [$box yMin] || $y + $row_height > [$box yMax]} {
+            continue
+        }
+        set orient [dict get $row_orients $y]
+        set row [odb::dbRow_create $block "STRIP_ROW_${name}_$y" $row_site $x_min $y $orient HORIZONTAL $sites $site_width]
+        foreach {x side} [list $x_min west [expr {$x_min + $sites * $site_width - [$tap getWidth]}] east] {
+            set cell [odb::dbInst_create $block $tap "STRIP_TAP_${name}_${y}_$side"]
+            $cell setOrient $orient
+            $cell setLocation $x $y
+            $cell setPlacementStatus LOCKED
+        }
+        incr strip_rows
+    }
+}
+puts "edge strip rows: $strip_rows"
+
+# A soft blockage over each strip keeps global placement out of it (it took
+# the strips for free room, and legalizing then failed), while port buffers,
+# repair and legalizing still use its rows
+set blockages 0
+foreach name {u_slice0 u_slice1 u_slice2 u_slice3} {
+    set boxes [lmap row [$block getRows] {
+        if {![string match STRIP_ROW_${name}_* [$row getName]]} continue
+        $row getBBox
+    }]
+    set x0 [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]]
+    set y0 [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set x1 [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    [odb::dbBlockage_create $block $x0 $y0 $x1 $y1] setSoft
+    incr blockages
+}
+puts "edge strip soft blockages: $blockages"
+
 # Pins and grid
 source flow/poe_top/pins.tcl
 source flow/poe_top/pdn.tcl
