@@ -255,6 +255,19 @@ its width is exactly 5:4 of that, 281.772 x 225.400 um, which leaves a spine of
 32.4 um. Placed utilization, outline and channels are measured on each
 placement and recorded in ``runs/runs.rst``.
 
+Edge strips. Each slice stands 2 um in from its die edge; with the 0.54 um
+core margin that leaves 1.458 um (27 sites) of core between the slice and the
+edge. The slices' 2 um row halo would take all of it, so beside each slice
+the strip gets rows of its own, with a well tap at both ends of each row (27
+sites less four), and a soft placement blockage keeps global placement out
+while port buffers, repair and legalizing use the rows. Supply reaches the
+strip rows from an M5 and an M7 strap pair standing in each strip: the M5
+pitch (about 5.37 um) and the M7 pitch (about 10.74 um) are set from the
+strip positions so that one pair falls in the middle of each, and the
+slices' supply grid keeps a halo on the west and east sides narrow enough to
+leave them. Every media port's buffer then sits in its slice's strip (floorplan
+check ``edge_strip`` and ``strip_port_cells``, design review DR-11).
+
 Slice, drawn in R0 with the media edge west and the spine edge east:
 
 * every orientation puts the slice's south-east corner at the die centre, so

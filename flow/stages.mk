@@ -134,10 +134,12 @@ $(OUT)/route/5_route.spef: $(OUT)/route/5_route.odb
 	@test -f $@
 
 # Timing ECO on the routed level
+# Driver of each clock leaf that a register file's clock pins hang on
+export ECO_MACRO_LEAF_BUFFER := BUFx24_ASAP7_75t_L
 eco: $(OUT)/eco/5_eco.odb
 
 $(OUT)/eco/inputs.hash: $(OUT)/route/5_route.odb $(OUT)/route/5_route.spef $(SDC_FUNC) $(BLOCK_VIEWS) $(LAYOUT_SCRIPTS) flow/common/eco.tcl FORCE
-	$(call stamp,eco,$(filter-out FORCE,$^),$(ROUTE_SETTINGS))
+	$(call stamp,eco,$(filter-out FORCE,$^),$(ROUTE_SETTINGS) ECO_MACRO_LEAF_BUFFER)
 
 # The detailed router can stop on a pin with no access point (DRT-1231) that
 # other nets' wires cover. The pin goes into the stage's list, and the next

@@ -34,6 +34,37 @@ proc poe_instance_states {} {
 }
 set before [poe_instance_states]
 
+# Register-file clock pins join the nearest register leaf after the tree is
+# built (clock tree stage). At 25 fF each, a leaf with a macro's two clock pins
+# on it passed the specification's clock slew (60 ps at TT) at its flops, so
+# those leaves' drivers take the strongest clock buffer.
+set macro_leaf_drivers {}
+foreach inst [poe_macros] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {rclk wclk}} {
+            continue
+        }
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                dict set macro_leaf_drivers [[$driver getInst] getName] [$driver getInst]
+            }
+        }
+    }
+}
+set macro_leaf_buffer [[ord::get_db] findMaster $::env(ECO_MACRO_LEAF_BUFFER)]
+if {$macro_leaf_buffer eq "NULL"} {
+    error "eco: no cell $::env(ECO_MACRO_LEAF_BUFFER)"
+}
+dict for {name driver} $macro_leaf_drivers {
+    set from [[$driver getMaster] getName]
+    if {$from ne $::env(ECO_MACRO_LEAF_BUFFER)} {
+        $driver swapMaster $macro_leaf_buffer
+        $driver setPlacementStatus PLACED
+    }
+    puts "eco: macro clock leaf driver $name $from -> $::env(ECO_MACRO_LEAF_BUFFER)"
+}
+
 # Repair on the extracted wires. New and resized cells move, the rest stay.
 global_route -start_incremental
 repair_design
