@@ -275,6 +275,68 @@ macros, taps and port buffers included.
      - as t6 with 4 um edge strips, so the spine narrows to 28.4 um;
        1,864 hold buffers, and detailed placement failed on 94 cells
        crowded at the spine's north end (DPL-0036); set back to 2 um
+   * - t9
+     - poe_top
+     - placement
+     - +15.6
+     - 0
+     - +10.7
+     -
+     -
+     - 3,395
+     - 30,465
+     - flow of aa2df8c, slice views of its clock tree (c4): rows with a
+       tap at each end in the four edge strips (1,628 rows, 3,256 taps),
+       M5 and M7 strap pairs placed into each strip, a soft blockage over
+       them; all 332 media port cells in the strips, against 0 in t4 to
+       t8; a first try without the blockage failed legalizing (global
+       placement had taken the strips for free room)
+   * - t10
+     - poe_top
+     - clock tree
+     - -29.8
+     - -60
+     - -1.6
+     -
+     -
+     - 3,637
+     - 32,781
+     - placement t9, slice views of c4; 1,927 hold buffers; the worst
+       paths are inside the ingress (``lane_select`` to
+       ``u_ingress.queue_packet``), whose registers' clocks differ by
+       about 50 ps; the media ports no longer appear among them
+   * - t11
+     - poe_top
+     - detailed route
+     - -31.2
+     - -131
+     - -6.9
+     - 0
+     - 0
+     - 3,656
+     - 33,016
+     - clock tree t10; global route without overflow, -65.6 ps before and
+       -16.6 ps after repair on its parasitics; detailed route 6,946 /
+       898 / 535 / 13 / 2 / 2 / 0 violations in 40 minutes at 6 threads;
+       the slices' views are still those of their clock tree
+   * - t12
+     - poe_top
+     - ECO and final
+     - -7.4
+     - -7
+     - -0.8
+     - 0
+     - 0
+     - 3,659
+     - 33,053
+     - route t11, flow of aad1bb5; the two ledger clock leaves' drivers to
+       BUFx24, repair on the extracted wires added 37 cells (36 hold
+       buffers); the first detailed route stopped on DRT-1231 at
+       ``steer_data[349]$_SDFF_PN0_/SI``, the second, with the 539 nets
+       around that pin opened too (4,356 in all), ended with 0 violations;
+       63 minutes at 6 threads for both; own layout check passes (outline
+       1.2501, column channels 3.53 um, SLVT 0%, every net routed);
+       clock at SS 518.9 ps insertion, 49.0 ps skew
    * - r2
      - poe_slice
      - detailed route
