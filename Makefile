@@ -51,8 +51,8 @@ flat-timing: final-poe_slice final-poe_top
 	@mkdir -p build/flat
 	for run in $(FLAT_RUNS); do \
 		FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_OUT=build/flat \
-		TOP_NETLIST=build/poe_top/final/6_final.v TOP_SPEF=build/poe_top/eco/5_eco.spef \
-		SLICE_NETLIST=build/poe_slice/final/6_final.v SLICE_SPEF=build/poe_slice/eco/5_eco.spef \
+		TOP_NETLIST=build/poe_top/final/6_final.v TOP_SPEF=build/poe_top/final/6_final.spef \
+		SLICE_NETLIST=build/poe_slice/final/6_final.v SLICE_SPEF=build/poe_slice/final/6_final.spef \
 		sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl > build/flat/$$run.log 2>&1 \
 		|| { tail -5 build/flat/$$run.log; exit 1; }; \
 		grep -E '^(over budget|setup WNS|hold WNS)' build/flat/$$run.log | sed "s/^/$$run: /"; \

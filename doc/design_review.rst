@@ -107,8 +107,16 @@ testbench prints them, with the run that holds them.
      - Slices touching the die edges leave no rows for the top's port
        buffers.
      - minor
-     - Slices sit about 2 um in from the west and east edges.
-     - floorplan check script; sign-off electrical check at the top
+     - Slices sit about 2 um in from the west and east edges. The
+       strip beside each slice has rows of its own with a tap at each
+       end (the slices' row halo would otherwise empty it), M5 and M7
+       supply straps placed into it, and a soft placement blockage
+       that leaves it to port buffers and repair; all 332 media port
+       cells sit in the strips (run t9).
+     - floorplan check script (``edge_strip``, ``strip_port_cells``,
+       each seen to fail on a bad input by
+       ``tests/cases/check_floorplan_top_bad.sh``); sign-off electrical
+       check at the top
    * - DR-12
      - A 64-cycle sweep cannot clear the 128-row descriptor store.
      - minor

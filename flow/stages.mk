@@ -167,7 +167,7 @@ GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(BLOCK_GDS)
 # FINAL_SOURCE=route takes the routed database without the ECO, to judge a
 # route on its own
 export FINAL_SOURCE ?= eco
-FINAL_INPUTS := $(if $(filter route,$(FINAL_SOURCE)),$(OUT)/route/5_route.odb,$(OUT)/eco/5_eco.odb)
+FINAL_INPUTS := $(if $(filter route,$(FINAL_SOURCE)),$(OUT)/route/5_route.odb $(OUT)/route/5_route.spef,$(OUT)/eco/5_eco.odb $(OUT)/eco/5_eco.spef)
 FINAL_SETTINGS := FILL_CELLS GDS_ALLOW_EMPTY FINAL_SOURCE
 
 final: $(OUT)/final/6_final.gds
@@ -175,9 +175,14 @@ final: $(OUT)/final/6_final.gds
 $(OUT)/final/inputs.hash: $(FINAL_INPUTS) $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/common/final.tcl $(GDS_FILES) FORCE
 	$(call stamp,final,$(filter-out FORCE,$^),$(FINAL_SETTINGS))
 
+# Fill adds no net, so the source's extracted wires serve the final database
 $(OUT)/final/6_final.odb: $(OUT)/final/inputs.hash
 	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 		-log $(@D)/final.log flow/common/final.tcl > /dev/null
+	cp $(word 2,$(FINAL_INPUTS)) $(@D)/6_final.spef
+
+$(OUT)/final/6_final.spef: $(OUT)/final/6_final.odb
+	@test -f $@
 
 $(OUT)/final/6_final.gds: $(OUT)/final/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -193,7 +198,7 @@ VIEW_CORNERS := SS TT FF
 export VIEW_STAGE ?= final
 VIEW_INPUTS_place := $(OUT)/place/3_place.odb
 VIEW_INPUTS_cts := $(OUT)/cts/4_cts.odb
-VIEW_INPUTS_final := $(OUT)/final/6_final.odb $(OUT)/eco/5_eco.spef
+VIEW_INPUTS_final := $(OUT)/final/6_final.odb $(OUT)/final/6_final.spef
 VIEW_INPUTS := $(VIEW_INPUTS_$(VIEW_STAGE))
 
 views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib) $(OUT)/views/$(LEVEL).lef
@@ -219,6 +224,6 @@ check-layout: $(OUT)/final/6_final.odb
 	LAYOUT_DB=$< LAYOUT_LEVEL=$(LEVEL) openroad -exit -no_init -no_splash -threads 1 \
 		scripts/check_layout.tcl 2>&1 | grep -E '^(PASS|FAIL|INFO|check_layout)' | tee $(OUT)/final/check_layout.txt
 
-clock-report: $(OUT)/eco/5_eco.spef
-	LAYOUT_DB=$(OUT)/eco/5_eco.odb LAYOUT_LEVEL=$(LEVEL) SPEF=$< openroad -exit -no_init -no_splash \
-		-threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(OUT)/eco/clock_report.txt
+clock-report: $(OUT)/final/6_final.spef
+	LAYOUT_DB=$(OUT)/final/6_final.odb LAYOUT_LEVEL=$(LEVEL) SPEF=$< openroad -exit -no_init -no_splash \
+		-threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(OUT)/final/clock_report.txt

@@ -31,11 +31,37 @@ if {$stage ne "place"} {
 }
 
 if {$stage eq "final"} {
-    read_spef build/$level/eco/5_eco.spef
-    tee -quiet -variable annotation {report_parasitic_annotation}
-    puts $annotation
-    if {![regexp {Found 0 unannotated drivers} $annotation]} {
-        error "views: nets without parasitics"
+    read_spef build/$level/final/6_final.spef
+    # Drivers whose net has no load (unread inputs, unused register-file
+    # outputs) have no wire and need none; any other driver without
+    # parasitics stops the stage.
+    tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $annotation -> count names partial]} {
+        error "views: unreadable parasitic annotation report"
+    }
+    set block [ord::get_db_block]
+    set missing {}
+    foreach name [string trim $names] {
+        if {[string first / $name] < 0} {
+            set term [$block findBTerm $name]
+        } else {
+            set inst [$block findInst [file dirname $name]]
+            set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $name]]}]
+        }
+        if {$term eq "NULL"} {
+            error "views: no pin or port $name"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend missing $name
+        }
+    }
+    if {[llength [string trim $names]] != $count} {
+        error "views: $count unannotated drivers reported, [llength [string trim $names]] read"
+    }
+    puts "views: $count unannotated drivers, [expr {$count - [llength $missing]}] of them without a load, $partial partially annotated"
+    if {[llength $missing] || $partial} {
+        error "views: nets without parasitics: [lrange $missing 0 9]"
     }
 } else {
     poe_set_rc

@@ -48,3 +48,8 @@ export HOLD_MARGIN := 0
 # Share of each layer's global-route capacity held back, so that detailed
 # routing finds room for pin access
 export ROUTE_LAYER_ADJUSTMENT := 0.3
+
+# Final
+# The slice's GDS is taken from the routed database: the ECO stage's detailed
+# route on it has not yet finished (runs/runs.rst, e2)
+export FINAL_SOURCE := route
