@@ -337,6 +337,77 @@ macros, taps and port buffers included.
        63 minutes at 6 threads for both; own layout check passes (outline
        1.2501, column channels 3.53 um, SLVT 0%, every net routed);
        clock at SS 518.9 ps insertion, 49.0 ps skew
+   * - r3
+     - poe_slice
+     - detailed route
+     - -18.3
+     - -39
+     - -4.5
+     - 0
+     - 0
+     - 6,677
+     - 48,735
+     - clock tree c4 rebuilt with the scan end cells named without
+       brackets, flow of eff652d; repeats r2 figure for figure (global
+       route -167.2 ps, -41.5 ps after repair; detailed route 15,416 /
+       2,490 / 1,898 / 53 / 0 violations) in about 100 minutes at 8
+       threads
+   * - e2
+     - poe_slice
+     - ECO, stopped
+     - +0.0 (repair)
+     -
+     - +0.0 (repair)
+     -
+     -
+     -
+     - 48,743
+     - route r3, flow of aad1bb5; four clock-leaf drivers to BUFx24; repair
+       on the extracted wires reached +9 ps setup (9 cells sized up) and
+       hold met with 8 hold buffers; detailed route of 3,225 opened nets:
+       10,269 violations after the first pass, stopped after 50 minutes
+       on DRT-1231 at ``u_slice_ingress.queue[0][1723]$_DFFE_PP_/D``; the
+       restart with 598 more nets opened had 8,145 after its first pass
+       (19 minutes) and was stopped by hand for time; no routed ECO
+   * - so2
+     - poe_slice
+     - sign-off
+     - -18.3
+     - -39
+     - -4.5
+     - 0
+     - 0
+     - 6,609
+     - 48,735
+     - GDS of route r3 (``FINAL_SOURCE = route``), flow of aad1bb5;
+       verdict FAIL with 22 checks passed; misses: slack (as so1), clock
+       slew 80.8 ps at TT on 6 pins, static drop 1.27% VDD and 1.18% VSS
+       at the dependency matrix's register files (limit 1%); parasitics,
+       power and the record now pass; figures written to
+       ``runs/signoff.csv`` by ``signoff run --record``
+   * - so-t1
+     - poe_top
+     - sign-off
+     - -7.4
+     - -7
+     - -18.4
+     - 0
+     - 0
+     - 3,493
+     - 33,053
+     - GDS of t12 merged with the slice GDS of r3; the top was built with
+       the slice's clock-tree views and abstract, sign-off read the final
+       ones. Verdict FAIL with 19 checks passed. Misses: 14 shorts (LVS)
+       and 100 DRC items (M3 spacing and width, M5 bends) where top wires
+       meet the routed slice's edge shapes that the clock-tree abstract did
+       not hold; the abstract itself (7 differences in obstructions);
+       hold -18.4 ps at SS on 35 endpoints from the slices' ``free_count``
+       into ``u_config_regs``; clock slew 67.5 ps at TT on 4 pins; data
+       slew 331 ps on 5 pins (limit 320); static drop 3.43% at u_slice1
+       (limit 2%); gate-level simulation, where the slices' RTL stands in
+       and an assertion of the slice's steer queue fires before the
+       slice's first reset (see ``slice_signoff.rst``); 70 reserved
+       descriptor bits not yet listed as unread (now listed)
    * - r2
      - poe_slice
      - detailed route

@@ -183,12 +183,13 @@ set_propagated_clock [all_clocks]
 # With its test enable held at 1, ICGx1 passes no rising edge in OpenSTA, and
 # the registers behind every clock gate would lose their clock in shift mode.
 # The case moves from the port to the scan flops' own SE pins, so the gates
-# stay open in the timer as they are on silicon.
+# stay open in the timer as they are on silicon. The gates' SE pins stay timed
+# from the port with the mode's input delay, not excepted (a false path there
+# left 915 of them unconstrained).
 if {$mode eq "shift"} {
     unset_case_analysis [get_ports scan_en]
     set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDFH*"]
     set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
-    set_false_path -from [get_ports scan_en]
     puts "shift: scan enable held on [llength $scan_flops] scan flops, clock gates left open"
 }
 

@@ -30,6 +30,11 @@ gds = "build/poe_slice/final/6_final.gds"
 lib = { slow = "build/poe_slice/views/poe_slice_SS.lib", typical = "build/poe_slice/views/poe_slice_TT.lib", fast = "build/poe_slice/views/poe_slice_FF.lib" }
 report = "build/signoff/poe_slice/report.json"
 
+[[allow]]
+what = "unread_input"
+names = ["fab_desc_data[66]", "fab_desc_data[67]", "fab_desc_data[68]", "fab_desc_data[69]", "fab_desc_data[70]", "fab_desc_data[71]", "fab_desc_data[72]", "fab_desc_data[73]", "fab_desc_data[74]", "fab_desc_data[75]", "fab_desc_data[76]", "fab_desc_data[77]", "fab_desc_data[78]", "fab_desc_data[79]", "fab_desc_data[92]", "fab_desc_data[93]", "fab_desc_data[94]", "fab_desc_data[95]", "fab_desc_data[96]", "fab_desc_data[97]", "fab_desc_data[98]", "fab_desc_data[99]", "fab_desc_data[100]", "fab_desc_data[101]", "fab_desc_data[102]", "fab_desc_data[103]", "fab_desc_data[104]", "fab_desc_data[105]", "fab_desc_data[106]", "fab_desc_data[107]", "fab_desc_data[108]", "fab_desc_data[109]", "fab_desc_data[110]", "fab_desc_data[111]", "fab_desc_data[112]", "fab_desc_data[194]", "fab_desc_data[195]", "fab_desc_data[196]", "fab_desc_data[197]", "fab_desc_data[198]", "fab_desc_data[199]", "fab_desc_data[200]", "fab_desc_data[201]", "fab_desc_data[202]", "fab_desc_data[203]", "fab_desc_data[204]", "fab_desc_data[205]", "fab_desc_data[206]", "fab_desc_data[207]", "fab_desc_data[220]", "fab_desc_data[221]", "fab_desc_data[222]", "fab_desc_data[223]", "fab_desc_data[224]", "fab_desc_data[225]", "fab_desc_data[226]", "fab_desc_data[227]", "fab_desc_data[228]", "fab_desc_data[229]", "fab_desc_data[230]", "fab_desc_data[231]", "fab_desc_data[232]", "fab_desc_data[233]", "fab_desc_data[234]", "fab_desc_data[235]", "fab_desc_data[236]", "fab_desc_data[237]", "fab_desc_data[238]", "fab_desc_data[239]", "fab_desc_data[240]"]
+reason = "the reserved bits [112:92] and [79:66] of each descriptor lane, which the interface specification (Descriptor lane) says are ignored"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
