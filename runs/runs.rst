@@ -408,6 +408,27 @@ macros, taps and port buffers included.
        and an assertion of the slice's steer queue fires before the
        slice's first reset (see ``slice_signoff.rst``); 70 reserved
        descriptor bits not yet listed as unread (now listed)
+   * - t13
+     - poe_top
+     - detailed route, 4 violations
+     - +0.2 (GRT)
+     -
+     - 0.0 (GRT)
+     - 0
+     - 4
+     - 3,622 (tree)
+     - 32,766
+     - flow of 7998bb1 with the slice's routed abstract and views (so2);
+       placement 30,526 cells, +1.0 ps; clock tree +2.0 ps, hold met at
+       both corners with 1,674 hold buffers (1,927 in t10); global route
+       -22.6 ps, +0.2 ps after repair; detailed route 7,063 / 901 / 593 /
+       19 / 5 ... then 4 to the end (M4 end-of-line keep-out of two media
+       port nets at the pins of u_slice1 and u_slice3), 34 minutes at 12
+       threads, so the stage failed. A repair session that opened the 30
+       nets around the violations stopped on DRT-1231 at
+       ``u_ingress.input_packet[70]$_DFFE_PP_/SE``, a pin far from them.
+       Its final database and GDS were made by hand from the failed route
+       for one sign-off run (so-t2)
    * - r2
      - poe_slice
      - detailed route

@@ -14,38 +14,57 @@ a spine of top logic (`poe_top`).
 
 The design is not signed off. The RTL is frozen (see `doc/plan.rst`, RTL
 freeze), and the testbench covers every line and branch that sign-off counts
-at both levels. The slice is routed with no routing violation and has GDS
-(run r2), and the sign-off command has been run on it once, without the
-timing ECO: 21 checks pass, including equivalence, gate-level simulation, DRC
-and LVS, and the misses are listed in `signoff/pending` and
-`runs/slice_signoff.rst`. The timing ECO stage stopped in detailed routing
-in each of its three attempts (run e1). The top has a clock tree built against the slice's
-clock-tree views (run t6), but its route failed (run t8), so it has no GDS,
-sign-off run or flat timing yet.
+at both levels. Both levels now have GDS and a full sign-off run, and the
+flat timing run across both levels has been made; the misses are listed in
+`signoff/pending` and in `runs/top_signoff.rst`.
+
+- Slice: routed with no violation (run r3), GDS from the routed database,
+  since its timing ECO's detailed route did not finish (run e2, repair on the
+  extracted wires reached +9 ps setup and met hold). Sign-off run so2: 22
+  checks pass, including equivalence, gate-level simulation, DRC, LVS,
+  power and the record (`runs/signoff.csv`, written by `signoff run
+  --record`); slack (-18.3 ps setup, -4.5 ps hold), clock slew and static
+  drop miss.
+- Top: the edge strips beside the slices now hold rows, taps and supply, and
+  every media port buffer sits there (run t9, design review DR-11). Built
+  against the slice's clock-tree views, it routed and passed its ECO with no
+  violation (runs t11, t12), but sign-off (so-t1) found shorts and DRC items
+  where its wires meet the routed slice's edges, hold misses at the slices'
+  `free_count` outputs, and a gate-level simulation miss: the slices' RTL
+  assertions fire before the slices' first reset. Rebuilt against the
+  routed slice's views (run t13), the clock tree met setup and hold, but
+  detailed routing ended with 4 violations at two media pins, and a repair
+  session stopped on DRT-1231; sign-off so-t2 judged that layout as it is.
+- Flat timing (`runs/flat/`, top t12 with slice r3): setup WNS -20.8 ps at
+  SS, hold WNS -28.2 ps at SS and -20.4 ps at FF, 188 slice port paths over
+  the version 1 budget at SS.
 
 | item | target | measured | run |
 |---|---|---|---|
-| descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | bench `test=workload`, commit 683eb3c |
-| releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | bench `test=workload`, commit 683eb3c |
-| durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | bench `test=latency`, commit 683eb3c |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, commit 683eb3c |
+| descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | sign-off bench, run so2 |
+| releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | sign-off bench, run so2 |
+| durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, run so2 |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so2 and so-t1 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 18 of 20 (commit 52ff5e9); slice 29 of 30 and 19 of 20 | sign-off `mutants` |
-| slice cells | 48,000 at most (72,000 synthesized) | 44,171 synthesized, 48,735 routed | run r2 |
-| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,414 synthesized, 29,416 after the clock tree | run t6 |
-| slice setup slack at SS | 0 | -18.3 ps on 11 endpoints (func), +7,437 ps (shift) | sign-off on run r2 |
-| slice hold slack at FF | 0 | -4.5 ps on 8 endpoints (func and shift) | sign-off on run r2 |
-| slice DRC and LVS | no violation | 0 and 0 | sign-off on run r2 |
-| slice clock slew at TT | at most 60 ps | 80.8 ps at 6 of 6,605 pins | sign-off on run r2 |
-| top setup slack at SS | 0 | -81.0 ps after the clock tree (media ready inputs) | run t6 |
-| slice utilization | 56% after routing | 56.7% | run r2 |
-| outline | 5:4 | 281.772 x 225.400 um (1.2501) | run t6 |
-| slice routing | no violation, no overflow | 0 violations, no overflow | run r2 |
-| slice clock tree at SS | no bound in the plan | insertion 287.0 ps, skew 60.8 ps (FF 172.7 and 42.6 ps) | run r2, `scripts/clock_report.tcl` |
-| slice hold buffers | | 728 after the tree with chains by clock leaf (2,093 before) | runs c3, c4 |
+| slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 48,735 routed | runs so2, r3 |
+| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 33,053 routed | runs so-t1, t12 |
+| slice setup slack at SS | 0 | -18.3 ps on 11 endpoints (func) | sign-off so2 |
+| slice hold slack at FF | 0 | -4.5 ps on 8 endpoints (func and shift) | sign-off so2 |
+| slice DRC and LVS | no violation | 0 and 0 | sign-off so2 |
+| slice clock slew at TT | at most 60 ps | 80.8 ps at 6 of 6,605 pins | sign-off so2 |
+| slice static drop | at most 1% | 1.27% VDD, 1.18% VSS | sign-off so2 |
+| top setup and hold slack | 0 | -7.4 ps setup (1 endpoint), -18.4 ps hold at SS (35 endpoints) | sign-off so-t1 |
+| top DRC and LVS | no violation | 100 DRC items, 14 shorts (top built against the clock-tree abstract) | sign-off so-t1 |
+| top static drop | at most 2% | 3.43% at u_slice1 | sign-off so-t1 |
+| flat timing, slice ports | version 1 budget | 188 over at SS, 92 at FF; hold WNS -28.2 ps | `runs/flat/`, top t12, slice r3 |
+| slice utilization | 56% after routing | 56.7% | run r3 |
+| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | run t12, `scripts/check_layout.tcl` |
+| media port cells in the edge strips | all | 332 of 332 | runs t9 to t13, `scripts/check_floorplan.tcl` |
+| slice clock tree at SS | no bound in the plan | insertion 287.0 ps, skew 60.8 ps | run r2, `scripts/clock_report.tcl` |
+| top clock tree at SS | no bound in the plan | insertion 518.9 ps, skew 49.0 ps | run t12, `scripts/clock_report.tcl` |
 | scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, placed netlists |
 | control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh` |
-| SLVT share | at most 32% | 0% (LVT only) | `scripts/check_layout.tcl` on run c4 |
-| static IR drop, top DRC and LVS, flat port timing | specification | not measured yet | |
+| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, runs r2 and t12 |
 
 Figures from the flow are the flow's own timing, with the register files'
 typical-only views; sign-off extracts and times every level afresh.
@@ -106,3 +125,13 @@ project's own checks with their failing cases: the four-state reset
 simulation, the floorplan check and the scan shift simulation of the placed
 slice. It ends with an `N passed, N failed`
 line.
+
+Four failing-input cases need a routed or placed top and are not in
+`make check`; each was run once by hand and failed as it should:
+`tests/cases/check_layout_bad.sh`, `tests/cases/clock_report_bad.sh`,
+`tests/cases/flat_timing_bad.sh` and `tests/cases/check_floorplan_top_bad.sh`
+(a top without rows in an edge strip, and a media port buffer outside it).
+Where the sign-off command is the judge, the project writes no check of its
+own; the own checks cover what it does not measure (utilization band,
+outline, channels, SLVT share, clock figures, scan shift, four-state reset,
+flat port timing against the budget).
