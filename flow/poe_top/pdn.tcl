@@ -9,28 +9,27 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $::env(SUPPLY_PIN_LAYER)
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-# M5 pitch near 5.4 um, set so that one strap pair stands at the middle of
-# each edge strip and feeds the strip rows' rails there
+# M5 and M7 straps: each layer's pitch near its nominal one, set so that one
+# strap pair stands at the middle of each edge strip and feeds the strip
+# rows' rails there (M6 pieces join the strip's M5 pair to its M7 pair)
 set core [[ord::get_db_block] getCoreArea]
 set core_x [poe_um [$core xMin]]
 set strip_width [expr {$::env(TOP_EDGE_STRIP) - $core_x}]
 set west_middle [expr {$core_x + $strip_width / 2}]
 set east_middle [expr {[poe_um [$core xMax]] - $strip_width / 2}]
-set pair [expr {2 * 0.12 + 0.072}]
-set m5_count [expr {round(($east_middle - $west_middle) / 5.4)}]
-set m5_pitch [expr {round(($east_middle - $west_middle) / $m5_count / 0.001) * 0.001}]
-set m5_offset [expr {round(($west_middle - $core_x - $pair / 2) / 0.001) * 0.001}]
-puts [format "M5 straps: pitch %.3f um, offset %.3f um" $m5_pitch $m5_offset]
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
+proc strip_straps {layer width spacing nominal} {
+    global west_middle east_middle core_x
+    set pair [expr {2 * $width + $spacing}]
+    set count [expr {round(($east_middle - $west_middle) / $nominal)}]
+    set pitch [expr {round(($east_middle - $west_middle) / $count / 0.001) * 0.001}]
+    set offset [expr {round(($west_middle - $core_x - $pair / 2) / 0.001) * 0.001}]
+    puts [format "%s straps: pitch %.3f um, offset %.3f um" $layer $pitch $offset]
+    add_pdn_stripe -grid core -layer $layer -width $width -spacing $spacing -pitch $pitch -offset $offset
+    return $pair
+}
+set pair [strip_straps M5 0.12 0.072 5.4]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-# M7 likewise near 10.8 um, one narrower pair in each strip, where the M6
-# pieces join the strip's M5 straps to it
-set m7_pair [expr {2 * 0.416 + 0.32}]
-set m7_count [expr {round(($east_middle - $west_middle) / 10.8)}]
-set m7_pitch [expr {round(($east_middle - $west_middle) / $m7_count / 0.001) * 0.001}]
-set m7_offset [expr {round(($west_middle - $core_x - $m7_pair / 2) / 0.001) * 0.001}]
-puts [format "M7 straps: pitch %.3f um, offset %.3f um" $m7_pitch $m7_offset]
-add_pdn_stripe -grid core -layer M7 -width 0.416 -spacing 0.32 -pitch $m7_pitch -offset $m7_offset
+strip_straps M7 0.416 0.32 10.8
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
