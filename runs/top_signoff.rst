@@ -81,3 +81,28 @@ under ``SYNTHESIS``; the unchanged RTL reproduces the old netlist byte for
 byte), so it needs a new slice layout, which did not fit in this pass. The
 gatesim miss stays listed in ``signoff/pending`` until the slice is rebuilt
 with it.
+
+Top, run so-t2
+--------------
+
+The top of run t13 (built against the routed slice's abstract and views),
+whose detailed route ended with 4 violations. Its final database and GDS
+were made by hand from the failed route for this one run, and the GDS merge
+was run from the final folder, where the relative LEF paths in the layer
+file did not resolve: the three mirrored slices were then placed by their
+GDS outline and landed off their places. ``signoff run
+signoff/poe_top.toml -j 12`` took 25 minutes. Verdict FAIL, 21 checks
+passed. What the run can say about t13 itself::
+
+    PASS  structure, macros, electrical (the abstract now matches the slice; no data slew miss)
+    FAIL  slack        setup/func/SS -0.030898 ns, 155 endpoints (no ECO); hold/func/FF -0.000775 ns, 3 endpoints
+    FAIL  routing      4 Lef58EolKeepOut on M4 at the media pins of u_slice1 and u_slice3
+    FAIL  clocks       slew/func/TT 73.357 ps (at most 60), 4 epoch-tracker clock pins
+    FAIL  ir           drop/VDD 3.4327 %, drop/VSS 3.4794 % at u_slice1 (at most 2)
+    FAIL  gatesim      the slices' steer-queue assertion before their first reset, as in so-t1
+
+LVS (gds/cells: u_slice1, u_slice2, u_slice3 not at their places) and DRC
+(ACTIVE items by the ten thousand where the misplaced slices overlap the
+spine) judge the hand merge, not the layout. Against so-t1, the hold misses
+at the slices' ``free_count`` outputs are gone, which bears out the cause
+given above.
