@@ -8,7 +8,7 @@ epoch, in epoch order. It is built in ASAP7 at 900 MHz (`clk`, 1.111 ns) as
 four hardened channel slices (`poe_slice`, 192 pending entries each) around
 a spine of top logic (`poe_top`).
 
-![poe_top after placement: four slices at R0, MY, MX and R180 around the spine](doc/layout_top.png)
+![poe_top after placement (run t13): four slices at R0, MY, MX and R180 around the spine, edge strips at the west and east](doc/layout_top.png)
 
 ## Status
 
