@@ -39,9 +39,12 @@ if {$stage eq "final"} {
     if {![regexp {Found (\d+) unannotated drivers\.\n(.*?)Found (\d+) partially unannotated drivers} $annotation -> count names partial]} {
         error "views: unreadable parasitic annotation report"
     }
+    # Split on white space, not as a Tcl list, which would drop the
+    # backslashes of escaped bus brackets in instance names
+    set names [regexp -all -inline {\S+} $names]
     set block [ord::get_db_block]
     set missing {}
-    foreach name [string trim $names] {
+    foreach name $names {
         if {[string first / $name] < 0} {
             set term [$block findBTerm $name]
         } else {
@@ -56,8 +59,8 @@ if {$stage eq "final"} {
             lappend missing $name
         }
     }
-    if {[llength [string trim $names]] != $count} {
-        error "views: $count unannotated drivers reported, [llength [string trim $names]] read"
+    if {[llength $names] != $count} {
+        error "views: $count unannotated drivers reported, [llength $names] read"
     }
     puts "views: $count unannotated drivers, [expr {$count - [llength $missing]}] of them without a load, $partial partially annotated"
     if {[llength $missing] || $partial} {
