@@ -379,7 +379,7 @@ macros, taps and port buffers included.
      - 0
      - 6,609
      - 48,735
-     - GDS of route r3 (``FINAL_SOURCE = route``), flow of aad1bb5;
+     - GDS of route r3 (``FINAL_SOURCE = route``), flow of 7998bb1;
        verdict FAIL with 22 checks passed; misses: slack (as so1), clock
        slew 80.8 ps at TT on 6 pins, static drop 1.27% VDD and 1.18% VSS
        at the dependency matrix's register files (limit 1%); parasitics,
@@ -395,7 +395,8 @@ macros, taps and port buffers included.
      - 0
      - 3,493
      - 33,053
-     - GDS of t12 merged with the slice GDS of r3; the top was built with
+     - GDS of t12 merged with the slice GDS of r3, flow of 7998bb1 (the
+       [[allow]] for the reserved bits came after); the top was built with
        the slice's clock-tree views and abstract, sign-off read the final
        ones. Verdict FAIL with 19 checks passed. Misses: 14 shorts (LVS)
        and 100 DRC items (M3 spacing and width, M5 bends) where top wires
