@@ -74,7 +74,80 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
 }
 
+# The abstract draws every routed shape as an obstruction, also a pin's own
+# wire where it runs on from the pin on the pin's track. The top's router then
+# sees a foreign line end overlapping the pin and cannot meet its end-of-line
+# keep-out there (4 violations at media_cpl_tag[2], run t13). Such a wire has
+# the pin's cross-section and overlaps the pin, so it can only be the pin's own
+# net: it is moved into the pin's port.
+proc poe_pin_wires {path} {
+    set fh [open $path]
+    set lines [split [read $fh] \n]
+    close $fh
+    set pins {}
+    set obs {}
+    set section ""
+    set layer ""
+    set index 0
+    foreach line $lines {
+        if {[regexp {^  PIN (\S+)} $line -> name]} {
+            set section pin
+        } elseif {$section eq "pin" && [regexp {^\s+USE (POWER|GROUND) ;} $line]} {
+            # supply pins share merged straps in the obstructions
+            set section supply
+        } elseif {[regexp {^  OBS} $line]} {
+            set section obs
+        } elseif {[regexp {^  END } $line]} {
+            set section ""
+        } elseif {[regexp {^\s+LAYER (\S+) ;} $line -> layer]} {
+        } elseif {[regexp {^\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x1 y1 x2 y2]} {
+            if {$section eq "pin"} {
+                lappend pins [list $index $name $layer $x1 $y1 $x2 $y2]
+            } elseif {$section eq "obs"} {
+                lappend obs [list $index $layer $x1 $y1 $x2 $y2]
+            }
+        }
+        incr index
+    }
+    set moves {}
+    set moved {}
+    foreach pin $pins {
+        lassign $pin pindex name player px1 py1 px2 py2
+        foreach shape $obs {
+            lassign $shape oindex olayer ox1 oy1 ox2 oy2
+            if {$olayer ne $player || $ox1 >= $px2 || $ox2 <= $px1 || $oy1 >= $py2 || $oy2 <= $py1} {
+                continue
+            }
+            # A pin wider than tall runs along x and its wire has its y-span,
+            # and the other way round
+            if {$px2 - $px1 >= $py2 - $py1 ? ($oy1 == $py1 && $oy2 == $py2) : ($ox1 == $px1 && $ox2 == $px2)} {
+                dict lappend moves $pindex [lindex $lines $oindex]
+                lappend moved $oindex
+                puts "views: wire \[$ox1 $oy1 $ox2 $oy2\] on $olayer moved into pin $name"
+            }
+        }
+    }
+    set result {}
+    set index 0
+    foreach line $lines {
+        if {$index ni $moved} {
+            lappend result $line
+        }
+        if {[dict exists $moves $index]} {
+            foreach rect [dict get $moves $index] {
+                lappend result "        [string trim $rect]"
+            }
+        }
+        incr index
+    }
+    set fh [open $path w]
+    puts -nonewline $fh [join $result \n]
+    close $fh
+    return [llength $moved]
+}
+
 if {$corner eq "SS"} {
     write_abstract_lef $out/$level.lef
+    puts "views: [poe_pin_wires $out/$level.lef] pin wires moved out of the obstructions"
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib

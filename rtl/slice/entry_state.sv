@@ -50,6 +50,17 @@ module entry_state #(
   output logic [8:0]              free_count
 );
 
+  // Assertions judge the state only once this module has seen its reset. In
+  // a top the slice's reset comes through the top's reset pipeline, so from
+  // an arbitrary start rst_n can stand high for a few cycles before the first
+  // reset arrives. Simulation only: synthesis reads the same text as before.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+`endif
+
   // one-hot decoders
   function automatic logic [255:0] decode_entry(logic enable, logic [7:0] entry);
     logic [15:0]  high;
@@ -212,7 +223,11 @@ module entry_state #(
 
     // The top grants epochs in order, and only once the previous one is durable.
     always @(posedge clk) begin
+`ifdef SYNTHESIS
       if (rst_n && grant_hit) begin
+`else
+      if (rst_n && reset_seen && grant_hit) begin
+`endif
         assert (granted_tag == granted[i] + 4'd1)
           else $error("entry_state: grant of tag %0d out of order for initiator %0d", granted_tag, i);
         assert (count_now[i] == 9'd0)
@@ -227,7 +242,11 @@ module entry_state #(
   assign load_base = load_count + count[load_initiator] + 9'(added[load_initiator]) - 9'(removed[load_initiator]);
 
   always @(posedge clk) begin
+`ifdef SYNTHESIS
     if (rst_n && load_valid) begin
+`else
+    if (rst_n && reset_seen && load_valid) begin
+`endif
       assert (!(free_valid && free_initiator == load_initiator))
         else $error("entry_state: completion for initiator %0d while its count loads", load_initiator);
     end
@@ -310,7 +329,11 @@ module entry_state #(
 
     // every transition starts from the state it expects
     always @(posedge clk) begin
+`ifdef SYNTHESIS
       if (rst_n) begin
+`else
+      if (rst_n && reset_seen) begin
+`endif
         assert (!((allocate0 || allocate1) && (waiting || released)) && !(pick_select[e] && !(waiting && !released))
                 && !(taken_select[e] && !(waiting && released)))
           else $error("entry_state: entry %0d allocated, picked or taken from the wrong state", e);
@@ -326,7 +349,11 @@ module entry_state #(
 
   // every allocation names an entry of the slice
   always @(posedge clk) begin
+`ifdef SYNTHESIS
     if (rst_n) begin
+`else
+    if (rst_n && reset_seen) begin
+`endif
       assert (!lane_write[0] || 9'(lane_entry[0]) < 9'(ENTRIES))
         else $error("entry_state: lane 0 allocated entry %0d", lane_entry[0]);
       assert (!lane_write[1] || 9'(lane_entry[1]) < 9'(ENTRIES))

@@ -28,6 +28,17 @@ module slice_ingress #(
   output logic [1:0][63:0]   lane_payload
 );
 
+  // Assertions judge the state only once this module has seen its reset. In
+  // a top the slice's reset comes through the top's reset pipeline, so from
+  // an arbitrary start rst_n can stand high for a few cycles before the first
+  // reset arrives. Simulation only: synthesis reads the same text as before.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+  end
+`endif
+
   import find_first::*;
 
   // The top may present lanes up to the 6th cycle after steer_ready is first
@@ -122,7 +133,11 @@ module slice_ingress #(
   end
 
   always @(posedge clk) begin
+`ifdef SYNTHESIS
     if (rst_n) begin
+`else
+    if (rst_n && reset_seen) begin
+`endif
       assert (6'(fill) + 6'(push_count) <= 6'(DEPTH))
         else $error("slice_ingress: steer queue overflow");
     end
