@@ -350,6 +350,21 @@ rail, because the chip's bump map is not given. The 3% static drop is shared
 out: 1% inside a slice and 2% at the top, since the two add. Each register
 file counts 2 mW.
 
+The assumed bump map, which sign-off's static drop reads as the top's feed
+points (``signoff/poe_top.feed.toml``, written by ``scripts/feed_points.tcl``):
+VDD bumps at x = 20.9 + 40 i um, VSS bumps 20 um east of them, rows at
+y = 12.7 + 40 j um, 42 bumps per rail. Each bump is a 16 um pad that joins
+every M9 strap of its net beneath it. Against these points the top grid of the
+first full pass (M7 pairs every 10.8 um, M8 and M9 pairs of 1.6 um straps every
+20 um) dropped about 10%, in a trial on the placed top with sign-off's drop
+script and its per-instance power of run so-t1 (single points, no pads). The
+grid is therefore M7 pairs of 0.416 um straps about every 3.6 um (a third of
+M7's tracks), M8 and M9 pairs of 1.9 um straps every 5.8 um (the widest and
+closest that the deck's 1 um spacing for long M8 and M9 edges allows), and M5
+straps every 1.08 um over the ledger's register files, whose M4 rails reached
+too few M5 straps before. The same trial with 16 um pads gave 1.25% VDD and
+1.67% VSS at the slices.
+
 Scan
 ----
 

@@ -1,4 +1,4 @@
-include = "signoff/poe_top.limits.toml"
+include = ["signoff/poe_top.limits.toml", "signoff/poe_top.feed.toml"]
 design = "designs/poe_top.json"
 patience = 3
 

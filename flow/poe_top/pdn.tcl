@@ -29,9 +29,13 @@ proc strip_straps {layer width spacing nominal} {
 }
 set pair [strip_straps M5 0.12 0.072 5.4]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-strip_straps M7 0.416 0.32 10.8
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 20.0 -offset 5.0
+# Dense M7, M8 and M9 for the static drop at the slices against feed points
+# 40 um apart per rail (plan, Power): M7 pairs about every 3.6 um; M8 and M9
+# straps at 1.9 um, under the deck's 2 um maximum, 1 um apart as its spacing
+# for long edges asks
+strip_straps M7 0.416 0.32 3.6
+add_pdn_stripe -grid core -layer M8 -width 1.9 -spacing 1.0 -pitch 5.8 -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.9 -spacing 1.0 -pitch 5.8 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -51,8 +55,11 @@ define_pdn_grid -name slices -voltage_domains CORE -macro -cells poe_slice \
     -halo [list $strip_halo $::env(MACRO_HALO) $strip_halo $::env(MACRO_HALO)]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# Ledger register files: their M4 rails reach the M5 straps
+# Ledger register files: their M4 rails reach M5 straps every 1.08 um, which
+# join the core grid's M6
 define_pdn_grid -name ledger -voltage_domains CORE -macro -cells fakeregfile_64x64 -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid ledger -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid ledger -layers {M4 M5}
+add_pdn_connect -grid ledger -layers {M5 M6}
 
 pdngen
