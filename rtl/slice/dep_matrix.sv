@@ -24,17 +24,6 @@ module dep_matrix #(
   input  logic [7:0]         clear_entry
 );
 
-  // Assertions judge the state only once this module has seen its reset. In
-  // a top the slice's reset comes through the top's reset pipeline, so from
-  // an arbitrary start rst_n can stand high for a few cycles before the first
-  // reset arrives. Simulation only: synthesis reads the same text as before.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-`endif
-
   localparam int          MEMBERS  = ENTRIES / 4;
   localparam logic [63:0] ROW_USED = {64{1'b1}} >> (64 - MEMBERS);
 
@@ -97,16 +86,26 @@ module dep_matrix #(
 
     // The allocator keeps both admissions out of each other's macro and out
     // of the macro being cleared, so a second write would be lost here.
-    always @(posedge clk) begin
 `ifdef SYNTHESIS
+    always @(posedge clk) begin
       if (rst_n) begin
-`else
-      if (rst_n && reset_seen) begin
-`endif
         assert (2'(set0) + 2'(set1) + 2'(clear) + 2'(sweep_busy) <= 2'd1)
           else $error("dep_matrix: more than one write to macro %0d", m);
       end
     end
+`else
+    // From an arbitrary start, rst_n can stand high for a few cycles before
+    // the first reset reaches the slice through the top's reset pipeline, so
+    // the assertions wait for that reset.
+    logic reset_seen = 1'b0;
+    always @(posedge clk) begin
+      if (!rst_n) reset_seen <= 1'b1;
+      if (rst_n && reset_seen) begin
+        assert (2'(set0) + 2'(set1) + 2'(clear) + 2'(sweep_busy) <= 2'd1)
+          else $error("dep_matrix: more than one write to macro %0d", m);
+      end
+    end
+`endif
 
     for (genvar k = 0; k < MEMBERS; k++) begin : g_read
       assign read_data[4 * k + m] = macro_data[m][k];

@@ -14,17 +14,6 @@ module desc_store (
   output logic [63:0]       read_data
 );
 
-  // Assertions judge the state only once this module has seen its reset. In
-  // a top the slice's reset comes through the top's reset pipeline, so from
-  // an arbitrary start rst_n can stand high for a few cycles before the first
-  // reset arrives. Simulation only: synthesis reads the same text as before.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-`endif
-
   // bank write ports
   logic [1:0]       bank_write;
   logic [1:0][6:0]  bank_address;
@@ -42,16 +31,26 @@ module desc_store (
     assign bank_address[b] = lane0 ? write_entry[0][7:1] : write_entry[1][7:1];
     assign bank_payload[b] = lane0 ? write_payload[0] : write_payload[1];
 
-    always @(posedge clk) begin
 `ifdef SYNTHESIS
+    always @(posedge clk) begin
       if (rst_n) begin
-`else
-      if (rst_n && reset_seen) begin
-`endif
         assert (!(lane0 && lane1))
           else $error("desc_store: two writes to bank %0d", b);
       end
     end
+`else
+    // From an arbitrary start, rst_n can stand high for a few cycles before
+    // the first reset reaches the slice through the top's reset pipeline, so
+    // the assertions wait for that reset.
+    logic reset_seen = 1'b0;
+    always @(posedge clk) begin
+      if (!rst_n) reset_seen <= 1'b1;
+      if (rst_n && reset_seen) begin
+        assert (!(lane0 && lane1))
+          else $error("desc_store: two writes to bank %0d", b);
+      end
+    end
+`endif
   end
 
   // read bank select, one cycle behind the address

@@ -50,17 +50,6 @@ module entry_state #(
   output logic [8:0]              free_count
 );
 
-  // Assertions judge the state only once this module has seen its reset. In
-  // a top the slice's reset comes through the top's reset pipeline, so from
-  // an arbitrary start rst_n can stand high for a few cycles before the first
-  // reset arrives. Simulation only: synthesis reads the same text as before.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-`endif
-
   // one-hot decoders
   function automatic logic [255:0] decode_entry(logic enable, logic [7:0] entry);
     logic [15:0]  high;
@@ -222,18 +211,30 @@ module entry_state #(
     end
 
     // The top grants epochs in order, and only once the previous one is durable.
-    always @(posedge clk) begin
 `ifdef SYNTHESIS
+    always @(posedge clk) begin
       if (rst_n && grant_hit) begin
-`else
-      if (rst_n && reset_seen && grant_hit) begin
-`endif
         assert (granted_tag == granted[i] + 4'd1)
           else $error("entry_state: grant of tag %0d out of order for initiator %0d", granted_tag, i);
         assert (count_now[i] == 9'd0)
           else $error("entry_state: grant for initiator %0d with %0d writes outstanding", i, count_now[i]);
       end
     end
+`else
+    // From an arbitrary start, rst_n can stand high for a few cycles before
+    // the first reset reaches the slice through the top's reset pipeline, so
+    // the assertions wait for that reset.
+    logic reset_seen = 1'b0;
+    always @(posedge clk) begin
+      if (!rst_n) reset_seen <= 1'b1;
+      if (rst_n && reset_seen && grant_hit) begin
+        assert (granted_tag == granted[i] + 4'd1)
+          else $error("entry_state: grant of tag %0d out of order for initiator %0d", granted_tag, i);
+        assert (count_now[i] == 9'd0)
+          else $error("entry_state: grant for initiator %0d with %0d writes outstanding", i, count_now[i]);
+      end
+    end
+`endif
   end
 
   // The grant count arrives for one initiator at a time, so one adder
@@ -241,16 +242,26 @@ module entry_state #(
   // completion can meet it.
   assign load_base = load_count + count[load_initiator] + 9'(added[load_initiator]) - 9'(removed[load_initiator]);
 
-  always @(posedge clk) begin
 `ifdef SYNTHESIS
+  always @(posedge clk) begin
     if (rst_n && load_valid) begin
-`else
-    if (rst_n && reset_seen && load_valid) begin
-`endif
       assert (!(free_valid && free_initiator == load_initiator))
         else $error("entry_state: completion for initiator %0d while its count loads", load_initiator);
     end
   end
+`else
+  // From an arbitrary start, rst_n can stand high for a few cycles before
+  // the first reset reaches the slice through the top's reset pipeline, so
+  // the assertions wait for that reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen && load_valid) begin
+      assert (!(free_valid && free_initiator == load_initiator))
+        else $error("entry_state: completion for initiator %0d while its count loads", load_initiator);
+    end
+  end
+`endif
 
   // equal to |increment0 and |increment1, taken from the lane's own initiator to keep the path short
   assign lane_releasable[0] = lane_write[0] && open_granted[lane_initiator[0]];
@@ -328,17 +339,28 @@ module entry_state #(
     end
 
     // every transition starts from the state it expects
-    always @(posedge clk) begin
 `ifdef SYNTHESIS
+    always @(posedge clk) begin
       if (rst_n) begin
-`else
-      if (rst_n && reset_seen) begin
-`endif
         assert (!((allocate0 || allocate1) && (waiting || released)) && !(pick_select[e] && !(waiting && !released))
                 && !(taken_select[e] && !(waiting && released)))
           else $error("entry_state: entry %0d allocated, picked or taken from the wrong state", e);
       end
     end
+`else
+    // From an arbitrary start, rst_n can stand high for a few cycles before
+    // the first reset reaches the slice through the top's reset pipeline, so
+    // the assertions wait for that reset.
+    logic reset_seen = 1'b0;
+    always @(posedge clk) begin
+      if (!rst_n) reset_seen <= 1'b1;
+      if (rst_n && reset_seen) begin
+        assert (!((allocate0 || allocate1) && (waiting || released)) && !(pick_select[e] && !(waiting && !released))
+                && !(taken_select[e] && !(waiting && released)))
+          else $error("entry_state: entry %0d allocated, picked or taken from the wrong state", e);
+      end
+    end
+`endif
 
     assign entry_free[e]     = !waiting && !released;
     assign entry_blocked[e]  = waiting && !released;
@@ -348,18 +370,26 @@ module entry_state #(
   end
 
   // every allocation names an entry of the slice
-  always @(posedge clk) begin
 `ifdef SYNTHESIS
+  always @(posedge clk) begin
     if (rst_n) begin
-`else
-    if (rst_n && reset_seen) begin
-`endif
       assert (!lane_write[0] || 9'(lane_entry[0]) < 9'(ENTRIES))
         else $error("entry_state: lane 0 allocated entry %0d", lane_entry[0]);
       assert (!lane_write[1] || 9'(lane_entry[1]) < 9'(ENTRIES))
         else $error("entry_state: lane 1 allocated entry %0d", lane_entry[1]);
     end
   end
+`else
+  // The assertions wait for the first reset (reset_seen above).
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (!lane_write[0] || 9'(lane_entry[0]) < 9'(ENTRIES))
+        else $error("entry_state: lane 0 allocated entry %0d", lane_entry[0]);
+      assert (!lane_write[1] || 9'(lane_entry[1]) < 9'(ENTRIES))
+        else $error("entry_state: lane 1 allocated entry %0d", lane_entry[1]);
+    end
+  end
+`endif
 
   // free entries
   always_ff @(posedge clk) begin

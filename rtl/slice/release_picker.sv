@@ -45,17 +45,6 @@ module release_picker #(
   input  logic                    media_wr_ready
 );
 
-  // Assertions judge the state only once this module has seen its reset. In
-  // a top the slice's reset comes through the top's reset pipeline, so from
-  // an arbitrary start rst_n can stand high for a few cycles before the first
-  // reset arrives. Simulation only: synthesis reads the same text as before.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-`endif
-
   import find_first::*;
 
   localparam logic [1:0] FREE     = 2'd0;
@@ -417,12 +406,9 @@ module release_picker #(
   end
 
   // An initiator held in two rows at once could release an entry twice.
-  always @(posedge clk) begin
 `ifdef SYNTHESIS
+  always @(posedge clk) begin
     if (rst_n) begin
-`else
-    if (rst_n && reset_seen) begin
-`endif
       for (int s = 0; s < 3; s++) begin
         for (int t = s + 1; t < 3; t++) begin
           assert (!(slot_busy[s] && slot_busy[t] && slot_initiator[s] == slot_initiator[t]))
@@ -435,5 +421,26 @@ module release_picker #(
       end
     end
   end
+`else
+  // From an arbitrary start, rst_n can stand high for a few cycles before
+  // the first reset reaches the slice through the top's reset pipeline, so
+  // the assertions wait for that reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
+      for (int s = 0; s < 3; s++) begin
+        for (int t = s + 1; t < 3; t++) begin
+          assert (!(slot_busy[s] && slot_busy[t] && slot_initiator[s] == slot_initiator[t]))
+            else $error("release_picker: initiator %0d held in two rows", slot_initiator[s]);
+        end
+      end
+      for (int s = 0; s < 3; s++) begin
+        assert (!(queue_issue && slot_busy[s] && slot_initiator[s] == queue_initiator))
+          else $error("release_picker: queued initiator %0d already holds a row", queue_initiator);
+      end
+    end
+  end
+`endif
 
 endmodule

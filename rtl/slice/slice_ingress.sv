@@ -28,17 +28,6 @@ module slice_ingress #(
   output logic [1:0][63:0]   lane_payload
 );
 
-  // Assertions judge the state only once this module has seen its reset. In
-  // a top the slice's reset comes through the top's reset pipeline, so from
-  // an arbitrary start rst_n can stand high for a few cycles before the first
-  // reset arrives. Simulation only: synthesis reads the same text as before.
-`ifndef SYNTHESIS
-  logic reset_seen = 1'b0;
-  always @(posedge clk) begin
-    if (!rst_n) reset_seen <= 1'b1;
-  end
-`endif
-
   import find_first::*;
 
   // The top may present lanes up to the 6th cycle after steer_ready is first
@@ -132,16 +121,26 @@ module slice_ingress #(
     end
   end
 
-  always @(posedge clk) begin
 `ifdef SYNTHESIS
+  always @(posedge clk) begin
     if (rst_n) begin
-`else
-    if (rst_n && reset_seen) begin
-`endif
       assert (6'(fill) + 6'(push_count) <= 6'(DEPTH))
         else $error("slice_ingress: steer queue overflow");
     end
   end
+`else
+  // From an arbitrary start, rst_n can stand high for a few cycles before
+  // the first reset reaches the slice through the top's reset pipeline, so
+  // the assertions wait for that reset.
+  logic reset_seen = 1'b0;
+  always @(posedge clk) begin
+    if (!rst_n) reset_seen <= 1'b1;
+    if (rst_n && reset_seen) begin
+      assert (6'(fill) + 6'(push_count) <= 6'(DEPTH))
+        else $error("slice_ingress: steer queue overflow");
+    end
+  end
+`endif
 
   // the two oldest lanes
   logic [1:0][71:0] head;
