@@ -49,7 +49,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco final views check-floorplan check-layout clock-report FORCE
+.PHONY: synth floorplan place cts route eco eco2 final views check-floorplan check-layout clock-report FORCE
 
 # Synthesis
 export LIB_FILES := $(SS_LIB_FILES)
@@ -137,37 +137,47 @@ $(OUT)/route/5_route.spef: $(OUT)/route/5_route.odb
 # Driver of each clock leaf that a register file's clock pins hang on
 export ECO_MACRO_LEAF_BUFFER := BUFx24_ASAP7_75t_L
 eco: $(OUT)/eco/5_eco.odb
+eco2: $(OUT)/eco2/5_eco.odb
 
-$(OUT)/eco/inputs.hash: $(OUT)/route/5_route.odb $(OUT)/route/5_route.spef $(SDC_FUNC) $(BLOCK_VIEWS) $(LAYOUT_SCRIPTS) flow/common/eco.tcl FORCE
-	$(call stamp,eco,$(filter-out FORCE,$^),$(ROUTE_SETTINGS) ECO_MACRO_LEAF_BUFFER)
-
+# A round: $(1) its folder, $(2) its source (database and wires, no suffix)
 # The detailed router can stop on a pin with no access point (DRT-1231) that
 # other nets' wires cover. The pin goes into the stage's list, and the next
 # attempt opens the nets around it as well, up to four attempts.
-$(OUT)/eco/5_eco.odb: $(OUT)/eco/inputs.hash
-	rm -f $(@D)/no_access.txt
+define eco_round
+$$(OUT)/$(1)/inputs.hash: $$(OUT)/$(2).odb $$(OUT)/$(2).spef $$(SDC_FUNC) $$(BLOCK_VIEWS) $$(LAYOUT_SCRIPTS) flow/common/eco.tcl FORCE
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^),$$(ROUTE_SETTINGS) ECO_MACRO_LEAF_BUFFER)
+
+$$(OUT)/$(1)/5_eco.odb: $$(OUT)/$(1)/inputs.hash
+	rm -f $$(@D)/no_access.txt
 	for attempt in 1 2 3 4; do \
-		STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
-			-log $(@D)/eco.log flow/common/eco.tcl > /dev/null && exit 0; \
-		cp $(@D)/eco.log $(@D)/eco.$$attempt.log; \
-		pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(@D)/eco.log); \
-		if [ -z "$$pins" ]; then echo "eco: attempt $$attempt failed, not on DRT-1231"; exit 1; fi; \
-		echo "$$pins" >> $(@D)/no_access.txt; \
-		echo "eco: attempt $$attempt stopped on DRT-1231 at $$pins"; \
+		STAGE_DIR=$$(@D) ECO_SOURCE=$(2) openroad -exit -no_init -no_splash -threads $$(NUM_CORES) \
+			-log $$(@D)/eco.log flow/common/eco.tcl > /dev/null && exit 0; \
+		cp $$(@D)/eco.log $$(@D)/eco.$$$$attempt.log; \
+		pins=$$$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$(@D)/eco.log); \
+		if [ -z "$$$$pins" ]; then echo "$(1): attempt $$$$attempt failed, not on DRT-1231"; exit 1; fi; \
+		echo "$$$$pins" >> $$(@D)/no_access.txt; \
+		echo "$(1): attempt $$$$attempt stopped on DRT-1231 at $$$$pins"; \
 	done; exit 1
 
-$(OUT)/eco/5_eco.spef: $(OUT)/eco/5_eco.odb
-	@test -f $@
+$$(OUT)/$(1)/5_eco.spef: $$(OUT)/$(1)/5_eco.odb
+	@test -f $$@
+endef
+
+# The first round starts from the routed level, a second from the first, on
+# the wires that the first one's detailed route made
+$(eval $(call eco_round,eco,route/5_route))
+$(eval $(call eco_round,eco2,eco/5_eco))
 
 # Fill, final database and the merged GDS. The register files have no layout
 # of their own, so the merge takes their cells empty.
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY := fakeregfile.*
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(BLOCK_GDS)
-# FINAL_SOURCE=route takes the routed database without the ECO, to judge a
-# route on its own
+# FINAL_SOURCE: route (the routed database without an ECO), eco (one round)
+# or eco2 (two rounds)
 export FINAL_SOURCE ?= eco
-FINAL_INPUTS := $(if $(filter route,$(FINAL_SOURCE)),$(OUT)/route/5_route.odb $(OUT)/route/5_route.spef,$(OUT)/eco/5_eco.odb $(OUT)/eco/5_eco.spef)
+FINAL_DB := $(OUT)/$(if $(filter route,$(FINAL_SOURCE)),route/5_route,$(FINAL_SOURCE)/5_eco)
+FINAL_INPUTS := $(FINAL_DB).odb $(FINAL_DB).spef
 FINAL_SETTINGS := FILL_CELLS GDS_ALLOW_EMPTY FINAL_SOURCE
 
 final: $(OUT)/final/6_final.gds

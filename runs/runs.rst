@@ -490,3 +490,58 @@ macros, taps and port buffers included.
        detailed routes stopped on DRT-1231 at
        ``u_slice_ingress.queue[0][932]$_DFFE_PP_/SE``, with 77, 2,854 and
        2,875 nets opened
+   * - so3
+     - poe_slice
+     - sign-off
+     - -18.3
+     - -39
+     - -4.5
+     - 0
+     - 0
+     - 6,609
+     - 48,735
+     - the GDS of so2 with the slice RTL of 3cb017b (the assertions wait
+       for the slice's first reset, simulation only; synthesis reads the
+       same text, the netlist is byte-identical); ``signoff run
+       signoff/poe_slice.toml -j 4 --record``, about 35 minutes. Verdict
+       OPEN with 24 checks passed: every miss is a pending row (slack,
+       clock slew, static drop, figures as in so2); the same 15 figures in
+       ``runs/signoff.csv``. A run on the RTL of 9e8d064 failed design
+       (rtl/tool_switches: the flag under SYNTHESIS switches with no
+       assertion in them), which 3cb017b answers
+   * - t14
+     - poe_top
+     - detailed route
+     - -61.1
+     - -5,105
+     - -1.5
+     - 0
+     - 0
+     - 3,650
+     - 32,896
+     - flow of 5c993d5 with the slice abstract of 9e8d064 (the pins'
+       own wires moved into their ports) and the dense top grid (M7 pairs
+       every 3.58 um, M8/M9 1.9 um straps every 5.8 um, M5 straps over the
+       ledger); placement +4.0 ps; clock tree -27.6 ps on one endpoint,
+       hold FF -0.2 ps; global route -95.8 ps, +0.2 ps after repair (217
+       hold buffers); detailed route 0 violations in 31 minutes at 10
+       threads (the 4 end-of-line violations of t13 are gone), extracted:
+       -61.1 ps setup; the worst paths run from ``lane_select`` through
+       long wires (an INVx1 driving 25.5 fF at 239 ps slew) into
+       ``u_ingress.queue_packet``, with 54 ps of clock skew against them
+   * - t14-e1
+     - poe_top
+     - ECO round 1
+     - -29.5
+     - -105
+     - -0.3
+     -
+     - 0
+     - 3,652
+     - 32,904
+     - ECO of 5c993d5 on t14: two ledger clock leaves to BUFx24; repair on
+       the route's wires reached +0.8 ps setup (13 cells resized) and met
+       hold (7 buffers); 3,068 nets opened and routed again with no
+       violation in 28 minutes, first attempt; on the new wires -29.5 ps
+       setup at the same ``queue_packet`` endpoints. A second round, on
+       these wires, is the stage eco2 (FINAL_SOURCE = eco2)

@@ -1,5 +1,7 @@
 # Timing ECO on the routed level: repair against the extracted wires, then
-# route again only the nets whose pins moved or changed
+# route again only the nets whose pins moved or changed. ECO_SOURCE names the
+# database and wires that a round starts from: the routing stage's, or an
+# earlier round's.
 
 source flow/common/open.tcl
 source flow/common/checks.tcl
@@ -9,16 +11,16 @@ set level $::env(LEVEL)
 set out $::env(STAGE_DIR)
 
 poe_read_corners
-read_db build/$level/route/5_route.odb
+read_db build/$level/$::env(ECO_SOURCE).odb
 poe_read_sdc_built $::env(SDC_FUNC)
 poe_set_rc
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal M2-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment M2-$::env(MAX_ROUTING_LAYER) $::env(ROUTE_LAYER_ADJUSTMENT)
 
-# The routing stage's extracted wires
+# The source's extracted wires
 foreach corner {SS FF} {
-    read_spef -corner $corner build/$level/route/5_route.spef
+    read_spef -corner $corner build/$level/$::env(ECO_SOURCE).spef
 }
 puts [format "routed: setup %.1f ps, TNS %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \

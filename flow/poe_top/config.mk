@@ -46,3 +46,8 @@ export HOLD_MARGIN := 0
 # Share of each layer's global-route capacity held back, so that detailed
 # routing finds room for pin access
 export ROUTE_LAYER_ADJUSTMENT := 0.3
+
+# Final
+# Two ECO rounds: the first one's detailed route moved the worst setup paths'
+# wires (+0.8 ps on the route's wires, -29.5 ps on its own, runs/runs.rst t14-e1)
+export FINAL_SOURCE := eco2

@@ -112,7 +112,10 @@ KLayout. `make model` also needs the Debian package `rumur`.
 
 The build folder is `build/`. Each stage is redone when the hash of its
 inputs changes. The stages are synth, floorplan, place, cts, route, eco
-(timing repair on the extracted wires) and final (fill, DEF, netlist, GDS).
+and eco2 (timing repair on the extracted wires, then detailed routing of the
+nets it touched; eco2 is a second round on the first one's wires) and final
+(fill, DEF, netlist, GDS). Each level's `FINAL_SOURCE` names the database that
+final takes: the slice's routed one, the top's second ECO round.
 
 ## Test command
 
