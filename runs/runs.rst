@@ -545,3 +545,40 @@ macros, taps and port buffers included.
        violation in 28 minutes, first attempt; on the new wires -29.5 ps
        setup at the same ``queue_packet`` endpoints. A second round, on
        these wires, is the stage eco2 (FINAL_SOURCE = eco2)
+   * - t14-e2
+     - poe_top
+     - ECO round 2
+     - -12.6
+     - -18
+     - -0.9
+     -
+     - 0
+     - 3,652
+     - 32,908
+     - stage eco2 of 80b7eac on t14-e1 (whose rerun under 80b7eac gave the
+       same figures): repair on the first round's wires reached +0.9 ps
+       (4 cells resized, 3 hold endpoints), 1,515 nets routed again with
+       no violation in about 27 minutes, first attempt; on the new wires
+       -12.6 ps setup on 3 endpoints (``u_ingress.queue_packet``), hold FF
+       -0.9 ps. The top's final takes this database
+   * - so-t3
+     - poe_top
+     - sign-off
+     - -12.6
+     - -18
+     - -3.2
+     - 0
+     - 0
+     - 3,486
+     - 32,908
+     - final of t14-e2 made by ``make`` (flow of 80b7eac, GDS merged with
+       the slice GDS of r3); ``signoff run signoff/poe_top.toml -j 11``,
+       about 23 minutes (DRC 6). Verdict FAIL with 22 checks passed; the
+       four failed checks (routing, ir, lvs, drc) fail only on their
+       pending rows, which nothing under them fails any more: routing 0,
+       LVS clean, DRC nothing beyond the stock block's classes, static
+       drop 1.10% VDD and 1.55% VSS (limit 2%) at the 684 and 648 feed
+       points of the assumed bumps, gatesim 20 of 20. Open: setup -12.6 ps
+       (3 endpoints, SS), hold -3.2 ps (5 endpoints, FF, func and shift),
+       clock slew 74.2 ps at TT (3 pins on one ledger leaf), levels (slice
+       so3 OPEN), record (run without ``--record``)

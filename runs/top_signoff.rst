@@ -106,3 +106,34 @@ LVS (gds/cells: u_slice1, u_slice2, u_slice3 not at their places) and DRC
 spine) judge the hand merge, not the layout. Against so-t1, the hold misses
 at the slices' ``free_count`` outputs are gone, which bears out the cause
 given above.
+
+Top, run so-t3
+--------------
+
+The top rebuilt from its floorplan (run t14) against the slice's routed
+views, with three changes: the slice abstract now draws a pin's own wire that
+runs on from the pin along its track as part of the pin (``media_cpl_tag[2]``
+and ``steer_ready``; the cause of t13's four end-of-line violations), the top
+grid is dense enough for feed points 40 um apart per rail (plan, Power), and
+two ECO rounds (t14-e1, t14-e2). Every stage ran under ``make``, the GDS merge
+too. ``signoff run signoff/poe_top.toml -j 11`` took about 23 minutes::
+
+    PASS  lock, design, placement, size, structure, grid, crossings, coverage,
+          parasitics, electrical, equiv, corners, bench, macros, gatesim (20 of 20),
+          power (236.0 mW), rtl, exceptions, constrained, sdc, mutants, goals
+    FAIL  routing, ir, lvs, drc: only "nothing fails under the pending row": router
+          violations 0, LVS traced clean, DRC nothing beyond the stock block's
+          classes (134 of 667 windows), static drop 1.10% VDD, 1.55% VSS
+    OPEN  slack        setup/func/SS -12.6 ps, lane_select[7] to u_ingress.queue_packet[110], 3 of 8547
+                       hold/func/FF and hold/shift/FF -3.2 ps, scan_in[33] to u_ack_sequencer.durable_tag[2] SI, 5
+    OPEN  clocks       slew/func/TT 74.2 ps (at most 60), steer_data[105] CLK, 3 of 3772 pins
+    OPEN  levels       the slice's run so3 is OPEN
+    OPEN  record       no runs/signoff.csv row for the top (the run had no --record)
+
+The gate-level simulation passes since the slice assertions wait for the
+slice's first reset (simulation only, inside assertion regions; both
+synthesized netlists are byte-identical to the earlier ones). The remaining
+setup misses are the paths of t14-e1 (long wires from ``lane_select``, and
+54 ps of clock skew against them); the clock slew miss is one ledger leaf
+that already has BUFx24, so its register file's clock pins need a leaf of
+their own. The slice's rows stand as in so2 (run so3 on the new RTL).

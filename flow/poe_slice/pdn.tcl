@@ -14,9 +14,15 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Register files: their M4 rails reach the M5 straps
+# Register files: their M4 rails reach M5 straps every 1.08 um, which join
+# the core grid's M6. With only the core grid's M5 (every 5.4 um) the static
+# drop at the dependency matrix's register files was 1.27% (run so2, limit 1%);
+# with these straps 0.38%, in a trial on the placed slice with sign-off's drop
+# script and so2's power
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -orient {R0 MY MX R180} \
     -halo [lrepeat 4 $::env(MACRO_HALO)]
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen

@@ -8,7 +8,7 @@ epoch, in epoch order. It is built in ASAP7 at 900 MHz (`clk`, 1.111 ns) as
 four hardened channel slices (`poe_slice`, 192 pending entries each) around
 a spine of top logic (`poe_top`).
 
-![poe_top after placement (run t13): four slices at R0, MY, MX and R180 around the spine, edge strips at the west and east](doc/layout_top.png)
+![poe_top after placement (run t14): four slices at R0, MY, MX and R180 around the spine, edge strips at the west and east](doc/layout_top.png)
 
 ## Status
 
@@ -24,20 +24,26 @@ flat timing run across both levels has been made; the misses are listed in
   checks pass, including equivalence, gate-level simulation, DRC, LVS,
   power and the record (`runs/signoff.csv`, written by `signoff run
   --record`); slack (-18.3 ps setup, -4.5 ps hold), clock slew and static
-  drop miss.
-- Top: the edge strips beside the slices now hold rows, taps and supply, and
-  every media port buffer sits there (run t9, design review DR-11). Built
-  against the slice's clock-tree views, it routed and passed its ECO with no
-  violation (runs t11, t12), but sign-off (so-t1) found shorts and DRC items
-  where its wires meet the routed slice's edges, hold misses at the slices'
-  `free_count` outputs, and a gate-level simulation miss: the slices' RTL
-  assertions fire before the slices' first reset. Rebuilt against the
-  routed slice's views (run t13), the clock tree met setup and hold, but
-  detailed routing ended with 4 violations at two media pins, and a repair
-  session stopped on DRT-1231; sign-off so-t2 judged that layout as it is.
-- Flat timing (`runs/flat/`, top t12 with slice r3): setup WNS -20.8 ps at
-  SS, hold WNS -28.2 ps at SS and -20.4 ps at FF, 188 slice port paths over
-  the version 1 budget at SS.
+  drop miss. Run so3, on the RTL whose assertions wait for the first reset:
+  OPEN, 24 checks pass, every miss a pending row.
+- Top: rebuilt from its floorplan against the routed slice's views (run
+  t14): the slice abstract now carries each pin's own wire as part of the
+  pin, which ended the end-of-line violations at the media pins; the top
+  grid (M7 pairs every 3.58 um, M8 and M9 straps every 5.8 um) is sized for
+  feed points 40 um apart per rail, the assumed bump map of `doc/plan.rst`
+  (Power), which sign-off now reads (`signoff/poe_top.feed.toml`); two ECO
+  rounds took setup from -61.1 ps to -12.6 ps. Sign-off so-t3: routing,
+  LVS, DRC, static drop (1.10% VDD, 1.55% VSS) and gate-level simulation
+  pass; setup (-12.6 ps, 3 endpoints), hold (-3.2 ps, 5), clock slew
+  (74.2 ps on one ledger leaf), levels and the record stay open
+  (`runs/top_signoff.rst`).
+- Flat timing (`runs/flat/`, top t14-e2 with slice r3): setup WNS -19.5 ps
+  at SS, hold WNS -1.9 ps at SS and -17.1 ps at FF, 206 slice port paths
+  over the version 1 budget at SS.
+- The slice grid in the flow now has M5 straps over the register files
+  (static drop 0.38% in a trial on the placed slice with sign-off's drop
+  script); the slice layout of r3 was built before it, so `make` builds a
+  new slice and top from this commit on.
 
 | item | target | measured | run |
 |---|---|---|---|
@@ -47,24 +53,24 @@ flat timing run across both levels has been made; the misses are listed in
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so2 and so-t1 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 18 of 20 (commit 52ff5e9); slice 29 of 30 and 19 of 20 | sign-off `mutants` |
 | slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 48,735 routed | runs so2, r3 |
-| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 33,053 routed | runs so-t1, t12 |
+| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 32,908 routed | runs so-t3, t14-e2 |
 | slice setup slack at SS | 0 | -18.3 ps on 11 endpoints (func) | sign-off so2 |
 | slice hold slack at FF | 0 | -4.5 ps on 8 endpoints (func and shift) | sign-off so2 |
 | slice DRC and LVS | no violation | 0 and 0 | sign-off so2 |
 | slice clock slew at TT | at most 60 ps | 80.8 ps at 6 of 6,605 pins | sign-off so2 |
 | slice static drop | at most 1% | 1.27% VDD, 1.18% VSS | sign-off so2 |
-| top setup and hold slack | 0 | -7.4 ps setup (1 endpoint), -18.4 ps hold at SS (35 endpoints) | sign-off so-t1 |
-| top DRC and LVS | no violation | 100 DRC items, 14 shorts (top built against the clock-tree abstract) | sign-off so-t1 |
-| top static drop | at most 2% | 3.43% at u_slice1 | sign-off so-t1 |
-| flat timing, slice ports | version 1 budget | 188 over at SS, 92 at FF; hold WNS -28.2 ps | `runs/flat/`, top t12, slice r3 |
+| top setup and hold slack | 0 | -12.6 ps setup (3 endpoints), -3.2 ps hold at FF (5 endpoints) | sign-off so-t3 |
+| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t3 |
+| top static drop | at most 2% | 1.10% VDD, 1.55% VSS at 42 assumed bumps per rail | sign-off so-t3 |
+| flat timing, slice ports | version 1 budget | 206 over at SS, 90 at FF; hold WNS -17.1 ps at FF | `runs/flat/`, top t14-e2, slice r3 |
 | slice utilization | 56% after routing | 56.7% | run r3 |
-| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | run t12, `scripts/check_layout.tcl` |
+| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | run t14-e2, `scripts/check_layout.tcl` |
 | media port cells in the edge strips | all | 332 of 332 | runs t9 to t13, `scripts/check_floorplan.tcl` |
 | slice clock tree at SS | no bound in the plan | insertion 287.0 ps, skew 60.8 ps | run r2, `scripts/clock_report.tcl` |
-| top clock tree at SS | no bound in the plan | insertion 518.9 ps, skew 49.0 ps | run t12, `scripts/clock_report.tcl` |
+| top clock tree at SS | no bound in the plan | insertion 481.3 ps, skew 39.2 ps | run t14-e2, `scripts/clock_report.tcl` |
 | scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, placed netlists |
 | control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh` |
-| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, runs r2 and t12 |
+| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, runs r2 and t14-e2 |
 
 Figures from the flow are the flow's own timing, with the register files'
 typical-only views; sign-off extracts and times every level afresh.
