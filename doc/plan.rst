@@ -384,8 +384,16 @@ scan twin.
 RTL freeze
 ----------
 
-The RTL is frozen at the commit that removed the ack sequencer's unreachable
-skid refill (``git log -1 -- rtl/`` names it). The testbench then covers every
+The RTL is frozen at commit 683eb3c, which removed the ack sequencer's
+unreachable skid refill. The testbench then covers every
 line and branch of both levels that the sign-off coverage check counts. From
 here on an RTL change needs a reason from a report, a review finding or a
 failing test, written in its commit message. The testbench may still grow.
+
+Changes after freeze, each with its reason:
+
+- 9e8d064 and 3cb017b: the slice's assertions wait for the slice's first
+  reset, in simulation only (the top's gate-level simulation failed: from a
+  random start the top's reset pipeline holds the slices' rst_n high before
+  their first reset). Synthesis reads the same text as before, so both
+  synthesized netlists are byte-identical to the frozen ones.
