@@ -176,7 +176,8 @@ GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(BLOCK_GDS)
 # FINAL_SOURCE: route (the routed database without an ECO), eco (one round)
 # or eco2 (two rounds)
 export FINAL_SOURCE ?= eco
-FINAL_DB := $(OUT)/$(if $(filter route,$(FINAL_SOURCE)),route/5_route,$(FINAL_SOURCE)/5_eco)
+# The source's database and wires, without their suffix; final.tcl reads it
+export FINAL_DB := $(OUT)/$(if $(filter route,$(FINAL_SOURCE)),route/5_route,$(FINAL_SOURCE)/5_eco)
 FINAL_INPUTS := $(FINAL_DB).odb $(FINAL_DB).spef
 FINAL_SETTINGS := FILL_CELLS GDS_ALLOW_EMPTY FINAL_SOURCE
 
@@ -189,7 +190,7 @@ $(OUT)/final/inputs.hash: $(FINAL_INPUTS) $(SDC_FUNC) $(LAYOUT_SCRIPTS) flow/com
 $(OUT)/final/6_final.odb: $(OUT)/final/inputs.hash
 	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 		-log $(@D)/final.log flow/common/final.tcl > /dev/null
-	cp $(word 2,$(FINAL_INPUTS)) $(@D)/6_final.spef
+	cp $(FINAL_DB).spef $(@D)/6_final.spef
 
 $(OUT)/final/6_final.spef: $(OUT)/final/6_final.odb
 	@test -f $@

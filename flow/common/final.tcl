@@ -8,7 +8,7 @@ set level $::env(LEVEL)
 set out $::env(STAGE_DIR)
 
 poe_read_corners
-read_db build/$level/[dict get {route route/5_route eco eco/5_eco eco2 eco2/5_eco} $::env(FINAL_SOURCE)].odb
+read_db $::env(FINAL_DB).odb
 
 # Fill cells only: decap cells could break spacing to the routed wires
 filler_placement $::env(FILL_CELLS)
