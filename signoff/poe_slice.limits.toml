@@ -31,3 +31,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+# the slice outline at 56% utilization after routing, 122.688 x 110.160 um
+[[goal]]
+figure = "die_area_um2"
+max = 13520

@@ -71,3 +71,8 @@ min = 990
 [[goal]]
 figure = "bench_durable_to_release_cycles"
 max = 12
+
+# the 5:4 outline around four slices at 56% and the spine, 281.772 x 225.400 um
+[[goal]]
+figure = "die_area_um2"
+max = 63520
