@@ -105,12 +105,17 @@ $(OUT)/place/3_place.odb: $(OUT)/place/inputs.hash
 		-log $(@D)/place.log flow/common/place.tcl > /dev/null
 
 # Clock tree, and repair against the propagated clock
-CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_REPAIR_TNS HOLD_MARGIN MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FIRST_BIT
+# Clock gates are split so that each drives at most CTS_GATE_SINKS registers
+# within a square of CTS_GATE_SPAN um (flow/common/clock_gates.tcl)
+export CTS_GATE_SINKS ?= 16
+export CTS_GATE_SPAN ?= 16
+CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_REPAIR_TNS HOLD_MARGIN MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FIRST_BIT \
+	CTS_GATE_SINKS CTS_GATE_SPAN MACRO_HALO
 LAYOUT_SCRIPTS := flow/common/open.tcl flow/common/checks.tcl flow/common/layout.tcl
 
 cts: $(OUT)/cts/4_cts.odb
 
-$(OUT)/cts/inputs.hash: $(OUT)/place/3_place.odb $(SDC_FUNC) $(BLOCK_VIEWS) $(LAYOUT_SCRIPTS) flow/common/cts.tcl flow/common/restitch.tcl flow/common/scan.tcl FORCE
+$(OUT)/cts/inputs.hash: $(OUT)/place/3_place.odb $(SDC_FUNC) $(BLOCK_VIEWS) $(LAYOUT_SCRIPTS) flow/common/cts.tcl flow/common/clock_gates.tcl flow/common/restitch.tcl flow/common/scan.tcl FORCE
 	$(call stamp,cts,$(filter-out FORCE,$^),$(CTS_SETTINGS))
 
 $(OUT)/cts/4_cts.odb: $(OUT)/cts/inputs.hash
@@ -134,23 +139,23 @@ $(OUT)/route/5_route.spef: $(OUT)/route/5_route.odb
 	@test -f $@
 
 # Timing ECO on the routed level
-# Driver of each clock leaf that a register file's clock pins hang on
-export ECO_MACRO_LEAF_BUFFER := BUFx24_ASAP7_75t_L
 eco: $(OUT)/eco/5_eco.odb
 eco2: $(OUT)/eco2/5_eco.odb
 
 # A round: $(1) its folder, $(2) its source (database and wires, no suffix)
 # The detailed router can stop on a pin with no access point (DRT-1231) that
 # other nets' wires cover. The pin goes into the stage's list, and the next
-# attempt opens the nets around it as well, up to four attempts.
+# attempt opens the nets around it as well. The third and last attempt routes
+# every net again on the kept guides (ECO_REROUTE = all).
 define eco_round
 $$(OUT)/$(1)/inputs.hash: $$(OUT)/$(2).odb $$(OUT)/$(2).spef $$(SDC_FUNC) $$(BLOCK_VIEWS) $$(LAYOUT_SCRIPTS) flow/common/eco.tcl FORCE
-	$$(call stamp,$(1),$$(filter-out FORCE,$$^),$$(ROUTE_SETTINGS) ECO_MACRO_LEAF_BUFFER)
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^),$$(ROUTE_SETTINGS))
 
 $$(OUT)/$(1)/5_eco.odb: $$(OUT)/$(1)/inputs.hash
 	rm -f $$(@D)/no_access.txt
-	for attempt in 1 2 3 4; do \
-		STAGE_DIR=$$(@D) ECO_SOURCE=$(2) openroad -exit -no_init -no_splash -threads $$(NUM_CORES) \
+	for attempt in 1 2 3; do \
+		reroute=changed; if [ $$$$attempt = 3 ]; then reroute=all; fi; \
+		STAGE_DIR=$$(@D) ECO_SOURCE=$(2) ECO_REROUTE=$$$$reroute openroad -exit -no_init -no_splash -threads $$(NUM_CORES) \
 			-log $$(@D)/eco.log flow/common/eco.tcl > /dev/null && exit 0; \
 		cp $$(@D)/eco.log $$(@D)/eco.$$$$attempt.log; \
 		pins=$$$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$(@D)/eco.log); \

@@ -582,3 +582,36 @@ macros, taps and port buffers included.
        (3 endpoints, SS), hold -3.2 ps (5 endpoints, FF, func and shift),
        clock slew 74.2 ps at TT (3 pins on one ledger leaf), levels (slice
        so3 OPEN), record (run without ``--record``)
+   * - c5
+     - poe_slice
+     - clock tree
+     - -5.3
+     - -115
+     - +0.2
+     -
+     -
+     - 6,640
+     - 48,508
+     - placement of s8 made again on a new machine with the same figures
+       (46,432 cells, 52.7%, -8.2 ps); clock gates split among their
+       registers before the tree (226 into 1,015, at most 16 registers in
+       16 um) and the tree built on ``clk`` alone; each register file's
+       clock pins on a buffer of their own; gates now 18 to 36 ps ahead
+       of their registers (75 to 150 before), see ``slice_cts.rst``;
+       stage 5 minutes at 12 threads
+   * - r4
+     - poe_slice
+     - detailed route
+     - +4.3
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 6,657
+     - 48,613
+     - clock tree c5 and the slice grid with M5 straps over the register
+       files; global route without overflow, -108.8 ps before repair and
+       -5.7 ps after (hold FF -3.8 to +0.8 ps); detailed route 14,190,
+       2,131, ... 1, 0 violations, 33 minutes for the stage at 12
+       threads (first pass 7 minutes, 16 GB); extracted: setup +4.3 ps,
+       hold +13.5 ps at SS and +0.3 ps at FF, 56.6% utilization

@@ -79,3 +79,58 @@ The setup misses left after the tree are all clock-gate enables (worst
 ``_81039_/ENA``, -9.8 ps). The gates are clocked about 150 ps before the
 registers that launch their enables (222 ps against 370 ps in the worst path),
 and the gating check loses that difference.
+
+Clock gates split among their registers
+=======================================
+
+In routes r2 and r3 the setup misses were the clock-gate enables: the tree
+builder gave every gated net a subtree of its own and clocked the gate earlier
+by that subtree's delay, 75 to 150 ps ahead of the registers that launch its
+enable. From clock tree c5 on, the tree stage (``flow/common/clock_gates.tcl``)
+splits each gate by location, before the tree is built, into clones that each
+drive at most 16 registers within a 16 um square. Each clone sits at its
+group's centre and is sized for its group (ICGx2 to ICGx5). The tree is then
+built on ``clk`` alone (``-clk_nets``), so the gated nets get no subtree and
+each gate drives its registers directly::
+
+    clock gates: 226 split into 1015, at most 16 registers and 16 um a side
+    [INFO CTS-0011]  Clock net "clk" for macros has 1015 sinks.
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 2761 sinks.
+
+The register files' clock pins now get a buffer of their own (one per file,
+both pins), placed beside the pins and fed from the net above the nearest
+free-running register leaf, instead of joining that leaf. On a register leaf a
+file's two 25 fF pins had broken the clock slew limit (80.8 ps at TT on 6 pins,
+so3).
+
+Clock arrival at SS on placement parasitics, after the tree (c4 from the table
+above, c5 from this stage's database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - sinks
+     - c4 (ps)
+     - c5 (ps)
+   * - free-running registers (2,761)
+     - 328 to 388, median 339
+     - 295 to 315, median 303
+   * - registers behind a gate (3,844)
+     - 321 to 382, median 353
+     - 286 to 331, median 310
+   * - register-file clock pins (12)
+     - 367 to 399
+     - 324 to 333, median 331
+   * - clock-gate CLK pins
+     - 260 to 319 (226 gates)
+     - 267 to 298, median 279 (1,015 gates)
+   * - gate ahead of its own registers
+     - 75 to 150
+     - 18 to 36, median 20
+
+After the tree's repair, setup at SS is -5.3 ps (TNS -115.4 ps) against -9.8
+ps in c4, hold is met at both corners (FF +0.2 ps), with 48,508 cells against
+48,489. The worst endpoints are no longer gate enables but the entry state's
+``released`` registers, behind a 28-level path from the release picker's head
+pointer. Each split gate adds an ENA pin to its enable net, 789 in all, which
+repair buffers like any other load.

@@ -4,6 +4,7 @@ source flow/common/open.tcl
 source flow/common/checks.tcl
 source flow/common/layout.tcl
 source flow/common/restitch.tcl
+source flow/common/clock_gates.tcl
 
 set level $::env(LEVEL)
 set out $::env(STAGE_DIR)
@@ -21,7 +22,8 @@ set_wire_rc -clock -layer M5
 
 # Register-file clock pins off the tree
 # Left on, the tree builder gives the macros a tree of their own that reaches
-# them well before the registers. They go onto the nearest register leaf after.
+# them well before the registers. After the tree they get buffers of their own
+# beside the nearest register leaf (clock_gates.tcl).
 set block [ord::get_db_block]
 set macro_clocks {}
 foreach inst [poe_macros] {
@@ -35,11 +37,17 @@ foreach inst [poe_macros] {
 }
 puts "macro clock pins off the tree: [llength $macro_clocks]"
 
-# Tree
+# Clock gates split among their registers (clock_gates.tcl), and legal again
+poe_split_clock_gates $::env(CTS_GATE_SINKS) $::env(CTS_GATE_SPAN)
+detailed_placement
+
+# Tree, on the clock port's net alone: the gated nets stay as the split left
+# them, a gate driving its registers directly
 repair_clock_inverters
+set clock_net [[$block findBTerm clk] getNet]
 # No dummy loads: they only trim skew and cost cells against the limit
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) -dont_use_dummy_load
+    -root_buf $::env(CTS_ROOT_BUFFER) -dont_use_dummy_load -clk_nets [$clock_net getName]
 
 # Leaves of the free-running tree: buffers that drive register clock pins and
 # are reached from the clock port through buffers alone, so never behind a
@@ -81,26 +89,7 @@ foreach inst [$block getInsts] {
 }
 puts "free register leaves: [llength $leaves]"
 
-foreach iterm $macro_clocks {
-    set box [$iterm getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set best ""
-    set best_distance 0
-    foreach leaf $leaves {
-        lassign [[lindex $leaf 0] getLocation] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best [lindex $leaf 1]
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} {
-        error "cts: no register leaf for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-    }
-    $iterm connect $best
-    puts [format "%s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] [poe_um $best_distance]]
-}
+poe_macro_clock_leaves $macro_clocks $leaves [lindex $::env(CTS_BUFFERS) 0] $::env(MACRO_HALO)
 
 # Legal placement of the tree
 detailed_placement

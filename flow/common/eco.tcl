@@ -36,37 +36,6 @@ proc poe_instance_states {} {
 }
 set before [poe_instance_states]
 
-# Register-file clock pins join the nearest register leaf after the tree is
-# built (clock tree stage). At 25 fF each, a leaf with a macro's two clock pins
-# on it passed the specification's clock slew (60 ps at TT) at its flops, so
-# those leaves' drivers take the strongest clock buffer.
-set macro_leaf_drivers {}
-foreach inst [poe_macros] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {rclk wclk}} {
-            continue
-        }
-        foreach driver [$net getITerms] {
-            if {[$driver isOutputSignal]} {
-                dict set macro_leaf_drivers [[$driver getInst] getName] [$driver getInst]
-            }
-        }
-    }
-}
-set macro_leaf_buffer [[ord::get_db] findMaster $::env(ECO_MACRO_LEAF_BUFFER)]
-if {$macro_leaf_buffer eq "NULL"} {
-    error "eco: no cell $::env(ECO_MACRO_LEAF_BUFFER)"
-}
-dict for {name driver} $macro_leaf_drivers {
-    set from [[$driver getMaster] getName]
-    if {$from ne $::env(ECO_MACRO_LEAF_BUFFER)} {
-        $driver swapMaster $macro_leaf_buffer
-        $driver setPlacementStatus PLACED
-    }
-    puts "eco: macro clock leaf driver $name $from -> $::env(ECO_MACRO_LEAF_BUFFER)"
-}
-
 # Repair on the extracted wires. New and resized cells move, the rest stay.
 global_route -start_incremental
 repair_design
@@ -144,15 +113,6 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# The scan enable tree's nets are opened as well. Left routed, the router
-# found no access point on the SE pin of a flop that the repair had not
-# touched (DRT-1231), and stopped.
-foreach inst [$block getInsts] {
-    set pin [$inst findITerm SE]
-    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-        dict set touched [[$pin getNet] getName] [$pin getNet]
-    }
-}
 # Pins that an earlier attempt's router found no access point for (DRT-1231,
 # which ends the run; the stage's rule then starts it again). The nets of
 # cells near such a pin, and those globally routed over it on M1 to M3, are
@@ -200,6 +160,19 @@ foreach pin $no_access {
         }
     }
     puts "eco: pin $pin without access point before, $opened nets opened around it"
+}
+# The last attempt (ECO_REROUTE = all) opens every net and keeps the global
+# route's guides of those not touched, so that pin access is found afresh for
+# every pin
+if {$::env(ECO_REROUTE) eq "all"} {
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+    puts "eco: every net opened"
+} elseif {$::env(ECO_REROUTE) ne "changed"} {
+    error "eco: ECO_REROUTE is $::env(ECO_REROUTE), not changed or all"
 }
 puts "eco: [expr {[dict size $after] - [dict size $before]}] cells added, [dict size $touched] nets to route again"
 dict for {name net} $touched {
