@@ -65,3 +65,9 @@ image: place-poe_top final-poe_slice
 		openroad -no_splash -exit scripts/layout_image.tcl
 	QT_QPA_PLATFORM=offscreen RESOLUTION=0.3 ODB=build/poe_slice/final/6_final.odb PNG=doc/layout_slice.png \
 		openroad -no_splash -exit scripts/layout_image.tcl
+
+# Integration hand-off of both final levels into build/handoff, with its checks
+# and manifest (HANDOFF_RUN names the run)
+.PHONY: handoff
+handoff:
+	bash scripts/handoff.sh
