@@ -61,6 +61,9 @@ run_step floorplan_bad bash tests/cases/check_floorplan_bad.sh
 run_step scan_slice bash scripts/scan_shift.sh poe_slice
 run_step scan_bad bash tests/cases/scan_shift_bad.sh
 
+# Hand-off SDC check on its own bad inputs
+run_step handoff_bad bash tests/cases/handoff_check_bad.sh
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failed_names[*]}"
