@@ -106,7 +106,7 @@ $(OUT)/place/3_place.odb: $(OUT)/place/inputs.hash
 
 # Clock tree, and repair against the propagated clock
 # Clock gates are split so that each drives at most CTS_GATE_SINKS registers
-# within a square of CTS_GATE_SPAN um (flow/common/clock_gates.tcl)
+# within a square of CTS_GATE_SPAN um (flow/common/clock_gates.tcl); 0 leaves them whole
 export CTS_GATE_SINKS ?= 16
 export CTS_GATE_SPAN ?= 16
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_REPAIR_TNS HOLD_MARGIN MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FIRST_BIT \

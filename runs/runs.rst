@@ -615,3 +615,69 @@ macros, taps and port buffers included.
        2,131, ... 1, 0 violations, 33 minutes for the stage at 12
        threads (first pass 7 minutes, 16 GB); extracted: setup +4.3 ps,
        hold +13.5 ps at SS and +0.3 ps at FF, 56.6% utilization
+   * - so4
+     - poe_slice
+     - sign-off
+     - +4.3
+     - 0
+     - +0.3
+     - 0
+     - 0
+     - 6,589
+     - 48,613
+     - final of r4 (``FINAL_SOURCE = route``), flow of 1e85258; ``signoff
+       run signoff/poe_slice.toml -j 12``, 13 minutes. Verdict FAIL with
+       24 checks passed. Setup, hold, clock slew (26.8 ps at TT) and
+       static drop (0.88% VDD, 0.84% VSS at the register files' clock
+       buffers) now pass, so their pending rows fail as stale. One new
+       miss, electrical: 157 to 165 SE pins of split clock gates over the
+       320 ps data slew limit (544 ps at SS), all on one scan-enable
+       buffer that took 177 loads across 47 x 82 um, because each clone
+       took its test enable from its gate's net; repair never sees that
+       net, since ``scan_en`` is a constant. Record: setup, power and
+       endpoint count differ from the recorded row
+   * - c6
+     - poe_slice
+     - clock tree
+     - -5.3
+     - -115
+     - +0.2
+     -
+     -
+     - 6,640
+     - 48,508
+     - c5 with each split gate's test enable taken from the scan-enable
+       net of its own registers; timing as c5
+   * - t15
+     - poe_top
+     - global route, stopped
+     - -116.5 (tree)
+     -
+     - -0.1 (tree)
+     -
+     -
+     - 3,927 (tree)
+     - 36,920
+     - flow of 1e85258 with the slice views of r4 (final); the top's 11
+       clock gates split into 79 and the tree built on ``clk`` alone. The
+       builder put the 79 gates and the four slices on one macro tree and
+       clocked the slices' pins with the top's registers (267 to 290 ps
+       against 303 ps) as if the slices had no insertion delay: hold
+       -154.4 ps at SS before repair, 5,394 hold buffers (1,674 in t13).
+       Global route was still iterating on congestion after 27 minutes and
+       was stopped. The top now keeps its gates whole
+       (``CTS_GATE_SINKS = 0``)
+   * - r5
+     - poe_slice
+     - detailed route
+     - +4.2
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 6,655
+     - 48,597
+     - clock tree c6; global route -99.8 ps, -19.3 ps after repair;
+       detailed route 14,083, 1,962, ... 0 violations, 43 minutes for the
+       stage at 8 threads beside the top's route; extracted: setup +4.2
+       ps, hold +16.2 ps at SS and +0.5 ps at FF

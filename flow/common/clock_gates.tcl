@@ -79,7 +79,7 @@ proc poe_split_clock_gates {max_sinks span_um} {
                 set clone [odb::dbInst_create $block $master ${name}_split$index]
                 set clone_net [odb::dbNet_create $block [$net getName]_split$index]
                 $clone_net setSigType [$net getSigType]
-                foreach pin {CLK ENA SE} {
+                foreach pin {CLK ENA} {
                     [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
                 }
                 [$clone findITerm GCLK] connect $clone_net
@@ -89,6 +89,19 @@ proc poe_split_clock_gates {max_sinks span_um} {
                     $iterm connect $clone_net
                 }
             }
+            # The test enable comes from the scan-enable net of the group's
+            # own registers. On the gate's net, the clones put 177 loads on one
+            # buffer across 47 x 82 um, 544 ps of slew at SS once routed, which
+            # repair never saw because scan_en is held as a constant.
+            set local [[[lindex $group 0 0] getInst] findITerm SE]
+            if {$local ne "NULL" && [$local getNet] ne "NULL"} {
+                set enable [$local getNet]
+            } else {
+                set enable [[$gate findITerm SE] getNet]
+            }
+            [$clone findITerm SE] disconnect
+            [$clone findITerm SE] connect $enable
+
             # Among its group, left for detailed placement to legalize
             set x [expr {round([tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / double($count))}]
             set y [expr {round([tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / double($count))}]

@@ -37,17 +37,21 @@ foreach inst [poe_macros] {
 }
 puts "macro clock pins off the tree: [llength $macro_clocks]"
 
-# Clock gates split among their registers (clock_gates.tcl), and legal again
-poe_split_clock_gates $::env(CTS_GATE_SINKS) $::env(CTS_GATE_SPAN)
-detailed_placement
+# Clock gates split among their registers (clock_gates.tcl), and legal again.
+# The tree is then built on the clock port's net alone, so the gated nets stay
+# as the split left them, a gate driving its registers directly.
+set tree_nets {}
+if {$::env(CTS_GATE_SINKS) > 0} {
+    poe_split_clock_gates $::env(CTS_GATE_SINKS) $::env(CTS_GATE_SPAN)
+    detailed_placement
+    set tree_nets [list -clk_nets [[[$block findBTerm clk] getNet] getName]]
+}
 
-# Tree, on the clock port's net alone: the gated nets stay as the split left
-# them, a gate driving its registers directly
+# Tree
 repair_clock_inverters
-set clock_net [[$block findBTerm clk] getNet]
 # No dummy loads: they only trim skew and cost cells against the limit
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) \
-    -root_buf $::env(CTS_ROOT_BUFFER) -dont_use_dummy_load -clk_nets [$clock_net getName]
+    -root_buf $::env(CTS_ROOT_BUFFER) -dont_use_dummy_load {*}$tree_nets
 
 # Leaves of the free-running tree: buffers that drive register clock pins and
 # are reached from the clock port through buffers alone, so never behind a

@@ -50,6 +50,6 @@ export HOLD_MARGIN := 0
 export ROUTE_LAYER_ADJUSTMENT := 0.3
 
 # Final
-# The slice's GDS is taken from the routed database: the ECO stage's detailed
-# route on it has not yet finished (runs/runs.rst, e2)
-export FINAL_SOURCE := route
+# One ECO round on the routed slice. Since the split clock gates the route
+# meets timing, so the round usually finds nothing to repair and opens no net.
+export FINAL_SOURCE := eco

@@ -38,6 +38,11 @@ export PLACE_REPAIR_TNS := 0
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_REPAIR_TNS := 100
+# The top's clock gates stay whole, with the tree builder's subtrees. Split,
+# they joined the slices on the builder's macro tree, which then clocked the
+# slices' pins with the top's registers as if the slices had no insertion delay
+# of their own (hold -154 ps at SS, 5,394 hold buffers).
+export CTS_GATE_SINKS := 0
 # Hold is repaired to the SDC's uncertainty alone, since every hold buffer
 # counts against the cell limit
 export HOLD_MARGIN := 0
