@@ -22,8 +22,8 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port drivers and loads
-set spine_inputs [get_ports {steer_valid* steer_data* grant_* durable_ready rst_n scan_en scan_in*}]
-set spine_outputs [get_ports {steer_ready durable_valid durable_initiator* durable_epoch* free_count* error_completion scan_out*}]
+set spine_data_inputs [get_ports {steer_valid* steer_data* grant_* durable_ready}]
+set spine_data_outputs [get_ports {steer_ready durable_valid durable_initiator* durable_epoch* free_count* error_completion}]
 set media_inputs [get_ports {media_wr_ready media_cpl_*}]
 set media_outputs [get_ports {media_wr_valid media_wr_data*}]
 
@@ -34,15 +34,31 @@ if {![info exists ::poe_block_views] || !$::poe_block_views} {
 }
 set_load 4 [all_outputs]
 
-# Spine side, version 1 budget: 60% of the period outside the pin
+# Port budget, version 2 (set from flat timing, see the plan's Slice port
+# budgets). The minimums below zero cover top registers that capture late and
+# top inputs that arrive early against the slice's own mean clock arrival.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 667 $spine_inputs
-set_input_delay {*}$outside -min 0 $spine_inputs
-set_output_delay {*}$outside -max 667 $spine_outputs
-set_output_delay {*}$outside -min 0 $spine_outputs
 
-# Media side, the top's media budget plus its edge strip
-set_input_delay {*}$outside -max 465 $media_inputs
-set_input_delay {*}$outside -min 0 $media_inputs
-set_output_delay {*}$outside -max 465 $media_outputs
+# Spine side
+set_input_delay {*}$outside -max 667 $spine_data_inputs
+set_input_delay {*}$outside -min -20 $spine_data_inputs
+set_output_delay {*}$outside -max 667 $spine_data_outputs
+set_output_delay {*}$outside -min -65 $spine_data_outputs
+
+# Reset and scan enable
+set_input_delay {*}$outside -max 760 [get_ports rst_n]
+set_input_delay {*}$outside -min -20 [get_ports rst_n]
+set_input_delay {*}$outside -max 667 [get_ports scan_en]
+set_input_delay {*}$outside -min -20 [get_ports scan_en]
+
+# Scan chain ends, which cross to and from the top's chains
+set_input_delay {*}$outside -max 820 [get_ports scan_in*]
+set_input_delay {*}$outside -min -20 [get_ports scan_in*]
+set_output_delay {*}$outside -max 820 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Media side
+set_input_delay {*}$outside -max 535 $media_inputs
+set_input_delay {*}$outside -min -35 $media_inputs
+set_output_delay {*}$outside -max 480 $media_outputs
 set_output_delay {*}$outside -min 0 $media_outputs

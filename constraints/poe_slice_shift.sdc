@@ -29,9 +29,12 @@ if {![info exists ::poe_block_views] || !$::poe_block_views} {
 }
 set_load 4 [all_outputs]
 
-# Every port, tester budget
+# Port budget, version 2: the tester's budget at the top's ports plus the top's
+# wires, with the functional mode's minimums
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max 2000 [all_inputs -no_clocks]
-set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
-set_output_delay {*}$outside -max 2000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min -20 [all_inputs -no_clocks]
+set_input_delay {*}$outside -min -35 [get_ports {media_wr_ready media_cpl_*}]
+set_output_delay {*}$outside -max 3000 [all_outputs]
+set_output_delay {*}$outside -min -65 [get_ports {steer_ready durable_valid durable_initiator* durable_epoch* free_count* error_completion}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out* media_wr_valid media_wr_data*}]

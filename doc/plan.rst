@@ -223,9 +223,118 @@ output delay on ``steer_ready``, ``durable_``, ``free_count`` and
 ``error_completion``. The media ports take the top's 445 ps plus the top's
 wire and buffer between the die edge and the slice pin, about 20 ps for the
 2 um strip and one port buffer, so 465 ps. These figures are version 1 of the
-slice budget, set before the first flat run. Version 2 will be set once, from
-flat timing with extracted parasitics of both levels, and each change will be
-recorded here with its reason.
+slice budget, set before the first flat run. Version 2 below replaced them.
+
+Slice port budgets, version 2
+-----------------------------
+
+Version 2 was set once, from the flat timing run flat-t16 (``runs/flat/``):
+the routed top of run t16, built against the routed slice's views, with the
+routed slice of run r4, both on their extracted wires, five sessions (func at
+SS, TT and FF, shift at SS and FF). It is not changed again. Each figure below
+is the worst over the four instances. "Outside" is the delay that the top adds
+between the slice pin and the register across the boundary, counted from the
+slice's own mean clock arrival, as the slice's SDC counts its port delays.
+"Inside" is what the slice itself spends on the same path. Setup figures are
+at SS, where a stage has 1,078 ps to share between the two (the period less
+the setup uncertainty). For hold, the least outside delay is given at FF, and
+at SS where that is lower.
+
+.. list-table:: Spine and media ports, functional mode (ps)
+   :header-rows: 1
+
+   * - group
+     - ports
+     - max, v1 / v2
+     - worst outside / inside (SS)
+     - min, v1 / v2
+     - least outside, FF (SS)
+   * - spine inputs
+     - ``steer_valid``, ``steer_data``, ``grant_*``, ``durable_ready``
+     - 667 / 667
+     - 406.0 / 173.2 (``grant_initiator``, u_slice1)
+     - 0 / -20
+     - -5.4 (41.3), ``steer_data``
+   * - reset
+     - ``rst_n``
+     - 667 / 760
+     - 700.3 / 153.7 (u_slice3)
+     - 0 / -20
+     - 221.2
+   * - scan input
+     - ``scan_in``
+     - 667 / 820
+     - 755.7 / 220.7 (u_slice0)
+     - 0 / -20
+     - 11.3
+   * - media inputs
+     - ``media_wr_ready``, ``media_cpl_*``
+     - 465 / 535
+     - 521.2 / 137.9 (``media_cpl_tag``, u_slice0); ``media_wr_ready`` 509.6 / 568.7
+     - 0 / -35
+     - -20.8 (-18.2), ``media_wr_ready``
+   * - spine outputs
+     - ``steer_ready``, ``durable_*``, ``free_count``, ``error_completion``
+     - 667 / 667
+     - 340.6 / 161.1 (``durable_valid``, u_slice1)
+     - 0 / -65
+     - -18.9 (-48.4), ``free_count``
+   * - scan output
+     - ``scan_out``
+     - 667 / 820
+     - 772.6 / 232.2 (u_slice1)
+     - 0 / 0
+     - 46.4
+   * - media outputs
+     - ``media_wr_valid``, ``media_wr_data``
+     - 465 / 480
+     - 451.6 / 179.4 (``media_wr_data``, u_slice2)
+     - 0 / 0
+     - 26.5
+
+The reasons, group by group:
+
+- Spine inputs keep their maximum, which leaves 261 ps for the top's wires to
+  move. Their minimum goes to -20 ps because the top's launching registers sit
+  up to 5 ps ahead of the slice's mean clock at FF.
+- The reset is a synchronous input that the top buffers along the spine to
+  all four slices, and it arrives 700 ps after the clock at SS. The slice
+  spends at most 154 ps on it, so 760 ps outside still leaves it 318 ps.
+- The spine outputs' minimum goes to -65 ps because the top's capturing
+  registers are clocked up to 48 ps after the slice's mean at SS. The slice
+  then holds its outputs for at least 73 ps after its mean clock arrival
+  (the uncertainty included), which at FF takes a few hold buffers on
+  ``free_count`` and ``durable_*``, since their own delay there is 46 to 58 ps.
+- Media inputs come from the top's ports, whose locked budget is 445 ps, and
+  then through a port buffer and the spine's offset from the slice's mean
+  clock, 76 ps in all at SS. Version 2 takes 535 ps, so the slice keeps 543
+  ps and must take about 26 ps out of its ``media_wr_ready`` path (568.7 ps in
+  r4). They arrive up to 21 ps before the slice's mean clock at FF, which
+  broke hold in the flat run at u_slice0 and u_slice2 (-10.9 and -13.8 ps
+  at ``taken_valid``) while each level passed on its own: the slice assumed
+  they come no earlier than its mean clock. With -35 ps the slice delays
+  them itself.
+- Media outputs go to the top's output ports through one buffer; 480 ps keeps
+  28 ps above the worst measured.
+
+Scan ports are budgeted in both modes. Each slice's eight chain ends go
+straight to the top's own scan ports (``scan_in[7:0]`` and ``scan_out[7:0]``
+for u_slice0, and so on), which sit with the fabric pins on the north edge. In
+the functional mode these pins are still constrained by the top's port
+budget, so a slice's ``scan_in`` and ``scan_out`` paths carry that budget
+plus a port buffer and the wire along the spine to the slice pin: 755.7 and
+772.6 ps outside at SS in the flat run, against 667 ps in version 1. They
+take 820 ps, which leaves the slice 258 ps for the register and its wire to
+the pin (at most 232 ps measured). ``scan_en`` is a constant in both modes
+(case analysis) and keeps the spine inputs' figures. In shift mode the clock
+runs at 10 ns and every input and output is budgeted at 3,000 ps: the
+tester's 2,000 ps at the top's ports plus the top's scan-enable tree and
+wires, measured at up to 2,821.9 ps (``scan_en``, u_slice3) and 2,166.0 ps
+(``scan_out``). The minimums in shift mode are those of the functional mode.
+
+The budget is written in ``constraints/poe_slice_func.sdc`` and
+``constraints/poe_slice_shift.sdc``, checked by sign-off from the slice's
+configuration, and compared with flat timing by ``scripts/flat_timing.tcl``.
 
 Floorplan
 ---------
@@ -352,9 +461,17 @@ file counts 2 mW.
 
 The assumed bump map, which sign-off's static drop reads as the top's feed
 points (``signoff/poe_top.feed.toml``, written by ``scripts/feed_points.tcl``):
-VDD bumps at x = 20.9 + 40 i um, VSS bumps 20 um east of them, rows at
-y = 12.7 + 40 j um, 42 bumps per rail. Each bump is a 16 um pad that joins
-every M9 strap of its net beneath it. Against these points the top grid of the
+each rail is a square lattice of bumps 40 um apart, and the VSS lattice is
+the VDD one moved 20 um east and 20 um north, so both rails have the same
+pattern and each bump's nearest neighbours are of the other rail. The two
+lattices together are centred on the die with every pad inside it: on the
+281.772 x 225.400 um top, VDD bumps at x = 10.886 + 40 i um (i = 0 to 6) and
+y = 22.7 + 40 j um (j = 0 to 4), VSS bumps at x = 30.886 + 40 i um and
+y = 42.7 + 40 j um, 35 bumps per rail. Each bump is a 16 um pad that joins
+every M9 strap of its net beneath it. (The first map, VDD columns from
+x = 20.9 um with VSS 20 um east of them in the same rows, put the last VSS
+column's pads half outside the die's east edge and gave the rails unequal
+patterns.) Against these points the top grid of the
 first full pass (M7 pairs every 10.8 um, M8 and M9 pairs of 1.6 um straps every
 20 um) dropped about 10%, in a trial on the placed top with sign-off's drop
 script and its per-instance power of run so-t1 (single points, no pads). The

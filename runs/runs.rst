@@ -681,3 +681,61 @@ macros, taps and port buffers included.
        detailed route 14,083, 1,962, ... 0 violations, 43 minutes for the
        stage at 8 threads beside the top's route; extracted: setup +4.2
        ps, hold +16.2 ps at SS and +0.5 ps at FF
+   * - t16
+     - poe_top
+     - detailed route
+     - -21.9
+     - -180
+     - -10.9
+     - 0
+     - 0
+     - 3,629
+     - 32,677
+     - flow of 591e7c1 (gates whole at the top, register files' clock pins
+       on their own buffers) with the slice views of r4 (final);
+       placement 30,666 cells, +4.0 ps; clock tree 50 delay buffers and
+       1,587 hold buffers, -13.9 ps; global route -45.4 ps, -0.2 ps after
+       repair; detailed route 6,872, 971, 570, 11, 0 violations at 6
+       threads beside the slice's route; extracted: setup -21.9 ps
+       (``lane_select`` into ``u_ingress.queue_packet`` again, an INVx1
+       driving 24.9 fF at 236 ps of slew and 39 ps of clock skew against
+       the path), hold -10.9 ps at FF at the top's ``media*_wr_ready``
+       inputs into the slices (their views ask 99.9 ps of hold at the pin).
+       No ECO: its slice views are superseded by budget version 2
+   * - flat-t16
+     - both
+     - flat timing
+     - -21.9
+     - -180
+     - -13.8
+     -
+     -
+     -
+     -
+     - top t16 (route) with slice r4 (final), five sessions at 4 threads,
+       12 minutes; hold WNS -6.4 ps at SS and -13.8 ps at FF (u_slice2
+       ``media_wr_ready`` into ``taken_valid``); against version 1, 188
+       port paths over at SS setup and hold, 106 at FF, 499 in shift at SS
+       (the 2,000 ps shift budget). Budget version 2 was set from this run
+       (``doc/plan.rst``, Slice port budgets, version 2;
+       ``runs/flat/port_groups.txt``)
+   * - so5
+     - poe_slice
+     - sign-off
+     - +4.2
+     - 0
+     - +0.5
+     - 0
+     - 0
+     - 6,587
+     - 48,597
+     - final of r5 after an ECO round with nothing to repair (flow of
+       591e7c1 and the ECO pass-through), budget version 1; ``signoff run
+       signoff/poe_slice.toml -j 10 --record``, about 20 minutes beside the
+       slice's rebuild. 25 checks passed; the only failures were the seven
+       slice pending rows, under which nothing failed any more (removed
+       after this run): setup +4.2 ps at SS, hold +0.5 ps at FF, clock
+       slew 28.2 ps at TT, static drop 0.88% VDD and 0.84% VSS,
+       electrical clean (the split gates' test enables now come from their
+       registers' scan-enable nets). Record written to
+       ``runs/signoff.csv``

@@ -1,11 +1,13 @@
 # Feed points of the top's supply nets for sign-off's static drop, written as
 # the TOML file that signoff/poe_top.toml includes.
 #
-# The chip's bump map is not given, so the plan assumes bumps about 40 um
-# apart per rail (Power): VDD bumps at x = 20.9 + 40 i um, VSS bumps 20 um east
-# of them, rows at y = 12.7 + 40 j um, both lattices centred on the die. Each
-# bump is a 16 um pad over the M9 straps; it feeds every strap of its net
-# under the pad, here at points 3 um apart along the strap.
+# The chip's bump map is not given, so the plan assumes bumps 40 um apart per
+# rail (Power): each rail a square lattice of 40 um, the VSS lattice the VDD
+# one moved by 20 um in x and in y, so that both rails have the same pattern
+# and every bump has the other rail's bumps as its nearest neighbours. The
+# lattices are centred on the die with every pad inside it. Each bump is a
+# 16 um pad over the M9 straps; it feeds every strap of its net under the pad,
+# here at points 3 um apart along the strap.
 #
 #   FEED_DB=build/poe_top/floorplan/2_floorplan.odb FEED_TOML=signoff/poe_top.feed.toml \
 #       openroad -exit -no_init -no_splash scripts/feed_points.tcl
@@ -13,7 +15,6 @@
 set pitch 40.0
 set pad 16.0
 set step 3.0
-set first {VDD {20.9 12.7} VSS {40.9 12.7}}
 
 read_db $::env(FEED_DB)
 set block [ord::get_db_block]
@@ -21,6 +22,17 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set width [expr {double([$die xMax]) / $dbu}]
 set height [expr {double([$die yMax]) / $dbu}]
+
+# Columns and rows of both rails together, half a pitch apart: as many as fit
+# with the pads inside the die, an even number so that each rail has half
+set half [expr {$pitch / 2}]
+set columns [expr {int(($width - $pad) / $half) + 1}]
+set rows [expr {int(($height - $pad) / $half) + 1}]
+set columns [expr {$columns - $columns % 2}]
+set rows [expr {$rows - $rows % 2}]
+set x0 [expr {($width - $half * ($columns - 1)) / 2}]
+set y0 [expr {($height - $half * ($rows - 1)) / 2}]
+set first [list VDD [list $x0 $y0] VSS [list [expr {$x0 + $half}] [expr {$y0 + $half}]]]
 
 set lines [list \
     "# Feed points of the supply nets on the M9 straps under each assumed bump pad" \
@@ -49,8 +61,13 @@ foreach name {VDD VSS} {
     lassign [dict get $first $name] x0 y0
     set points {}
     set bumps 0
-    for {set x $x0} {$x < $width} {set x [expr {$x + $pitch}]} {
-        for {set y $y0} {$y < $height} {set y [expr {$y + $pitch}]} {
+    for {set i 0} {$i < $columns / 2} {incr i} {
+        set x [expr {$x0 + $i * $pitch}]
+        for {set j 0} {$j < $rows / 2} {incr j} {
+            set y [expr {$y0 + $j * $pitch}]
+            if {$x - $pad / 2 < 0 || $x + $pad / 2 > $width || $y - $pad / 2 < 0 || $y + $pad / 2 > $height} {
+                error "feed_points: the $name bump at ($x, $y) is not inside the die"
+            }
             set fed 0
             foreach strap $straps {
                 lassign $strap sx sy0 sy1

@@ -289,6 +289,30 @@ proc worst_path {pins min_max} {
     return $worst
 }
 
+# Slice port budget, version 2: the outside delay a slice allows for at
+# setup (most) and at hold (least), as in its SDC
+proc port_budget {mode name direction side} {
+    set media [string match media* $name]
+    if {$side eq "setup"} {
+        if {$mode eq "shift"} {
+            return 3000.0
+        } elseif {$media} {
+            return [expr {$direction eq "input" ? 535.0 : 480.0}]
+        } elseif {$name eq "rst_n"} {
+            return 760.0
+        } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
+            return 820.0
+        }
+        return 667.0
+    }
+    if {$direction eq "input"} {
+        return [expr {$media ? -35.0 : -20.0}]
+    } elseif {$media || [string match scan_out* $name]} {
+        return 0.0
+    }
+    return -65.0
+}
+
 # Slice ports. The figures are taken at the slice's boundary cell on the
 # port's net (the first loads inside for an input, the driver inside for an
 # output), so the wire across the boundary counts outside. The uncertainty is
@@ -332,16 +356,7 @@ foreach slice $slices {
         }
         foreach side $sides {
             set row [dict create slice $slice port $name direction $direction side $side note ""]
-            if {$mode eq "shift"} {
-                set budget 2000.0
-            } elseif {[string match media* $name]} {
-                set budget 465.0
-            } else {
-                set budget 667.0
-            }
-            if {$side eq "hold"} {
-                set budget 0.0
-            }
+            set budget [port_budget $mode $name $direction $side]
             dict set row budget $budget
             set path NULL
             if {$clocked} {
@@ -454,7 +469,7 @@ set shown [llength $lines]
 
 lappend lines ""
 lappend lines "Outside and inside add up to the period less the setup uncertainty and the slack, and for hold"
-lappend lines "to the slack plus the hold uncertainty. A negative margin is over the version 1 budget."
+lappend lines "to the slack plus the hold uncertainty. A negative margin is over the version 2 budget."
 set header [format "%-9s %-22s %-3s %9s %9s %8s %8s %7s %8s %8s  %s" \
     slice port dir arrival mean outside inside budget margin slack note]
 foreach side $sides {

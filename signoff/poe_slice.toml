@@ -33,28 +33,69 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched after placement"
 
-# Slice port budget, version 1: 60% of the period outside each spine-side
-# pin, and the top's media budget plus its edge strip on the media pins.
+# Slice port budget, version 2 (the plan's Slice port budgets): the worst
+# outside delay of the four instances in flat timing with margin; named groups
+# ahead of "*", whose entry binds the rest
 [[timing.port]]
 name = "media*"
 modes = ["func"]
-input_ns = [0.0, 0.465]
-output_ns = [0.0, 0.465]
+input_ns = [-0.035, 0.535]
+output_ns = [0.0, 0.480]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [-0.020, 0.760]
+output_ns = [-0.065, 0.667]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [-0.020, 0.820]
+output_ns = [0.0, 0.820]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+input_ns = [-0.020, 0.820]
+output_ns = [0.0, 0.820]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.667]
-output_ns = [0.0, 0.667]
+input_ns = [-0.020, 0.667]
+output_ns = [-0.065, 0.667]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "media*"
+modes = ["shift"]
+input_ns = [-0.035, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 4
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+input_ns = [-0.020, 3.0]
+output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
+input_ns = [-0.020, 3.0]
+output_ns = [-0.065, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4

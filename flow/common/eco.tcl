@@ -183,8 +183,19 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $out/congestion_eco.rpt
 
-# Detailed route of the opened nets
-set violations [poe_detailed_route $out]
+# Detailed route of the opened nets. With none opened the source's wires stand
+# as they are: the router would otherwise work over the whole routed level
+# again (more than 100 CPU minutes on the slice) for no change.
+if {[dict size $touched]} {
+    set violations [poe_detailed_route $out]
+} else {
+    set metrics [open build/$level/[file dirname $::env(ECO_SOURCE)]/metrics.txt]
+    if {![regexp -line {^drc (\d+)$} [read $metrics] -> violations]} {
+        error "eco: no routing violation count in the source's metrics"
+    }
+    close $metrics
+    puts "eco: no net opened, the source's $violations routing violations stand"
+}
 
 poe_check_constrained
 poe_check_supplies
