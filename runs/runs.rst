@@ -739,3 +739,59 @@ macros, taps and port buffers included.
        electrical clean (the split gates' test enables now come from their
        registers' scan-enable nets). Record written to
        ``runs/signoff.csv``
+   * - c7
+     - poe_slice
+     - clock tree
+     - -1.4
+     - -6
+     - +0.1
+     -
+     -
+     - 6,681
+     - 49,018
+     - the slice with budget version 2 (flow of 2c98a95), placed again from
+       the floorplan; hold before repair -71.3 ps at SS and -55.7 ps at FF
+       (the ports' negative minimums), 1,012 hold buffers, 510 cells more
+       than c6
+   * - r6
+     - poe_slice
+     - detailed route
+     - +2.9
+     - 0
+     - -3.1
+     - 0
+     - 0
+     - 6,690
+     - 49,058
+     - clock tree c7; global route -62.8 ps, -13.1 ps after repair;
+       detailed route 15,002, 2,034, 1,707, 87, 12, 11, 11, 0 violations,
+       27 minutes at 10 threads beside CI; extracted: setup +2.9 ps, hold
+       +13.0 ps at SS and -3.1 ps at FF
+   * - r6-e1
+     - poe_slice
+     - ECO round 1
+     - +3.9
+     - 0
+     - -0.2
+     -
+     - 0
+     - 6,690
+     - 49,065
+     - stage eco of 2c98a95 on r6: 7 hold buffers, 944 nets opened and
+       routed again with 2,336, 183, 73, 4, 3, 3, 0 violations in 14
+       minutes, first attempt, no DRT-1231; on its own wires hold is
+       -0.2 ps at FF, so the slice's final takes a second round (eco2)
+   * - r6-e2
+     - poe_slice
+     - ECO round 2
+     - +3.4
+     - 0
+     - +0.8
+     -
+     - 0
+     - 6,690
+     - 49,066
+     - stage eco2 on r6-e1: 1 hold buffer, 243 nets opened and routed
+       again to 0 violations, first attempt; on its own wires setup +3.4
+       ps, hold +16.4 ps at SS and +0.8 ps at FF. The slice's final and
+       views take this database (``FINAL_SOURCE = eco2``)

@@ -55,3 +55,53 @@ The routed slice of run r2 with fill, drawn by ``scripts/layout_image.tcl``
 from ``final/6_final.odb``:
 
 .. image:: ../doc/layout_slice.png
+
+Slice ECO route
+===============
+
+The slice's ECO rounds of runs e1 and e2 never finished. Run e2 opened 3,225
+nets for 9 resized cells and 8 hold buffers, had 10,269 violations after its
+first pass and stopped after 50 minutes with::
+
+    [ERROR DRT-1231] Pin u_slice_ingress.queue[0][1723]$_DFFE_PP_/D does not have access point.
+
+Most of those nets were not near the repair at all. The round opened every
+net of the scan-enable tree (a rule added after an earlier DRT-1231 at an SE
+pin) and, through the register files' clock leaves that it upsized to
+BUFx24, the leaves' nets with their registers. The scan-enable tree spans the
+whole slice, so the router worked over all of it, among the dense
+``u_slice_ingress.queue`` flops too. The logs of e2 did not survive, so the
+pin access at that flop was not examined further.
+
+Three changes took these opened nets away: the register files' clock pins now
+have buffers of their own built with the tree, so the ECO no longer upsizes
+leaf drivers; the scan-enable tree is no longer opened, since a pin that the
+router cannot reach is still caught by the stage's retry (its nets and those
+around it are opened on the next attempt, and the third attempt routes every
+net on the kept guides); and a round that opens no net passes its source's
+wires through instead of running the router over the whole level. The last
+was seen on r4 and r5, where a round with nothing to repair spent more than
+100 CPU minutes in the router before it was stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells added or resized
+     - nets opened
+     - violations after each pass
+     - result
+   * - e2 (r3)
+     - 17
+     - 3,225 (3,823 on the retry)
+     - 10,269 after the first; 8,145 on the retry
+     - DRT-1231, stopped
+   * - r6-e1
+     - 7
+     - 944
+     - 2,336, 183, 73, 4, 3, 3, 0
+     - routed in 14 minutes, first attempt
+
+Where r2's first detailed-route pass left its 15,416 violations was not
+recorded, and the routes of this session (r4 to r6, first passes of 14,083 to
+15,002) were not mapped either.

@@ -50,6 +50,6 @@ export HOLD_MARGIN := 0
 export ROUTE_LAYER_ADJUSTMENT := 0.3
 
 # Final
-# One ECO round on the routed slice. Since the split clock gates the route
-# meets timing, so the round usually finds nothing to repair and opens no net.
-export FINAL_SOURCE := eco
+# Two ECO rounds on the routed slice: the first one's detailed route left hold
+# at -0.2 ps at FF on its new wires (run r6-e1)
+export FINAL_SOURCE := eco2
