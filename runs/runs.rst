@@ -795,3 +795,22 @@ macros, taps and port buffers included.
        again to 0 violations, first attempt; on its own wires setup +3.4
        ps, hold +16.4 ps at SS and +0.8 ps at FF. The slice's final and
        views take this database (``FINAL_SOURCE = eco2``)
+   * - so6
+     - poe_slice
+     - sign-off
+     - +3.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 6,622
+     - 49,066
+     - final of r6-e2 (slice of budget version 2, flow of 96cd791 with
+       ``FINAL_SOURCE = eco2``); ``signoff run signoff/poe_slice.toml -j
+       10 --record``, 11 minutes. Verdict SIGNOFF PASS, 28 checks passed
+       (frozen, antenna, rebuilt, levels, faults and record not
+       applicable). Setup +3.4 ps at SS (func), hold +0.9 ps at FF and
+       +16.4 ps at SS; shift setup +6.47 ns; clock slew 26.6 ps at TT,
+       latency 248.6 ps and skew 48.8 ps at SS; static drop 0.86% VDD and
+       0.83% VSS; power 55.5 mW at TT; DRC 0 beyond the stock markers, LVS
+       clean, router violations 0; figures written to ``runs/signoff.csv``

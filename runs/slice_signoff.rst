@@ -76,3 +76,55 @@ Causes and what was done:
   again.
 * clocks: six clock pins see 80.8 ps of slew at TT. Not traced yet.
 * record: written by the first run that should be kept as the reference.
+
+Sign-off so6: SIGNOFF PASS
+==========================
+
+The slice of budget version 2 (r6 after two ECO rounds) passed every check
+that applies::
+
+    PASS  slack        36 of 36 items passed, 199 s
+    PASS  clocks       10 of 10 items passed, 583 s
+    PASS  ir           2 of 2 items passed, 622 s
+    SIGNOFF PASS poe_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Each miss of so3 was closed at its cause: the clock-gate enables by
+splitting the gates among their registers, the clock slew by giving the
+register files' clock pins buffers of their own, the static drop by the M5
+straps over the register files, and the hold at the dependency matrix's
+write address by the ECO rounds, which now finish.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - so3 (r3)
+     - so6 (r6-e2)
+     - limit
+   * - setup at SS, func
+     - -18.3 ps (11 endpoints)
+     - +3.4 ps
+     - 0
+   * - hold at FF, func and shift
+     - -4.5 ps (8 endpoints)
+     - +0.9 ps
+     - 0
+   * - clock slew at TT
+     - 80.8 ps (6 pins)
+     - 26.6 ps
+     - 60 ps
+   * - static drop VDD / VSS
+     - 1.27% / 1.18%
+     - 0.86% / 0.83%
+     - 1%
+   * - clock latency / skew at SS
+     - 287.0 / 60.8 ps (r2, own report)
+     - 248.6 / 48.8 ps
+     -
+   * - cells (own count) / power at TT
+     - 48,735 / 53.1 mW
+     - 49,066 / 55.5 mW
+     -
+
+The hold figure at FF is thin (+0.9 ps). The flow's own figure on the same
+wires was +0.8 ps, so the flow and sign-off agree to 0.1 ps here.

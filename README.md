@@ -14,59 +14,56 @@ a spine of top logic (`poe_top`).
 
 The design is not signed off. The RTL is frozen (see `doc/plan.rst`, RTL
 freeze), and the testbench covers every line and branch that sign-off counts
-at both levels. Both levels now have GDS and a full sign-off run, and the
-flat timing run across both levels has been made; the misses are listed in
-`signoff/pending` and in `runs/top_signoff.rst`.
+at both levels. The slice port budget is at version 2, set once from flat
+timing (`doc/plan.rst`, Slice port budgets, version 2); the slice has been
+rebuilt with it and the top has not yet.
 
-- Slice: routed with no violation (run r3), GDS from the routed database,
-  since its timing ECO's detailed route did not finish (run e2, repair on the
-  extracted wires reached +9 ps setup and met hold). Sign-off run so2: 22
-  checks pass, including equivalence, gate-level simulation, DRC, LVS,
-  power and the record (`runs/signoff.csv`, written by `signoff run
-  --record`); slack (-18.3 ps setup, -4.5 ps hold), clock slew and static
-  drop miss. Run so3, on the RTL whose assertions wait for the first reset:
-  OPEN, 24 checks pass, every miss a pending row.
-- Top: rebuilt from its floorplan against the routed slice's views (run
-  t14): the slice abstract now carries each pin's own wire as part of the
-  pin, which ended the end-of-line violations at the media pins; the top
-  grid (M7 pairs every 3.58 um, M8 and M9 straps every 5.8 um) is sized for
-  feed points 40 um apart per rail, the assumed bump map of `doc/plan.rst`
-  (Power), which sign-off now reads (`signoff/poe_top.feed.toml`); two ECO
-  rounds took setup from -61.1 ps to -12.6 ps. Sign-off so-t3: routing,
-  LVS, DRC, static drop (1.10% VDD, 1.55% VSS) and gate-level simulation
-  pass; setup (-12.6 ps, 3 endpoints), hold (-3.2 ps, 5), clock slew
-  (74.2 ps on one ledger leaf), levels and the record stay open
-  (`runs/top_signoff.rst`).
-- Flat timing (`runs/flat/`, top t14-e2 with slice r3): setup WNS -19.5 ps
-  at SS, hold WNS -1.9 ps at SS and -17.1 ps at FF, 206 slice port paths
-  over the version 1 budget at SS.
-- The slice grid in the flow now has M5 straps over the register files
-  (static drop 0.38% in a trial on the placed slice with sign-off's drop
-  script); the slice layout of r3 was built before it, so `make` builds a
-  new slice and top from this commit on.
+- Slice: the clock gates are now split among their registers before the tree
+  is built, so that a gate is clocked 18 to 36 ps ahead of its registers
+  instead of 75 to 150 (`runs/slice_cts.rst`), and each register file's clock
+  pins have a buffer of their own. With the M5 straps over the register
+  files, the slice of run r5 passed every sign-off check on budget version 1
+  (run so5: setup +4.2 ps at SS, hold +0.5 ps at FF, clock slew 28.2 ps at
+  TT, static drop 0.88% VDD and 0.84% VSS, DRC and LVS clean); the verdict
+  was FAIL only on the pending rows it had made stale, which are removed.
+  With budget version 2 the slice was built again (runs c7, r6 and two
+  ECO rounds, whose detailed routes now finish) and signed off: run so6,
+  SIGNOFF PASS with 28 checks passed (setup +3.4 ps at SS, hold +0.9 ps at
+  FF, clock slew 26.6 ps at TT, static drop 0.86% VDD and 0.83% VSS, DRC
+  and LVS clean, commit 96cd791).
+- Top: not yet rebuilt against the slice of version 2. Run t16 (against the
+  slice of r4) routed with no violation at -21.9 ps setup (`lane_select`
+  into `u_ingress.queue_packet`) and -10.9 ps hold at FF at the media
+  inputs into the slices; its last sign-off is so-t3 (`runs/top_signoff.rst`).
+  The assumed bump map is now one 40 um lattice per rail, the VSS lattice
+  moved 20 um in x and y, every pad inside the die; the top's static drop
+  on it has not been measured yet.
+- Flat timing (`runs/flat/`, run flat-t16: top t16 with slice r4): setup WNS
+  -21.9 ps at SS, hold WNS -13.8 ps at FF at the west slices' media inputs;
+  every slice port path within budget version 2, which was set from this run.
 
 | item | target | measured | run |
 |---|---|---|---|
 | descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | sign-off bench, run so2 |
 | releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | sign-off bench, run so2 |
 | durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, run so2 |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so2 and so-t1 |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so6 and so-t1 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 18 of 20 (commit 52ff5e9); slice 29 of 30 and 19 of 20 | sign-off `mutants` |
-| slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 48,735 routed | runs so2, r3 |
+| slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 49,066 routed | runs so6, r6-e2 |
 | top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 32,908 routed | runs so-t3, t14-e2 |
-| slice setup slack at SS | 0 | -18.3 ps on 11 endpoints (func) | sign-off so2 |
-| slice hold slack at FF | 0 | -4.5 ps on 8 endpoints (func and shift) | sign-off so2 |
-| slice DRC and LVS | no violation | 0 and 0 | sign-off so2 |
-| slice clock slew at TT | at most 60 ps | 80.8 ps at 6 of 6,605 pins | sign-off so2 |
-| slice static drop | at most 1% | 1.27% VDD, 1.18% VSS | sign-off so2 |
+| slice setup slack at SS | 0 | +3.4 ps (func), +6.47 ns (shift) | sign-off so6 |
+| slice hold slack at FF | 0 | +0.9 ps (func and shift) | sign-off so6 |
+| slice DRC and LVS | no violation | 0 and 0 | sign-off so6 |
+| slice clock slew at TT | at most 60 ps | 26.6 ps | sign-off so6 |
+| slice static drop | at most 1% | 0.86% VDD, 0.83% VSS | sign-off so6 |
 | top setup and hold slack | 0 | -12.6 ps setup (3 endpoints), -3.2 ps hold at FF (5 endpoints) | sign-off so-t3 |
 | top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t3 |
-| top static drop | at most 2% | 1.10% VDD, 1.55% VSS at 42 assumed bumps per rail | sign-off so-t3 |
-| flat timing, slice ports | version 1 budget | 206 over at SS, 90 at FF; hold WNS -17.1 ps at FF | `runs/flat/`, top t14-e2, slice r3 |
-| slice utilization | 56% after routing | 56.7% | run r3 |
+| top static drop | at most 2% | 1.10% VDD, 1.55% VSS at the first bump map (42 bumps per rail); not measured on the present map | sign-off so-t3 |
+| flat timing, slice ports | budget version 2 | none over (set from this run); hold WNS -13.8 ps at FF | `runs/flat/`, run flat-t16 (top t16, slice r4) |
+| slice utilization | 56% after routing | 56.9% | run r6-e2, `scripts/check_layout.tcl` |
 | outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | run t14-e2, `scripts/check_layout.tcl` |
 | media port cells in the edge strips | all | 332 of 332 | runs t9 to t13, `scripts/check_floorplan.tcl` |
-| slice clock tree at SS | no bound in the plan | insertion 287.0 ps, skew 60.8 ps | run r2, `scripts/clock_report.tcl` |
+| slice clock tree at SS | no bound in the plan | insertion 248.7 ps, skew 48.8 ps | run r6-e2, `scripts/clock_report.tcl` |
 | top clock tree at SS | no bound in the plan | insertion 481.3 ps, skew 39.2 ps | run t14-e2, `scripts/clock_report.tcl` |
 | scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, placed netlists |
 | control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh` |
@@ -115,13 +112,15 @@ KLayout. `make model` also needs the Debian package `rumur`.
     make own-checks                   # layout targets, clock reports, scan shift, four-state, flat timing
     make model                        # Murphi models, a few minutes each
     make bench                        # testbench through the sign-off command
+    make handoff HANDOFF_RUN=NAME     # integration views of both final levels into build/handoff
 
 The build folder is `build/`. Each stage is redone when the hash of its
 inputs changes. The stages are synth, floorplan, place, cts, route, eco
 and eco2 (timing repair on the extracted wires, then detailed routing of the
 nets it touched; eco2 is a second round on the first one's wires) and final
 (fill, DEF, netlist, GDS). Each level's `FINAL_SOURCE` names the database that
-final takes: the slice's routed one, the top's second ECO round.
+final takes: at both levels the second ECO round. Only SIGNOFF PASS from
+`signoff run` counts as sign-off.
 
 ## Test command
 
