@@ -51,8 +51,9 @@ clock tree has 287.0 ps of mean insertion and 60.8 ps of skew at SS (172.7
 ps and 42.6 ps at FF, ``scripts/clock_report.tcl`` on the routed database).
 What is left goes to the ECO stage.
 
-The routed slice of run r2 with fill, drawn by ``scripts/layout_image.tcl``
-from ``final/6_final.odb``:
+The picture of r2 that stood here has been replaced by that of the slice
+signed off in so6 (r6 after two ECO rounds, with fill), drawn by
+``scripts/layout_image.tcl`` from ``final/6_final.odb``:
 
 .. image:: ../doc/layout_slice.png
 
