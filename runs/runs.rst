@@ -814,3 +814,18 @@ macros, taps and port buffers included.
        latency 248.6 ps and skew 48.8 ps at SS; static drop 0.86% VDD and
        0.83% VSS; power 55.5 mW at TT; DRC 0 beyond the stock markers, LVS
        clean, router violations 0; figures written to ``runs/signoff.csv``
+   * - t17
+     - poe_top
+     - detailed route, running
+     - -11.8 (GRT)
+     -
+     - -0.2 (GRT)
+     - 0
+     -
+     - 3,635 (tree)
+     - 32,957
+     - flow of 96cd791 against the views of the slice signed off in so6
+       (budget version 2); placement 30,653 cells, +15.7 ps; clock tree 49
+       delay buffers, 1,737 hold buffers, -20.4 ps, hold FF -0.8 ps;
+       global route -38.4 ps, -11.8 ps after repair (hold FF -0.2 ps); the
+       detailed route was still running at 4 threads when the work stopped
