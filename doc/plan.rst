@@ -471,7 +471,8 @@ y = 42.7 + 40 j um, 35 bumps per rail. Each bump is a 16 um pad that joins
 every M9 strap of its net beneath it. (The first map, VDD columns from
 x = 20.9 um with VSS 20 um east of them in the same rows, put the last VSS
 column's pads half outside the die's east edge and gave the rails unequal
-patterns.) Against these points the top grid of the
+patterns.) No static drop has been measured on the present map yet; the
+figures that follow are from the first one. Against its points the top grid of the
 first full pass (M7 pairs every 10.8 um, M8 and M9 pairs of 1.6 um straps every
 20 um) dropped about 10%, in a trial on the placed top with sign-off's drop
 script and its per-instance power of run so-t1 (single points, no pads). The
