@@ -490,7 +490,9 @@ Every flop is a scan flop, with no asynchronous reset anywhere. The slice has
 8 chains and the top 4 of its own, 36 in all at the top's ports. Flops are
 swapped for ASAP7 scan flops and stitched by placement by the project's own
 OpenROAD scripts, because the stock replacement fails on ASAP7. The ASAP7
-scan flop has only an inverted output, so chains invert.
+scan flop has only an inverted output, so each stage inverts. A chain ends in
+a buffer or an inverter, chosen by its length so that no chain inverts from
+``scan_in`` to ``scan_out``.
 
 Vt mix
 ------

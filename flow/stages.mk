@@ -139,6 +139,11 @@ $(OUT)/route/5_route.spef: $(OUT)/route/5_route.odb
 	@test -f $@
 
 # Timing ECO on the routed level
+# ECO_SETUP_MARGIN (ps) is the setup slack that a round's repair aims at, to
+# cover what the reroute of the opened nets then costs
+export ECO_SETUP_MARGIN ?= 0
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN
+
 eco: $(OUT)/eco/5_eco.odb
 eco2: $(OUT)/eco2/5_eco.odb
 
@@ -149,7 +154,7 @@ eco2: $(OUT)/eco2/5_eco.odb
 # every net again on the kept guides (ECO_REROUTE = all).
 define eco_round
 $$(OUT)/$(1)/inputs.hash: $$(OUT)/$(2).odb $$(OUT)/$(2).spef $$(SDC_FUNC) $$(BLOCK_VIEWS) $$(LAYOUT_SCRIPTS) flow/common/eco.tcl FORCE
-	$$(call stamp,$(1),$$(filter-out FORCE,$$^),$$(ROUTE_SETTINGS))
+	$$(call stamp,$(1),$$(filter-out FORCE,$$^),$$(ECO_SETTINGS))
 
 $$(OUT)/$(1)/5_eco.odb: $$(OUT)/$(1)/inputs.hash
 	rm -f $$(@D)/no_access.txt

@@ -39,7 +39,7 @@ set before [poe_instance_states]
 # Repair on the extracted wires. New and resized cells move, the rest stay.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
 poe_free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 poe_hold_scan_enable

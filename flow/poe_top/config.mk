@@ -52,6 +52,12 @@ export HOLD_MARGIN := 0
 # routing finds room for pin access
 export ROUTE_LAYER_ADJUSTMENT := 0.3
 
+# ECO
+# The reroute after each round's repair cost the worst paths 30 ps (round 1)
+# and 13.5 ps (round 2) in runs t14-e1 and t14-e2, so repair aims 30 ps above
+# zero
+export ECO_SETUP_MARGIN := 30
+
 # Final
 # Two ECO rounds: the first one's detailed route moved the worst setup paths'
 # wires (+0.8 ps on the route's wires, -29.5 ps on its own, runs/runs.rst t14-e1)
