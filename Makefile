@@ -58,13 +58,14 @@ flat-timing: final-poe_slice final-poe_top
 		grep -E '^(over budget|setup WNS|hold WNS)' build/flat/$$run.log | sed "s/^/$$run: /"; \
 	done
 
-# README picture of the placed top, and the routed slice for its run record
-# (both committed, redone by hand after a new layout)
-image: place-poe_top final-poe_slice
-	QT_QPA_PLATFORM=offscreen RESOLUTION=0.6 ODB=build/poe_top/place/3_place.odb PNG=doc/layout_top.png \
-		openroad -no_splash -exit scripts/layout_image.tcl
-	QT_QPA_PLATFORM=offscreen RESOLUTION=0.3 ODB=build/poe_slice/final/6_final.odb PNG=doc/layout_slice.png \
-		openroad -no_splash -exit scripts/layout_image.tcl
+# Layout pictures of the final top, with its slices merged, for the README and
+# of the final slice for its run record (both committed, redone by hand after
+# a new layout)
+PYTHON_EXE ?= python3
+
+image: final-poe_top final-poe_slice
+	$(PYTHON_EXE) scripts/layout_image.py build/poe_top/final/6_final.gds doc/layout_top.png 900
+	$(PYTHON_EXE) scripts/layout_image.py build/poe_slice/final/6_final.gds doc/layout_slice.png 450
 
 # Integration hand-off of both final levels into build/handoff, with its checks
 # and manifest (HANDOFF_RUN names the run)

@@ -816,16 +816,22 @@ macros, taps and port buffers included.
        clean, router violations 0; figures written to ``runs/signoff.csv``
    * - t17
      - poe_top
-     - detailed route, running
-     - -11.8 (GRT)
-     -
-     - -0.2 (GRT)
+     - detailed route
+     - -36.7
+     - -118
+     - -7.0
      - 0
-     -
-     - 3,635 (tree)
+     - 0
+     - 3,650
      - 32,957
      - flow of 96cd791 against the views of the slice signed off in so6
        (budget version 2); placement 30,653 cells, +15.7 ps; clock tree 49
        delay buffers, 1,737 hold buffers, -20.4 ps, hold FF -0.8 ps;
        global route -38.4 ps, -11.8 ps after repair (hold FF -0.2 ps); the
-       detailed route was still running at 4 threads when the work stopped
+       first detailed route was stopped with the work; the stage was run
+       again from its start at 8 threads (detailed route 7,238, 957, 605,
+       23, 0 violations, 35 minutes). Extracted: setup -36.7 ps at SS on
+       ``lane_select[47]`` into ``u_ingress.queue_packet[114]`` (the same
+       INVx1, now at 154 ps of slew, two hold buffers on the shared tail of
+       the path and 27 ps of clock skew against it), hold -3.0 ps at SS and
+       -7.0 ps at FF (``close_initiator[6]`` into ``u_steer.initiator_q[6]``)
