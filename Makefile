@@ -27,11 +27,14 @@ check:
 # Every level from a clean checkout to GDS, the sign-off command on each, and
 # the project's own checks. Hours: outside CI.
 # The own checks run whatever the verdicts, and the target fails if any failed.
+# SIGNOFF_ARGS=--release adds the sign-off command's release bars.
+SIGNOFF_ARGS ?=
+
 signoff: final-poe_slice
 	$(MAKE) views-poe_slice final-poe_top
 	status=0; \
-	$(SIGNOFF) run signoff/poe_slice.toml -j $(NUM_CORES) || status=1; \
-	$(SIGNOFF) run signoff/poe_top.toml -j $(NUM_CORES) || status=1; \
+	$(SIGNOFF) run signoff/poe_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	$(SIGNOFF) run signoff/poe_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -835,3 +835,23 @@ macros, taps and port buffers included.
        INVx1, now at 154 ps of slew, two hold buffers on the shared tail of
        the path and 27 ps of clock skew against it), hold -3.0 ps at SS and
        -7.0 ps at FF (``close_initiator[6]`` into ``u_steer.initiator_q[6]``)
+   * - t17-e1
+     - poe_top
+     - ECO round 1
+     - +13.3
+     - 0
+     - -1.0
+     -
+     - 0
+     - 3,653
+     - 32,972
+     - stage eco of ce7aeba on t17, the first with ECO_SETUP_MARGIN = 30:
+       repair on the route's wires reached +32.3 ps (41 cells upsized, 3
+       cloned, 9 pin swaps) and hold +0.2 ps (8 buffers). The first attempt
+       stopped on DRT-1231 at ``u_durable_arbiter.held_epoch[7]`` SI; the
+       second opened 561 more nets around it and routed 6,406 nets to 0
+       violations. On its own wires: +13.3 ps setup, TNS 0, hold +15.4 ps
+       at SS and -1.0 ps at FF (``u_ingress.input_packet[36]`` into
+       ``queue_packet[36]``, whose capture clock is 65 ps later at FF). The
+       reroute cost 19 ps against the repair's own figure, which the margin
+       covered
