@@ -178,6 +178,12 @@ endef
 $(eval $(call eco_round,eco,route/5_route))
 $(eval $(call eco_round,eco2,eco/5_eco))
 
+# The second round mends only what the first left below zero. With the top's
+# margin it rebuffered on the first round's guides, which had lost the via at
+# a driver's pin, and stopped (RSZ-0074, run t17-e2).
+export ECO2_SETUP_MARGIN ?= 0
+$(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO2_SETUP_MARGIN)
+
 # Fill, final database and the merged GDS. The register files have no layout
 # of their own, so the merge takes their cells empty.
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
