@@ -211,12 +211,18 @@ $(OUT)/final/6_final.odb: $(OUT)/final/inputs.hash
 $(OUT)/final/6_final.spef: $(OUT)/final/6_final.odb
 	@test -f $@
 
+# The blocks' cells are left empty by the kit's merge and filled after it
+BLOCK_NAMES := $(basename $(notdir $(BLOCK_LEFS)))
 $(OUT)/final/6_final.gds: $(OUT)/final/6_final.odb
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $(@D)/klayout.lyt --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS) --reference-dir $(@D)
-	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final.def -rd in_files="$(GDS_FILES)" \
-		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	GDS_ALLOW_EMPTY='$(subst $(eval) ,|,$(strip $(GDS_ALLOW_EMPTY) $(BLOCK_NAMES)))' \
+	klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(@D)/6_final.def -rd in_files="$(filter-out $(BLOCK_GDS),$(GDS_FILES))" \
+		-rd seal_file="" -rd out_file=$(@D)/kit.gds -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py > $(@D)/gds.log 2>&1 || { tail -20 $(@D)/gds.log; exit 1; }
+	$(if $(BLOCK_GDS),klayout -zz -rd gds=$(@D)/kit.gds -rd blocks="$(BLOCK_GDS)" -r flow/common/gds_blocks.py >> $(@D)/gds.log 2>&1 \
+		|| { tail -5 $(@D)/gds.log; exit 1; })
+	mv $(@D)/kit.gds $@
 
 # Hardened-block views, one corner a session, of the routed level (or of the
 # clock tree or placement stage with VIEW_STAGE=cts or place, to start the top

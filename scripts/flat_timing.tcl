@@ -266,6 +266,12 @@ foreach side $sides {
     }
     dict set figures $side wns [sta::time_sta_ui $wns]
     dict set figures $side tns [sta::time_sta_ui [sta::total_negative_slack_cmd $min_max]]
+    set ends {}
+    foreach path [find_timing_paths -path_delay $min_max -group_path_count 3 -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [format "  %-5s %9.1f  %s from %s" $side [sta::time_sta_ui [$path slack]] \
+            [get_full_name [get_property $path endpoint]] [get_full_name [get_property $path startpoint]]]
+    }
+    dict set figures $side ends $ends
 }
 
 # The worst path through any of the pins, or NULL. The slack property comes
@@ -424,6 +430,10 @@ foreach key [array names ::clock_arrival::chosen] {
 lappend lines ""
 foreach side $sides {
     lappend lines [format "%-5s WNS %9.1f  TNS %11.1f" $side [dict get $figures $side wns] [dict get $figures $side tns]]
+}
+lappend lines "" "Worst endpoints"
+foreach side $sides {
+    lappend lines {*}[dict get $figures $side ends]
 }
 
 # Worst port and ports over budget, by slice
