@@ -182,7 +182,9 @@ $(eval $(call eco_round,eco2,eco/5_eco))
 # margin it rebuffered on the first round's guides, which had lost the via at
 # a driver's pin, and stopped (RSZ-0074, run t17-e2).
 export ECO2_SETUP_MARGIN ?= 0
+export ECO2_HOLD_MARGIN ?= $(HOLD_MARGIN)
 $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO2_SETUP_MARGIN)
+$(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private HOLD_MARGIN := $(ECO2_HOLD_MARGIN)
 
 # Fill, final database and the merged GDS. The register files have no layout
 # of their own, so the merge takes their cells empty.

@@ -54,9 +54,13 @@ export ROUTE_LAYER_ADJUSTMENT := 0.3
 
 # ECO
 # The reroute after each round's repair cost the worst paths 30 ps (round 1)
-# and 13.5 ps (round 2) in runs t14-e1 and t14-e2, so repair aims 30 ps above
-# zero
+# and 13.5 ps (round 2) in runs t14-e1 and t14-e2, so the first round's repair
+# aims 30 ps above zero
 export ECO_SETUP_MARGIN := 30
+# The second round's reroute moved hold at FF by 0.7 ps (t17-e2b: +0.07 ps
+# after its repair, -0.6 ps on its own wires at a ledger register file's read
+# address), so its hold repair aims 3 ps above zero
+export ECO2_HOLD_MARGIN := 3
 
 # Final
 # Two ECO rounds: the first one's detailed route moved the worst setup paths'
