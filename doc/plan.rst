@@ -228,7 +228,7 @@ slice budget, set before the first flat run. Version 2 below replaced them.
 Slice port budgets, version 2
 -----------------------------
 
-Version 2 was set once, from the flat timing run flat-t16 (``runs/flat/``):
+Version 2 was set once, from the flat timing run flat-t16 (``runs/flat_t16/``):
 the routed top of run t16, built against the routed slice's views, with the
 routed slice of run r4, both on their extracted wires, five sessions (func at
 SS, TT and FF, shift at SS and FF). It is not changed again. Each figure below

@@ -718,7 +718,7 @@ macros, taps and port buffers included.
        port paths over at SS setup and hold, 106 at FF, 499 in shift at SS
        (the 2,000 ps shift budget). Budget version 2 was set from this run
        (``doc/plan.rst``, Slice port budgets, version 2;
-       ``runs/flat/port_groups.txt``)
+       ``runs/flat_t16/port_groups.txt``)
    * - so5
      - poe_slice
      - sign-off
@@ -855,3 +855,142 @@ macros, taps and port buffers included.
        ``queue_packet[36]``, whose capture clock is 65 ps later at FF). The
        reroute cost 19 ps against the repair's own figure, which the margin
        covered
+   * - t17-e2a
+     - poe_top
+     - ECO round 2, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - stage eco2 of aff9423 on t17-e1 with the 30 ps margin: the setup
+       repair of 3 endpoints stopped within a minute on ``[ERROR RSZ-0074]
+       Failed to build tree from global routes for pin 'place3460/Y' and net
+       'net3460' ... found route to 1 pins, expected 4``. The net's 11 guides
+       in the first round's database reach all five pins, but the driver's
+       gcell has an M2 guide and no M1 guide, so the tree found no path from
+       the driver's pin. Since 6448e94 the second round repairs to zero
+       (ECO2_SETUP_MARGIN = 0), which needs no rebuffering at +13.3 ps
+   * - t17-e2b
+     - poe_top
+     - ECO round 2
+     - +10.9
+     - 0
+     - -0.6
+     -
+     - 0
+     - 3,653
+     - 32,976
+     - stage eco2 of 6448e94 on t17-e1: no setup repair, 4 hold buffers
+       (hold +0.07 ps on the first round's wires); the first attempt
+       stopped on DRT-1231 at ``steer_data[538]`` SI, the second opened 479
+       nets around it and routed 769 nets to 0 violations. On its own
+       wires: setup +10.9 ps, TNS 0, hold +17.0 ps at SS and -0.6 ps at FF
+       (``u_durable_arbiter.held_initiator[19]`` into the ledger register
+       file's ``raddr_in[1]``, 50 ps of macro hold), which the repair had
+       left at +0.07 ps or more and the reroute moved. Its final was
+       signed off as so-t4
+   * - so-t4
+     - poe_top
+     - sign-off
+     - +10.9
+     - 0
+     - -0.6
+     - 0
+     - 2
+     - 3,653
+     - 32,976
+     - final of t17-e2b (flow of 6448e94); ``signoff run
+       signoff/poe_top.toml -j 8 --record``, 29 minutes. Verdict FAIL, 24
+       checks passed. Passed now: ir (static drop 1.08% VDD and 0.91% VSS
+       on the present bump map, limit 2%, with 23.4 mW of power: the slices'
+       power was not counted, since no run of their own had judged their
+       GDS; so-t5 reads 1.58% and 1.56% with 245.3 mW), electrical,
+       routing, record (its row written). Open: slack, hold -0.57 ps at FF on 3 endpoints
+       (the path of t17-e2b); clocks, slew 69.7 ps at TT on 2 of 3,772
+       pins (``u_epoch_tracker.open_epoch[125]`` and one more on
+       ``clknet_leaf_112_clk_regs``, a BUFx12 leaf whose 13 flops stand in
+       one spine column from y = 71.6 to 150.4 um); levels, the slice's GDS
+       had been streamed again after so6. Failed: lvs and drc on
+       ``gds/cells`` (the merge added the kit's cells to the slice a second
+       time) and drc M6.AUX.3 (2 markers where a via of the top's drawing
+       bent the slice's M6 strap), both mended in fb67226 and 10b5cfd;
+       record, whose pending row was then stale
+   * - flat-t17
+     - both
+     - flat timing
+     - +3.4
+     - 0
+     - -3.0
+     -
+     -
+     -
+     -
+     - top final of t17-e2b with slice final of so6, five sessions at 2
+       threads beside so-t4. Setup WNS +3.4 ps at SS; hold WNS +2.0 ps at
+       SS and -3.0 ps at FF (inside u_slice2 at a scan input,
+       ``u_release_picker.slot_row[361]`` into
+       ``u_slice_ingress.queue[0][1063]`` SI, 3.9 ps worse than the slice
+       alone, and the top's ledger read address). Against version 2: 0 port
+       paths over budget in func (SS, TT, FF) and in shift at FF; in shift
+       at SS ``scan_en`` of u_slice0 and u_slice2 is 25.2 and 5.1 ps over
+       the 3,000 ps budget (the top's own shift budget takes 2,000 ps of
+       it, and its scan-enable tree reaches the west slices 150 ps after
+       the east ones). Worst margins in ``runs/flat/margins.txt``
+   * - t17-e2c
+     - poe_top
+     - ECO round 2
+     - +12.3
+     - 0
+     - +0.7
+     -
+     - 0
+     - 3,660
+     - 33,065
+     - stage eco2 of 307a180 on t17-e1 with ECO2_HOLD_MARGIN = 3,
+       built in a scratch copy of the build folder beside so-t4 at 5
+       threads and taken into the build folder, whose stamp it matches:
+       93 hold buffers on 91 endpoints, 5,090 nets routed again; the first
+       attempt stopped on DRT-1231 at ``steer_data[538]`` SI as in
+       t17-e2b, the second routed to 0 violations. On its own wires: setup
+       +12.3 ps, TNS 0, hold +16.6 ps at SS and +0.7 ps at FF. The top's
+       final takes this database
+   * - so7
+     - poe_slice
+     - sign-off
+     - +3.4
+     - 0
+     - +0.9
+     - 0
+     - 0
+     - 6,622
+     - 49,066
+     - the slice of so6 again: its ECO rounds, final and views were rerun
+       under ce7aeba and gave byte-identical databases, netlist, DEF, LEF
+       and Liberty (the SPEF differs only in its date line, the GDS in its
+       header's dates), and the top's ``levels`` check asks for a sign-off
+       of the GDS it merges. ``signoff run signoff/poe_slice.toml -j 8
+       --record``, 16 minutes: SIGNOFF PASS, 28 checks passed, the figures
+       of so6
+   * - so-t5
+     - poe_top
+     - sign-off
+     - +12.3
+     - 0
+     - +0.7
+     - 0
+     - 0
+     - 3,494
+     - 33,065
+     - final of t17-e2c with the GDS merge of 10b5cfd; ``signoff run
+       signoff/poe_top.toml -j 10 --record`` beside ``make own-checks``,
+       19 minutes. Verdict SIGNOFF OPEN, 28 checks passed; the one open
+       check is clocks (slew 69.7 ps at TT on 2 of 3,772 pins, the leaf of
+       so-t4). Setup +12.3 ps and hold +0.71 ps over every mode and
+       corner, DRC nothing beyond the stock classes (134 of 667 windows),
+       LVS clean, levels passed on the slice of so7, static drop 1.58% VDD
+       and 1.56% VSS at the 570 feed points per rail of the present bump
+       map (limit 2%), power 245.3 mW with the four slices; figures written
+       to ``runs/signoff.csv``

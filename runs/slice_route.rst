@@ -53,8 +53,8 @@ What is left goes to the ECO stage.
 
 The picture of r2 that stood here has been replaced by that of the slice
 signed off in so6 (r6 after two ECO rounds, with fill), drawn by
-``scripts/layout_image.py`` from ``final/6_final.gds``. Only the cells' M1 is
-drawn, and the register files, which have no layout, stay blank:
+``scripts/layout_image.py`` from ``final/6_final.gds``, with M1 to M5. The
+register files have no layout and show only the wires over them:
 
 .. image:: ../doc/layout_slice.png
 

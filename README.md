@@ -8,39 +8,44 @@ epoch, in epoch order. It is built in ASAP7 at 900 MHz (`clk`, 1.111 ns) as
 four hardened channel slices (`poe_slice`, 192 pending entries each) around
 a spine of top logic (`poe_top`).
 
-![poe_top after placement (run t14): four slices at R0, MY, MX and R180 around the spine, edge strips at the west and east](doc/layout_top.png)
+![poe_top after routing (final of run t17-e2c), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](doc/layout_top.png)
 
 ## Status
 
-The design is not signed off. The RTL is frozen (see `doc/plan.rst`, RTL
-freeze), and the testbench covers every line and branch that sign-off counts
-at both levels. The slice port budget is at version 2, set once from flat
-timing (`doc/plan.rst`, Slice port budgets, version 2); the slice has been
-rebuilt with it and the top has not yet.
+The design is not signed off, and release 1.0 waits for three items. The
+slice passes sign-off (SIGNOFF PASS, runs so6 and so7). The top, rebuilt
+against it, passes every check but its clock slew (SIGNOFF OPEN, run
+so-t5). The flat run of both final databases meets budget version 2 on
+every slice port path but one in shift mode, and misses hold at FF by
+3.1 ps inside a slice.
 
-- Slice: the clock gates are now split among their registers before the tree
-  is built, so that a gate is clocked 18 to 36 ps ahead of its registers
-  instead of 75 to 150 (`runs/slice_cts.rst`), and each register file's clock
-  pins have a buffer of their own. With the M5 straps over the register
-  files, the slice of run r5 passed every sign-off check on budget version 1
-  (run so5: setup +4.2 ps at SS, hold +0.5 ps at FF, clock slew 28.2 ps at
-  TT, static drop 0.88% VDD and 0.84% VSS, DRC and LVS clean); the verdict
-  was FAIL only on the pending rows it had made stale, which are removed.
-  With budget version 2 the slice was built again (runs c7, r6 and two
-  ECO rounds, whose detailed routes now finish) and signed off: run so6,
-  SIGNOFF PASS with 28 checks passed (setup +3.4 ps at SS, hold +0.9 ps at
-  FF, clock slew 26.6 ps at TT, static drop 0.86% VDD and 0.83% VSS, DRC
-  and LVS clean, commit 96cd791).
-- Top: not yet rebuilt against the slice of version 2. Run t16 (against the
-  slice of r4) routed with no violation at -21.9 ps setup (`lane_select`
-  into `u_ingress.queue_packet`) and -10.9 ps hold at FF at the media
-  inputs into the slices; its last sign-off is so-t3 (`runs/top_signoff.rst`).
-  The assumed bump map is now one 40 um lattice per rail, the VSS lattice
-  moved 20 um in x and y, every pad inside the die; the top's static drop
-  on it has not been measured yet.
-- Flat timing (`runs/flat/`, run flat-t16: top t16 with slice r4): setup WNS
-  -21.9 ps at SS, hold WNS -13.8 ps at FF at the west slices' media inputs;
-  every slice port path within budget version 2, which was set from this run.
+- Slice (so7, commit 10b5cfd, the databases of so6): SIGNOFF PASS, 28
+  checks. Setup +3.4 ps at SS, hold +0.9 ps at FF, shift setup +6.47 ns,
+  clock slew 26.6 ps at TT, static drop 0.86% VDD and 0.83% VSS, DRC and
+  LVS clean, utilization 56.9%.
+- Top (so-t5, final of run t17-e2c, commit 307a180): setup +12.3 ps and
+  hold +0.71 ps over every mode and corner, static drop 1.58% VDD and
+  1.56% VSS on the assumed bump map (limit 2%), DRC and LVS clean. Open:
+  clock slew 69.7 ps at TT on 2 of 3,772 pins (limit 60), on one clock
+  leaf whose 13 flops stand in an 80 um column of the spine.
+- Flat (`runs/flat/`, run flat-t17c): open are hold -3.1 ps at FF inside
+  u_slice2 on a scan input (the slice alone has +0.9 ps there), and
+  `scan_en` of u_slice0, 17.7 ps over the 3,000 ps shift budget.
+
+Worst margin of each slice port group against budget version 2 in the flat
+run of the final databases (`runs/flat/`, run flat-t17c), in ps, func mode,
+setup at SS / hold at FF:
+
+| port group | u_slice0 (R0) | u_slice1 (MY) | u_slice2 (MX) | u_slice3 (R180) |
+|---|---|---|---|---|
+| spine inputs | +276.4 / +33.3 | +275.5 / +37.9 | +400.6 / +29.3 | +391.9 / +42.3 |
+| reset | +293.6 / +196.5 | +279.1 / +208.3 | +315.1 / +180.5 | +291.4 / +203.7 |
+| scan input | +80.1 / +32.8 | +78.4 / +42.4 | +84.2 / +25.9 | +77.5 / +44.9 |
+| media inputs | +29.4 / +21.9 | +26.9 / +30.0 | +33.9 / +17.7 | +23.6 / +32.6 |
+| spine outputs | +414.1 / +50.7 | +468.5 / +39.2 | +509.7 / +57.9 | +548.0 / +44.9 |
+| scan output | +51.9 / +99.4 | +68.2 / +88.1 | +162.3 / +61.2 | +162.9 / +46.2 |
+| media outputs | +34.5 / +38.3 | +38.1 / +30.1 | +31.5 / +42.4 | +41.3 / +27.4 |
+| scan_en, shift setup at SS | -17.7 | +130.9 | +2.5 | +146.1 |
 
 | item | target | measured | run |
 |---|---|---|---|
@@ -49,25 +54,26 @@ rebuilt with it and the top has not yet.
 | durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, run so2 |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so6 and so-t1 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 18 of 20 (commit 52ff5e9); slice 29 of 30 and 19 of 20 | sign-off `mutants` |
-| slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 49,066 routed | runs so6, r6-e2 |
-| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 32,908 routed | runs so-t3, t14-e2 |
-| slice setup slack at SS | 0 | +3.4 ps (func), +6.47 ns (shift) | sign-off so6 |
-| slice hold slack at FF | 0 | +0.9 ps (func and shift) | sign-off so6 |
+| slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 49,066 routed | runs so7, r6-e2 |
+| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 33,065 routed | runs so-t5, t17-e2c |
+| slice setup slack at SS | 0 | +3.4 ps (func), +6.47 ns (shift) | sign-off so6, so7 |
+| slice hold slack at FF | 0 | +0.9 ps (func and shift) | sign-off so6, so7 |
 | slice DRC and LVS | no violation | 0 and 0 | sign-off so6 |
 | slice clock slew at TT | at most 60 ps | 26.6 ps | sign-off so6 |
 | slice static drop | at most 1% | 0.86% VDD, 0.83% VSS | sign-off so6 |
-| top setup and hold slack | 0 | -12.6 ps setup (3 endpoints), -3.2 ps hold at FF (5 endpoints) | sign-off so-t3 |
-| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t3 |
-| top static drop | at most 2% | 1.10% VDD, 1.55% VSS at the first bump map (42 bumps per rail); not measured on the present map | sign-off so-t3 |
-| flat timing, slice ports | budget version 2 | none over (set from this run); hold WNS -13.8 ps at FF | `runs/flat/`, run flat-t16 (top t16, slice r4) |
-| slice utilization | 56% after routing | 56.9% | run r6-e2, `scripts/check_layout.tcl` |
-| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | run t14-e2, `scripts/check_layout.tcl` |
+| top setup and hold slack | 0 | +12.3 ps setup at SS, +0.71 ps hold at FF | sign-off so-t5 |
+| top clock slew at TT | at most 60 ps | 69.7 ps on 2 of 3,772 pins (open) | sign-off so-t5 |
+| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t5 |
+| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t5 |
+| flat timing, slice ports | budget version 2 | func: none over; shift: `scan_en` of u_slice0 17.7 ps over; hold WNS -3.1 ps at FF inside u_slice2 | `runs/flat/`, run flat-t17c |
+| slice utilization | 56% after routing | 56.9% | final of r6-e2, `scripts/check_layout.tcl` |
+| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | final of t17-e2c, `scripts/check_layout.tcl` |
 | media port cells in the edge strips | all | 332 of 332 | runs t9 to t13, `scripts/check_floorplan.tcl` |
 | slice clock tree at SS | no bound in the plan | insertion 248.7 ps, skew 48.8 ps | run r6-e2, `scripts/clock_report.tcl` |
-| top clock tree at SS | no bound in the plan | insertion 481.3 ps, skew 39.2 ps | run t14-e2, `scripts/clock_report.tcl` |
-| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, placed netlists |
+| top clock tree at SS | no bound in the plan | insertion 442.4 ps, skew 73.7 ps (the top's registers; its slice pins at 206.9 ps) | final of t17-e2c, `scripts/clock_report.tcl` |
+| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, final netlists of r6-e2 and t17-e2c |
 | control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh` |
-| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, runs r2 and t14-e2 |
+| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, finals of r6-e2 and t17-e2c |
 
 Figures from the flow are the flow's own timing, with the register files'
 typical-only views; sign-off extracts and times every level afresh.
@@ -79,6 +85,7 @@ typical-only views; sign-off extracts and times every level afresh.
 | `doc/plan.rst` | the specification: units, latency, budgets, floorplan, clocking |
 | `doc/interface.rst` | ports, packet formats, ordering rules, reset, registers |
 | `doc/design_review.rst` | review findings, fixes and the tests that cover them |
+| `doc/integration.rst` | for chip integration: outline, pins, clock, power, reset, scan, budgets, hand-off views |
 | `model/README.rst` | the Murphi models of the protocol and pipelines |
 | `runs/runs.rst` | every decisive run with its figures |
 
@@ -113,6 +120,8 @@ KLayout. `make model` also needs the Debian package `rumur`.
     make model                        # Murphi models, a few minutes each
     make bench                        # testbench through the sign-off command
     make handoff HANDOFF_RUN=NAME     # integration views of both final levels into build/handoff
+    make signoff SIGNOFF_ARGS=--release   # the release run: sign-off with its release bars
+    make image                        # layout pictures of both final levels for the documents
 
 The build folder is `build/`. Each stage is redone when the hash of its
 inputs changes. The stages are synth, floorplan, place, cts, route, eco
