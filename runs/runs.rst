@@ -994,3 +994,21 @@ macros, taps and port buffers included.
        and 1.56% VSS at the 570 feed points per rail of the present bump
        map (limit 2%), power 245.3 mW with the four slices; figures written
        to ``runs/signoff.csv``
+   * - handoff-t17c
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make handoff HANDOFF_RUN="so7 (slice) and t17-e2c (top)"`` on a
+       clean tree at 4ff7af4, 4 threads, about 6 minutes: 22 files in
+       ``build/handoff`` (slice LEF, Liberty SS/TT/FF, netlists, SPEF,
+       stand-alone SDCs of both modes at both levels, the top GDS with the
+       slice cell emptied and the flat GDS); the four hand-off checks in
+       fresh sta sessions passed (no unconstrained endpoint, no unclocked
+       register); manifest written. Not a release: the top is not signed
+       off
