@@ -180,7 +180,7 @@ $(eval $(call eco_round,eco2,eco/5_eco))
 
 # The second round mends only what the first left below zero. With the top's
 # margin it rebuffered on the first round's guides, which had lost the via at
-# a driver's pin, and stopped (RSZ-0074, run t17-e2).
+# a driver's pin, and stopped (RSZ-0074, run t17-e2a).
 export ECO2_SETUP_MARGIN ?= 0
 export ECO2_HOLD_MARGIN ?= $(HOLD_MARGIN)
 $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO2_SETUP_MARGIN)

@@ -2,7 +2,7 @@
 """Slice port figures over the four instances, from the summaries of
 scripts/flat_timing.tcl.
 
-    python3 scripts/flat_budget.py build/flat > runs/flat_t16/port_groups.txt
+    python3 scripts/flat_budget.py build/flat > runs/flat/port_groups.txt
     python3 scripts/flat_budget.py --margins build/flat RUN > runs/flat/margins.txt
 
 The first gives the worst outside and inside delay of each port bus, the second
