@@ -109,8 +109,11 @@ $(OUT)/place/3_place.odb: $(OUT)/place/inputs.hash
 # within a square of CTS_GATE_SPAN um (flow/common/clock_gates.tcl); 0 leaves them whole
 export CTS_GATE_SINKS ?= 16
 export CTS_GATE_SPAN ?= 16
+# A free-running register leaf whose registers span more than CTS_LEAF_SPAN um
+# (half perimeter) is split in two; empty leaves the builder's leaves as they are
+export CTS_LEAF_SPAN ?=
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_REPAIR_TNS HOLD_MARGIN MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FIRST_BIT \
-	CTS_GATE_SINKS CTS_GATE_SPAN MACRO_HALO
+	CTS_GATE_SINKS CTS_GATE_SPAN MACRO_HALO CTS_LEAF_SPAN
 LAYOUT_SCRIPTS := flow/common/open.tcl flow/common/checks.tcl flow/common/layout.tcl
 
 cts: $(OUT)/cts/4_cts.odb

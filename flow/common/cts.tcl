@@ -93,6 +93,94 @@ foreach inst [$block getInsts] {
 }
 puts "free register leaves: [llength $leaves]"
 
+# Long leaves split at the widest gap between their registers, along the
+# leaf's longer side. The smaller half joins the nearest other leaf if that one
+# then stays within the span, or else gets a buffer of the leaf's master on
+# the leaf's parent net, at the half's centre.
+proc poe_leaf_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend points [list $x $y $iterm]
+        }
+    }
+    return $points
+}
+
+proc poe_span {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [poe_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+        + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+if {$::env(CTS_LEAF_SPAN) ne ""} {
+    set split 0
+    foreach leaf $leaves {
+        lassign $leaf inst net
+        set points [poe_leaf_points $net]
+        set span [poe_span $points]
+        if {$span <= $::env(CTS_LEAF_SPAN)} {
+            continue
+        }
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set points [lsort -integer -index $axis $points]
+        set cut 1
+        set widest -1
+        for {set i 1} {$i < [llength $points]} {incr i} {
+            set gap [expr {[lindex $points $i $axis] - [lindex $points [expr {$i - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set cut $i
+            }
+        }
+        set far [lrange $points $cut end]
+        if {[llength $far] > [llength $points] / 2} {
+            set far [lrange $points 0 [expr {$cut - 1}]]
+        }
+        set x [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / [llength $far]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / [llength $far]}]
+
+        set target ""
+        set best_distance 0
+        foreach other $leaves {
+            if {[lindex $other 1] eq $net} {
+                continue
+            }
+            lassign [[lindex $other 0] getLocation] other_x other_y
+            set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+            if {$target eq "" || $distance < $best_distance} {
+                set target [lindex $other 1]
+                set best_distance $distance
+            }
+        }
+        if {$target ne "" && [poe_span [concat [poe_leaf_points $target] $far]] <= $::env(CTS_LEAF_SPAN)} {
+            set to [$target getName]
+        } else {
+            set buffer [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+            set target [odb::dbNet_create $block [$net getName]_split]
+            $target setSigType [$net getSigType]
+            [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+            [$buffer findITerm Y] connect $target
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+            lappend leaves [list $buffer $target]
+            set to "new leaf [$buffer getName]"
+        }
+        foreach point $far {
+            [lindex $point 2] disconnect
+            [lindex $point 2] connect $target
+        }
+        puts [format "%s: %.1f um, %d of %d registers to %s" [$net getName] $span [llength $far] [llength $points] $to]
+        incr split
+    }
+    puts "leaves split: $split"
+}
+
 poe_macro_clock_leaves $macro_clocks $leaves [lindex $::env(CTS_BUFFERS) 0] $::env(MACRO_HALO)
 
 # Legal placement of the tree
