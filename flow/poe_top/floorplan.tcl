@@ -12,6 +12,37 @@ read_sdc $::env(SDC_FUNC)
 # Scan flops
 puts "scan flops: [scan_swap_flops scan_en]"
 
+# Scan enable
+# The port's buffer drives one buffer for the slices' scan_en pins and one for
+# the spine's loads. On one net with every load, repair_design strung its
+# buffers in a chain, and the slices came twelfth in it (1,017 ps from the port
+# to u_slice0 at SS in shift, over the slice's budget, run flat-t17c).
+set block [ord::get_db_block]
+set port_net [[$block findBTerm scan_en] getNet]
+set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set enable_nets {}
+foreach name {scan_enable scan_enable_slices scan_enable_spine} {
+    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set net [odb::dbNet_create $block $name]
+    [$buffer findITerm Y] connect $net
+    dict set enable_nets $name $net
+}
+set loads {scan_enable_slices 0 scan_enable_spine 0}
+foreach iterm [$port_net getITerms] {
+    set branch [expr {[[[$iterm getInst] getMaster] isBlock] ? "scan_enable_slices" : "scan_enable_spine"}]
+    $iterm disconnect
+    $iterm connect [dict get $enable_nets $branch]
+    dict incr loads $branch
+}
+[[$block findInst scan_enable] findITerm A] connect $port_net
+foreach name {scan_enable_slices scan_enable_spine} {
+    [[$block findInst $name] findITerm A] connect [dict get $enable_nets scan_enable]
+}
+puts "scan enable: [dict get $loads scan_enable_slices] slice pins, [dict get $loads scan_enable_spine] spine pins"
+if {[dict get $loads scan_enable_slices] != 4} {
+    error "floorplan: scan_en reaches [dict get $loads scan_enable_slices] slice pins, not 4"
+}
+
 # Outline
 # Two slice columns with the spine between them and a strip of rows at the
 # west and east edges, two slices and the column channel high inside the core
