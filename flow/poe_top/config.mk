@@ -43,6 +43,12 @@ export CTS_REPAIR_TNS := 100
 # slices' pins with the top's registers as if the slices had no insertion delay
 # of their own (hold -154 ps at SS, 5,394 hold buffers).
 export CTS_GATE_SINKS := 0
+# A register leaf whose registers span more than 50 um (half perimeter) is
+# split in two. The builder clustered two registers south of the ledger with
+# eight north of it (82.6 um), also with a cluster size of 10 and diameter of
+# 25 um, and the far end of such a leaf broke the clock slew limit at TT
+# (69.7 ps on a leaf of 78.8 um, so-t5).
+export CTS_LEAF_SPAN := 50
 # Hold is repaired to the SDC's uncertainty alone, since every hold buffer
 # counts against the cell limit
 export HOLD_MARGIN := 0
@@ -59,8 +65,9 @@ export ROUTE_LAYER_ADJUSTMENT := 0.3
 export ECO_SETUP_MARGIN := 30
 # The second round's reroute moved hold at FF by 0.7 ps (t17-e2b: +0.07 ps
 # after its repair, -0.6 ps on its own wires at a ledger register file's read
-# address), so its hold repair aims 3 ps above zero
-export ECO2_HOLD_MARGIN := 3
+# address), and flat timing read that path 2.4 ps worse than the top alone, so
+# its hold repair aims 6 ps above zero
+export ECO2_HOLD_MARGIN := 6
 
 # Final
 # Two ECO rounds: the first one's detailed route moved the worst setup paths'
