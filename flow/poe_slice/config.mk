@@ -49,6 +49,13 @@ export HOLD_MARGIN := 0
 # routing finds room for pin access
 export ROUTE_LAYER_ADJUSTMENT := 0.3
 
+# ECO
+# Hold inside a slice read 3.3 to 4.0 ps worse in flat timing than in the
+# slice alone (run flat-t17c, u_release_picker.slot_row into a scan input of
+# u_slice_ingress.queue at FF), and the second round's reroute took 3.2 ps off
+# a repair to 6 ps (run r6-e2b), so that round repairs hold to 10 ps
+export ECO2_HOLD_MARGIN := 10
+
 # Final
 # Two ECO rounds on the routed slice: the first one's detailed route left hold
 # at -0.2 ps at FF on its new wires (run r6-e1)
