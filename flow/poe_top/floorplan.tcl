@@ -17,12 +17,14 @@ puts "scan flops: [scan_swap_flops scan_en]"
 # the spine's loads. On one net with every load, repair_design strung its
 # buffers in a chain, and the slices came twelfth in it (1,017 ps from the port
 # to u_slice0 at SS in shift, over the slice's budget, run flat-t17c).
+# A buffer's name differs from its net's, since SPEF maps both into one space
+# and a reader then takes the net's nodes for the buffer's pins (t19).
 set block [ord::get_db_block]
 set port_net [[$block findBTerm scan_en] getNet]
 set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set enable_nets {}
 foreach name {scan_enable scan_enable_slices scan_enable_spine} {
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    set buffer [odb::dbInst_create $block $buffer_master ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     [$buffer findITerm Y] connect $net
     dict set enable_nets $name $net
@@ -34,9 +36,9 @@ foreach iterm [$port_net getITerms] {
     $iterm connect [dict get $enable_nets $branch]
     dict incr loads $branch
 }
-[[$block findInst scan_enable] findITerm A] connect $port_net
+[[$block findInst scan_enable_buffer] findITerm A] connect $port_net
 foreach name {scan_enable_slices scan_enable_spine} {
-    [[$block findInst $name] findITerm A] connect [dict get $enable_nets scan_enable]
+    [[$block findInst ${name}_buffer] findITerm A] connect [dict get $enable_nets scan_enable]
 }
 puts "scan enable: [dict get $loads scan_enable_slices] slice pins, [dict get $loads scan_enable_spine] spine pins"
 if {[dict get $loads scan_enable_slices] != 4} {
