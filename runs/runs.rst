@@ -1012,3 +1012,127 @@ macros, taps and port buffers included.
        fresh sta sessions passed (no unconstrained endpoint, no unclocked
        register); manifest written. Not a release: the top is not signed
        off
+   * - r6-e2b
+     - poe_slice
+     - ECO round 2
+     - +15.5
+     - 0
+     - +2.8
+     -
+     - 0
+     - 6,698
+     - 49,165
+     - stage eco2 on r6-e1 with ``ECO2_HOLD_MARGIN = 6`` (commit 5826c36
+       tree): 100 hold buffers, 8,056 nets opened and routed again to 0
+       violations; the repair to 6 ps came out at +2.8 ps at FF on the new
+       wires, too little for flat timing (see ``flat_closure.rst``)
+   * - r6-e2c
+     - poe_slice
+     - ECO round 2
+     - +20.4
+     - 0
+     - +6.9
+     -
+     - 0
+     - 6,714
+     - 49,386
+     - stage eco2 on r6-e1 with ``ECO2_HOLD_MARGIN = 10`` (853d144): 321
+       hold buffers, 16,390 nets routed again to 0 violations, first
+       attempt; hold +29.5 ps at SS and +6.9 ps at FF, utilization 57.1%.
+       The slice's clock-tree stage reran under the new script of 5826c36
+       and gave a byte-identical database, so route and eco stood
+   * - so8
+     - poe_slice
+     - sign-off
+     - +20.4
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,645
+     - 49,386
+     - final of r6-e2c; ``signoff run signoff/poe_slice.toml -j 6
+       --record``, 14 minutes. Verdict SIGNOFF PASS, 28 checks passed.
+       Setup +20.4 ps at SS, +88.7 at TT, +117.6 at FF; hold +29.5 ps at
+       SS, +16.1 at TT, +5.7 at FF (``scan_in[5]`` to
+       ``durable_initiator[4]``); shift setup +6.47 ns; clock slew 25.9
+       ps at TT; port skew 31.1 ps at SS; static drop 0.86% VDD, 0.84%
+       VSS; power 55.5 mW at TT; DRC nothing beyond the stock markers (36
+       of 156 windows), LVS clean, router 0. A first run on the same
+       database failed DRC and LVS only, on a GDS left from r6-e2: ``make
+       views-poe_slice`` builds the final database but not its GDS, so the
+       GDS is made by ``make final-poe_slice``
+   * - t18a
+     - poe_top
+     - clock tree (trial)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - scratch copy, slice views of so7, top scan enable of b0e71f5 in its
+       first form (two buffers on the port): clock tree with
+       ``-sink_clustering_max_diameter 25``; the builder chose a size of
+       30 (99 clusters) and leaves up to 94.5 um. Placement put the slices'
+       ``scan_en`` 147 ps after the port's input delay (see
+       ``flat_closure.rst``)
+   * - t18b
+     - poe_top
+     - clock tree (trial)
+     - +1.3
+     - 0
+     - -0.0
+     -
+     -
+     - 3,610
+     - 32,292
+     - as t18a with the port buffer of b0e71f5, cluster size 10 and
+       diameter 25: 331 leaves against 221, still one of 86.1 um; the
+       slices' ``scan_en`` 137 ps after the port's input delay (984 ps in
+       t17)
+   * - t18c
+     - poe_top
+     - clock tree (trial)
+     - +6.6
+     - 0
+     - -0.1
+     -
+     -
+     - 3,584
+     - 32,197
+     - as t18b with the builder's own clustering and the leaf split of
+       5826c36: no leaf over 50 um on this placement, none split
+   * - t18d
+     - poe_top
+     - clock tree (trial)
+     - -20.4
+     - -30
+     - -0.8
+     -
+     -
+     - 3,635
+     - 32,758
+     - the leaf split of 5826c36 on t17's placement: the 80.3 um leaf
+       ``clknet_leaf_112_clk_regs`` gave 2 of its 13 registers to
+       ``clknet_leaf_96_clk_regs``; no leaf over 50 um after
+   * - t19
+     - poe_top
+     - ECO round 1, stopped
+     - -38.2
+     - -3,520
+     - -1.8
+     - 0
+     -
+     - 3,597
+     - 32,359
+     - flow of 0114f92 against the slice of r6-e2c: placement +2.4 ps
+       (30,474 cells), clock tree +1.4 ps and hold -0.2 ps at FF, no leaf
+       over 50 um (none split); global and detailed route -38.2 ps. Stopped
+       in the first ECO round's detailed route: the new ``scan_en``
+       buffers had their nets' names, and SPEF maps instance and net names
+       into one space, so every reader took those nets' nodes for the
+       buffers' pins (``STA-1652 pin scan_enable_spine:418 not found``,
+       over 1,000 times) and lost their parasitics. The buffers are now
+       named ``*_buffer`` (t20)

@@ -1,0 +1,136 @@
+Flat misses of flat-t17c, and the top's long clock leaf
+=======================================================
+
+Flat run flat-t17c left two misses against budget version 2, and the top's
+sign-off so-t5 one. Each was traced to its cause and fixed in the flow; the
+slice was then rebuilt from its second ECO round and the top from its
+floorplan (runs r6-e2b, r6-e2c and t19).
+
+Hold inside the slice
+---------------------
+
+Flat timing read hold at FF 3.3 to 4.0 ps worse inside a slice than the slice
+alone, on the same path in u_slice2 and u_slice0::
+
+    hold  -3.1  u_slice2/u_slice_ingress.queue[0][1063]$_DFFE_PP_/SI from u_slice2/u_release_picker.slot_row[361]$_DFF_P_/QN
+    hold  -2.4  u_slice0/u_slice_ingress.queue[0][1063]$_DFFE_PP_/SI from u_slice0/u_release_picker.slot_row[361]$_DFF_P_/QN
+
+The slice alone had +0.9 ps there (so7). Both levels pass on their own, so the
+slice keeps a margin for the difference: its second ECO round repairs hold
+above zero by ``ECO2_HOLD_MARGIN``. A repair to 6 ps (r6-e2b, 100 hold
+buffers) came out at +2.8 ps once its 8,056 opened nets were routed again, so
+the round now repairs to 10 ps (r6-e2c).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - hold margin
+     - hold buffers
+     - nets routed again
+     - setup SS
+     - hold SS
+     - hold FF
+     - utilization
+   * - r6-e2
+     - 0 ps
+     - 1
+     - 243
+     - +3.4 ps
+     - +16.4 ps
+     - +0.8 ps
+     - 56.9%
+   * - r6-e2b
+     - 6 ps
+     - 100
+     - 8,056
+     - +15.5 ps
+     - +20.4 ps
+     - +2.8 ps
+     - 56.9%
+   * - r6-e2c
+     - 10 ps
+     - 321
+     - 16,390
+     - +20.4 ps
+     - +29.5 ps
+     - +6.9 ps
+     - 57.1%
+
+Scan enable to the slices
+-------------------------
+
+In shift at SS, ``scan_en`` reached u_slice0 17.7 ps over its 3,000 ps
+budget, and u_slice2 with 2.5 ps to spare. The top's ``scan_en`` was one net
+to all 3,787 loads, and repair_design built it as a chain of BUFx24, each
+driving about 50 scan enables and the next. The slices' pins, which stand
+together at the die's centre, were on the twelfth buffer (t17, routed,
+shift at SS)::
+
+    1082.6 v scan_en (in)
+    1126.6 v input4102/Y (BUFx8_ASAP7_75t_L)          34 loads
+    1181.3 v load_slew4586/Y (BUFx24_ASAP7_75t_L)      50
+    ...                                                 nine more
+    2027.9 v load_slew4553/Y (BUFx24_ASAP7_75t_L)      52
+    2064.3 v u_slice0/scan_en (poe_slice)
+
+The top's floorplan now gives the port a buffer that drives two others, one
+for the four slice pins and one for the spine's loads, so that repair_design
+builds its tree behind the second. At placement (trial t18b on the slice
+views of so7) u_slice0's pin was reached 137 ps after the port's input delay,
+against 984 ps in t17.
+
+The top's long clock leaf
+-------------------------
+
+so-t5 missed the clock slew limit at TT (69.7 ps, limit 60) on two pins of
+``clknet_leaf_112_clk_regs``, a BUFx12 whose 13 registers stand in one spine
+column from y = 71.6 to 150.4 um: two groups, south and north of the ledger.
+The tree builder's own clustering (size 10, diameter 50) made that leaf.
+Trials at the clock-tree stage, on the slice views of so7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - setting
+     - result
+   * - t18a
+     - ``-sink_clustering_max_diameter 25``
+     - the builder chose a size of 30: 99 clusters, leaves up to 94.5 um
+       (half perimeter)
+   * - t18b
+     - size 10 and diameter 25
+     - 295 clusters and 331 leaves against 221, still one leaf of 86.1 um
+       (two registers at y = 79, eight at y = 145 to 161)
+   * - t18c
+     - leaf split (below), builder's own clustering
+     - no leaf over 50 um on that placement, nothing split
+   * - t18d
+     - leaf split, on t17's placement
+     - ``clknet_leaf_112_clk_regs`` (80.3 um): 2 of 13 registers joined
+       ``clknet_leaf_96_clk_regs``; half perimeters 10.0 and 23.6 um
+
+The cluster settings were dropped, since they did not bound the leaves. The
+clock-tree stage now checks every free-running register leaf after the tree
+is built (``CTS_LEAF_SPAN``, 50 um at the top, unset for the slice): a longer
+one is cut at the widest gap between its registers along its longer side, and
+the smaller part joins the nearest leaf that then stays within the span, or
+else gets a buffer of its own on the leaf's parent net. The slice's clock-tree
+database was byte-identical with the new script.
+
+Top, runs t19 and t20
+---------------------
+
+Run t19 (flow of 0114f92 against the slice of r6-e2c) was stopped in its
+first ECO round. The three new buffers had the names of the nets they drive,
+and SPEF writes instance and net names through one name map, so OpenSTA read
+each net's internal nodes as pins of the buffer of that name::
+
+    [WARNING STA-1652] build/poe_top/route/5_route.spef line 66986, pin scan_enable_spine:418 not found.
+
+Those nets then had no parasitics, and the flat figure for ``scan_en`` would
+have rested on them. The buffers are now named ``scan_enable_buffer``,
+``scan_enable_slices_buffer`` and ``scan_enable_spine_buffer``, and the top
+was built again from its floorplan (t20).
+
