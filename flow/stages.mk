@@ -49,7 +49,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco eco2 eco3 final views check-floorplan check-layout clock-report FORCE
+.PHONY: synth floorplan place cts route eco eco2 final views check-floorplan check-layout clock-report FORCE
 
 # Synthesis
 export LIB_FILES := $(SS_LIB_FILES)
@@ -149,7 +149,6 @@ ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN
 
 eco: $(OUT)/eco/5_eco.odb
 eco2: $(OUT)/eco2/5_eco.odb
-eco3: $(OUT)/eco3/5_eco.odb
 
 # A round: $(1) its folder, $(2) its source (database and wires, no suffix)
 # The detailed router can stop on a pin with no access point (DRT-1231) that
@@ -190,21 +189,13 @@ export ECO2_HOLD_MARGIN ?= $(HOLD_MARGIN)
 $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO2_SETUP_MARGIN)
 $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private HOLD_MARGIN := $(ECO2_HOLD_MARGIN)
 
-# A third round, on the second one's wires, for a level whose second round's
-# hold buffers took setup below zero once they were routed
-$(eval $(call eco_round,eco3,eco2/5_eco))
-export ECO3_SETUP_MARGIN ?= 0
-export ECO3_HOLD_MARGIN ?= $(HOLD_MARGIN)
-$(OUT)/eco3/inputs.hash $(OUT)/eco3/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO3_SETUP_MARGIN)
-$(OUT)/eco3/inputs.hash $(OUT)/eco3/5_eco.odb: private HOLD_MARGIN := $(ECO3_HOLD_MARGIN)
-
 # Fill, final database and the merged GDS. The register files have no layout
 # of their own, so the merge takes their cells empty.
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY := fakeregfile.*
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(BLOCK_GDS)
-# FINAL_SOURCE: route (the routed database without an ECO), eco (one round),
-# eco2 (two rounds) or eco3 (three)
+# FINAL_SOURCE: route (the routed database without an ECO), eco (one round)
+# or eco2 (two rounds)
 export FINAL_SOURCE ?= eco
 # The source's database and wires, without their suffix; final.tcl reads it
 export FINAL_DB := $(OUT)/$(if $(filter route,$(FINAL_SOURCE)),route/5_route,$(FINAL_SOURCE)/5_eco)

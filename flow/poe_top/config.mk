@@ -68,15 +68,8 @@ export ECO_SETUP_MARGIN := 30
 # address), and flat timing read that path 2.4 ps worse than the top alone, so
 # its hold repair aims 6 ps above zero
 export ECO2_HOLD_MARGIN := 6
-# A third round mends setup: the second round's pin swap read +6.0 ps on its
-# estimate, and once its 242 hold buffers were routed, lane_select into the
-# epoch tracker had -1.2 ps (t20-e2a). It aims 10 ps above zero, and its hold
-# repair only to 3 ps, which the second round left standing.
-export ECO3_SETUP_MARGIN := 10
-export ECO3_HOLD_MARGIN := 3
 
 # Final
-# Three ECO rounds: the first one's detailed route moved the worst setup
-# paths' wires (+0.8 ps on the route's wires, -29.5 ps on its own, runs/runs.rst
-# t14-e1), and the second one's hold buffers took setup to -1.2 ps (t20-e2a)
-export FINAL_SOURCE := eco3
+# Two ECO rounds: the first one's detailed route moved the worst setup paths'
+# wires (+0.8 ps on the route's wires, -29.5 ps on its own, runs/runs.rst t14-e1)
+export FINAL_SOURCE := eco2
