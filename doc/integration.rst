@@ -87,28 +87,27 @@ spread from the earliest to the latest register.
 
 .. table:: Slice clock tree (ps)
 
-   ========================================================================  ===================  ===================
-   source                                                                    SS insertion / skew  FF insertion / skew
-   ========================================================================  ===================  ===================
-   sign-off, run so6                                                         248.6 / 48.8         not reported
-   flow clock report on the final database of run r6-e2 (signed off as so6)  248.7 / 48.8         150.7 / 33.6
-   ========================================================================  ===================  ===================
+   ===================================================================  ===================  ===================
+   source                                                               SS insertion / skew  FF insertion / skew
+   ===================================================================  ===================  ===================
+   flow clock report, final database of run r6-e2c (signed off as so8)  248.9 / 51.4         150.8 / 35.8
+   ===================================================================  ===================  ===================
 
 The top's figures are counted from its ``clk`` pin.
 
-.. table:: Top clock tree, final database of run t17-e2c, extracted wires (ps)
+.. table:: Top clock tree, final database of run t20-e2a, extracted wires (ps)
 
    =======================================  ===========================  ===========================
    sinks                                    SS mean / spread             FF mean / spread
    =======================================  ===========================  ===========================
-   the top's 3,772 flops                    442.4 / 67.2                 272.4 / 52.5
-   the ledger register files' clock pins    472.4 / 11.0                 290.5 / 11.8
-   the four slice ``clk`` pins              206.9 / 4.1                  137.7 / 12.8
+   the top's 3,772 flops                    442.6 / 41.3                 271.8 / 32.6
+   the ledger register files' clock pins    466.3 / 8.0                  285.2 / 6.7
+   the four slice ``clk`` pins              205.3 / 6.4                  136.0 / 15.0
    =======================================  ===========================  ===========================
 
 A slice's flops are clocked a slice insertion delay after its pin, at about
-455.5 ps at SS (206.9 + 248.6) against the top's 442.4 ps, so the two levels
-are balanced to within 14 ps at their means. The figures come from
+454.2 ps at SS (205.3 + 248.9) against the top's 442.6 ps, so the two levels
+are balanced to within 12 ps at their means. The figures come from
 ``scripts/clock_report.tcl`` (``make own-checks``).
 
 Port budgets of the top
@@ -178,11 +177,11 @@ two levels add, the limit is shared between them.
    =================================  ===============  ==============================
    level                              share of the 3%  measured
    =================================  ===============  ==============================
-   ``poe_slice``, inside the slice    1%               0.86% VDD, 0.83% VSS (run so6)
-   ``poe_top``, from the feed points  2%               1.58% VDD, 1.56% VSS (run so-t5)
+   ``poe_slice``, inside the slice    1%               0.86% VDD, 0.84% VSS (run so8)
+   ``poe_top``, from the feed points  2%               1.58% VDD, 1.56% VSS (run so-t6)
    =================================  ===============  ==============================
 
-The slice drew 55.5 mW at TT in run so6. Each register file is counted at the
+The slice drew 55.5 mW at TT in run so8. Each register file is counted at the
 specification's 2 mW at full load.
 
 Reset
@@ -221,20 +220,22 @@ to the top's scan ports, and the top adds four chains of its own.
    4 in the top                ``scan_in[35:32]`` and ``scan_out[35:32]``                  943
    ==========================  ==========================================================  ===============
 
-These are the lengths in the slice of run so6 (6,605 scan flops) and in the
-top of run t17 (3,772). The chains are stitched at placement and again by
+These are the lengths in the slice of run so8 (6,605 scan flops) and in the
+top of run t20 (3,772). The chains are stitched at placement and again by
 clock leaf once the tree is built, which keeps their lengths. The ASAP7 scan
 flop has only an inverted output, so every stage inverts. Each chain ends in a
 buffer or an inverter, chosen so that the chain from ``scan_in`` to
 ``scan_out`` does not invert. The clock gates take their test enable from
-``scan_en`` and are open while the chains shift.
+``scan_en`` and are open while the chains shift. Inside the top, ``scan_en``
+drives one buffer for the four slices' pins and another for the spine's own
+loads, so the slices receive it early and alike.
 
 The functional SDCs hold ``scan_en`` at 0 by case analysis, and the shift
 SDCs hold it at 1. Note that the stand-alone shift SDCs of the hand-off put
 this case analysis on the ``SE`` pins of the scan flops instead of the port.
 With its test enable held at 1 the clock gate cell passes no rising edge in
 OpenSTA, and every register behind a gate would be left unconstrained. The
-slice met shift setup with +6.47 ns in run so6.
+slice met shift setup with +6.47 ns in run so8.
 
 Slice port budgets, version 2
 -----------------------------
@@ -336,7 +337,7 @@ measured outside delay for setup, and the outside delay less the budget for
 hold. A negative margin is over budget. The table gives the worst margin
 of each instance and port group.
 
-.. list-table:: Worst margin against version 2, run flat-t17c (ps): setup at SS / hold at FF, func mode
+.. list-table:: Worst margin against version 2, run flat-t20 (ps): setup at SS / hold at FF, func mode
    :header-rows: 1
 
    * - port group
@@ -345,72 +346,65 @@ of each instance and port group.
      - u_slice2 (MX)
      - u_slice3 (R180)
    * - spine inputs
-     - +276.4 / +33.3
-     - +275.5 / +37.9
-     - +400.6 / +29.3
-     - +391.9 / +42.3
+     - +230.4 / +29.4
+     - +228.1 / +37.5
+     - +361.4 / +27.2
+     - +355.8 / +43.7
    * - reset
-     - +293.6 / +196.5
-     - +279.1 / +208.3
-     - +315.1 / +180.5
-     - +291.4 / +203.7
+     - +302.8 / +203.8
+     - +278.1 / +229.2
+     - +329.2 / +180.3
+     - +238.1 / +215.7
    * - scan input
-     - +80.1 / +32.8
-     - +78.4 / +42.4
-     - +84.2 / +25.9
-     - +77.5 / +44.9
+     - +78.0 / +32.4
+     - +77.6 / +44.4
+     - +78.3 / +29.7
+     - +59.9 / +43.9
    * - media inputs
-     - +29.4 / +21.9
-     - +26.9 / +30.0
-     - +33.9 / +17.7
-     - +23.6 / +32.6
+     - +31.7 / +21.0
+     - +26.6 / +31.0
+     - +36.1 / +16.9
+     - +22.6 / +34.3
    * - spine outputs
-     - +414.1 / +50.7
-     - +468.5 / +39.2
-     - +509.7 / +57.9
-     - +548.0 / +44.9
+     - +463.2 / +49.9
+     - +409.5 / +42.2
+     - +530.6 / +53.7
+     - +539.9 / +43.0
    * - scan output
-     - +51.9 / +99.4
-     - +68.2 / +88.1
-     - +162.3 / +61.2
-     - +162.9 / +46.2
+     - +72.4 / +96.1
+     - +40.9 / +83.3
+     - +160.7 / +58.9
+     - +162.7 / +46.3
    * - media outputs
-     - +34.5 / +38.3
-     - +38.1 / +30.1
-     - +31.5 / +42.4
-     - +41.3 / +27.4
+     - +32.3 / +39.2
+     - +38.5 / +29.1
+     - +29.3 / +43.3
+     - +42.4 / +25.8
    * - ``scan_en``, shift setup at SS
-     - -17.7
-     - +130.9
-     - +2.5
-     - +146.1
+     - +848.4
+     - +842.0
+     - +853.2
+     - +838.6
 
 The slices' spine outputs reach the spine with less wire from the south slices
-than from the north ones, and less from the east than the west, which is why
-u_slice3 has the most margin there. The media ports face the die edge in
-every orientation and differ by about 10 ps. Two items miss. Hold at FF
-inside the west slices, on scan inputs, is 3.1 ps short in the flat run
-while the slice alone has +0.9 ps. In shift mode ``scan_en`` reaches
-u_slice0 17.7 ps after its 3,000 ps budget, because the top's scan-enable
-tree reaches the west slices about 150 ps after the east ones. Both are
-listed below. ``runs/flat/`` holds every port path of the four instances.
+than from the north ones, which is why u_slice2 and u_slice3 have the most
+margin there. The media ports face the die edge in every orientation and
+differ by about 10 ps. Every slice port path of the four instances meets
+version 2 in both modes, and ``scan_en`` reaches every slice with at least
+838 ps to spare in shift mode. ``runs/flat/`` holds every port path of the
+four instances.
 
 Open items
 ----------
 
-The design is not signed off yet. The slice passes sign-off (runs so6 and
-so7). The top's sign-off (run so-t5) and the flat run (flat-t17c) leave these
-items open:
+The design is not signed off yet. The slice passes sign-off (run so8). The
+top's sign-off (run so-t6) leaves one item open:
 
-* Clock slew at TT at the top is 69.7 ps on 2 of 3,772 clock pins, against
-  60 ps. Both are on one clock leaf whose 13 flops stand in an 80 um column
-  of the spine, so the top's clock tree must be built again with a smaller
-  sink cluster.
-* Flat hold at FF is -3.1 ps inside u_slice2 and -2.4 ps inside u_slice0 at
-  scan inputs. The slice must keep a few ps more hold margin of its own.
-* In shift mode ``scan_en`` of u_slice0 is 17.7 ps over budget version 2.
-  The fix is in the top's scan-enable tree, since the budget is not
-  changed again.
+* Setup at SS at the top is -1.2 ps on 3 of 8,547 endpoints
+  (``lane_select[93]`` into ``u_epoch_tracker.holds[220]``), a path inside
+  the spine. Flat timing (run flat-t20) reads the same figure. The hold
+  buffers of the top's last ECO round took it below zero once they were
+  routed.
 
 Every figure that rests on the register files' typical-only views is an
 estimate, as said above.

@@ -447,7 +447,10 @@ own registers and the four slice clock pins, which sit at the die centre.
 Each slice builds its own tree, and the top's tree allows for the slices'
 insertion delay from their timing views. Clock gates are inferred in synthesis
 on the ASAP7 ICG cell with its test enable on ``scan_en``, so every gated
-register still scans. In ``shift`` mode the clock runs at 10 ns.
+register still scans. In ``shift`` mode the clock runs at 10 ns. A register
+leaf of the top's tree spans at most 50 um (half perimeter), because the
+spine is narrow and a leaf that the builder stretched along it, across the
+ledger, broke the clock slew limit at its far end.
 
 Power
 -----
@@ -492,7 +495,10 @@ swapped for ASAP7 scan flops and stitched by placement by the project's own
 OpenROAD scripts, because the stock replacement fails on ASAP7. The ASAP7
 scan flop has only an inverted output, so each stage inverts. A chain ends in
 a buffer or an inverter, chosen by its length so that no chain inverts from
-``scan_in`` to ``scan_out``.
+``scan_in`` to ``scan_out``. At the top, ``scan_en`` feeds two buffers: one
+for the four slices' pins at the die centre and one for the tree to the
+spine's own scan flops and clock gates, so that the slices see it within the
+3,000 ps that budget version 2 allows in ``shift`` mode.
 
 Vt mix
 ------

@@ -134,3 +134,49 @@ have rested on them. The buffers are now named ``scan_enable_buffer``,
 ``scan_enable_slices_buffer`` and ``scan_enable_spine_buffer``, and the top
 was built again from its floorplan (t20).
 
+
+Run t20 reproduced t19 figure for figure up to its first ECO round
+(placement +2.4 ps, clock tree +1.4 ps, route -38.2 ps with TNS -3,520 ps,
+all on ``lane_select`` into the ledger's queue and the epoch tracker). The
+first round repaired to +32.6 ps and came out at -0.7 ps on its own wires.
+The second round (t20-e2a) found one pin swap enough for its setup
+estimate (+6.0 ps), then put in 242 hold buffers; on their wires setup was
+-1.2 ps (``lane_select[93]`` to ``u_epoch_tracker.holds[220]``) and hold
++3.5 ps at FF. A rerun with a setup margin of 5 ps made the same single swap,
+since its estimate was already above 5 ps, and was stopped. A third round
+(eco3) now repairs setup on the second round's wires to 10 ps and hold to
+3 ps.
+
+Flat timing of t20-e2a with the slice of r6-e2c (func at FF and shift at SS,
+scratch run): 0 slice port paths over budget version 2, hold WNS +1.9 ps at
+FF (``fab_desc_valid[1]`` into ``u_ingress.input_valid[1]``, a top path;
+inside the slices +2.8 ps at worst), and ``scan_en`` 838.6 to 853.2 ps
+inside its 3,000 ps budget at SS in shift.
+
+Sign-off of t20-e2a (so-t6) passed 28 checks with one open, setup at SS
+(-1.17 ps on 3 endpoints). The clock slew at TT is 21.6 ps, against 69.7 ps
+in so-t5, with no register leaf of the top over 50 um. Flat timing of the
+finals (flat-t20, ``runs/flat/``) has no slice port path over budget
+version 2 in either mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (so-t5, flat-t17c)
+     - after (so-t6, so8, flat-t20)
+   * - top clock slew at TT
+     - 69.7 ps on 2 pins
+     - 21.6 ps
+   * - flat hold WNS at FF
+     - -3.1 ps (inside u_slice2)
+     - +1.9 ps (a top port path)
+   * - ``scan_en`` margin, u_slice0, shift at SS
+     - -17.7 ps
+     - +848.4 ps
+   * - slice hold at FF (sign-off)
+     - +0.9 ps
+     - +5.7 ps
+   * - top setup at SS (sign-off)
+     - +12.3 ps
+     - -1.2 ps

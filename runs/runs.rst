@@ -1136,3 +1136,92 @@ macros, taps and port buffers included.
        buffers' pins (``STA-1652 pin scan_enable_spine:418 not found``,
        over 1,000 times) and lost their parasitics. The buffers are now
        named ``*_buffer`` (t20)
+   * - t20
+     - poe_top
+     - ECO round 1
+     - -0.7
+     - -1.6
+     - -1.6
+     - 0
+     - 0
+     - 3,599
+     - 32,368
+     - flow of 366650b against the slice of r6-e2c, 12 threads: placement,
+       clock tree and route as in t19, figure for figure (route -38.2 ps,
+       TNS -3,520 ps, hold -1.8 ps at FF); the first ECO round repaired to
+       +32.6 ps and came out at -0.7 ps on its own wires, 6,360 nets routed
+       again to 0 violations on the first attempt. The slices' ``scan_en``
+       buffers now carry names of their own, and no STA-1652 remains
+   * - t20-e2a
+     - poe_top
+     - ECO round 2
+     - -1.2
+     - -1.3
+     - +3.5
+     -
+     - 0
+     - 3,617
+     - 32,610
+     - one pin swap (setup estimate +6.0 ps), 242 hold buffers to 6 ps;
+       6,415 nets routed again to 0 violations, first attempt. On its own
+       wires setup -1.2 ps (``lane_select[93]`` to
+       ``u_epoch_tracker.holds[220]``, 3 endpoints), hold +25.6 ps at SS
+       and +3.5 ps at FF. The top's final takes this round. A rerun with a
+       setup margin of 5 ps (t20-e2b) made the same single swap and was
+       stopped
+   * - t20-e3
+     - poe_top
+     - ECO round 3, taken out
+     - -8.5
+     - -152
+     - +2.5
+     -
+     - 0
+     - 3,617
+     - 32,610
+     - a third round on t20-e2a's wires (setup margin 10 ps, hold 3 ps): 2
+       resized cells and a pin swap (+11.4 ps on the estimate), no hold
+       buffer; its detailed route stopped twice on DRT-1231
+       (``u_durable_arbiter.held_epoch[7]``, then ``held_initiator[0]``),
+       and the third attempt routed all 27,796 nets again on the kept
+       guides, to 0 violations but -8.5 ps. The round was taken out of the
+       flow (commit reverted)
+   * - so-t6
+     - poe_top
+     - sign-off
+     - -1.2
+     - -1.3
+     - +1.0
+     - 0
+     - 0
+     - 3,451
+     - 32,610
+     - final of t20-e2a with the slice of so8 (flow of 366650b, the third
+       round taken out); ``signoff run signoff/poe_top.toml -j 10
+       --record`` beside ``make own-checks``, 19 minutes. Verdict SIGNOFF
+       OPEN, 28 checks passed; the one open check is slack (setup at SS
+       -1.17 ps on 3 of 8,547 endpoints, ``lane_select[93]`` into
+       ``u_epoch_tracker.holds[220]``). Hold +1.0 ps at FF and +21.0 ps
+       at SS, shift setup +7.43 ns; clock slew 21.6 ps at TT (69.7 in
+       so-t5); static drop 1.58% VDD and 1.56% VSS; power 245.3 mW with
+       the four slices; DRC nothing beyond the stock classes (134 of 667
+       windows), LVS clean, router 0; levels passed on so8; mutants 26 of
+       30 and 18 of 20 in control logic; figures written to
+       ``runs/signoff.csv``
+   * - flat-t20
+     - both
+     - flat timing
+     - -1.2
+     - -1.3
+     - +1.9
+     -
+     -
+     -
+     -
+     - ``make own-checks NUM_CORES=4`` on the finals of t20-e2a and
+       r6-e2c (commit 366650b): 0 slice port paths over budget version 2
+       in all five sessions; setup WNS -1.2 ps at SS (the top path of
+       so-t6), hold WNS +2.5 ps at SS and +1.9 ps at FF, ``scan_en``
+       +838.6 to +853.2 ps against its 3,000 ps in shift at SS. Layout
+       checks, clock reports, scan shift (8 and 36 chains) and four-state
+       passed in the same run. Report in ``runs/flat/``

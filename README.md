@@ -8,72 +8,73 @@ epoch, in epoch order. It is built in ASAP7 at 900 MHz (`clk`, 1.111 ns) as
 four hardened channel slices (`poe_slice`, 192 pending entries each) around
 a spine of top logic (`poe_top`).
 
-![poe_top after routing (final of run t17-e2c), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](doc/layout_top.png)
+![poe_top after routing (final of run t20-e2a), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](doc/layout_top.png)
 
 ## Status
 
-The design is not signed off, and release 1.0 waits for three items. The
-slice passes sign-off (SIGNOFF PASS, runs so6 and so7). The top, rebuilt
-against it, passes every check but its clock slew (SIGNOFF OPEN, run
-so-t5). The flat run of both final databases meets budget version 2 on
-every slice port path but one in shift mode, and misses hold at FF by
-3.1 ps inside a slice.
+The design is not signed off, and release 1.0 waits for one item. The slice
+passes sign-off (SIGNOFF PASS, run so8). The top, rebuilt against it, passes
+every check but setup at SS, which it misses by 1.2 ps on 3 of 8,547
+endpoints (SIGNOFF OPEN, run so-t6). The flat run of both final databases
+meets budget version 2 on every slice port path of the four instances in
+both modes (run flat-t20) and shows the same 1.2 ps top path.
 
-- Slice (so7, commit 10b5cfd, the databases of so6): SIGNOFF PASS, 28
-  checks. Setup +3.4 ps at SS, hold +0.9 ps at FF, shift setup +6.47 ns,
-  clock slew 26.6 ps at TT, static drop 0.86% VDD and 0.83% VSS, DRC and
-  LVS clean, utilization 56.9%.
-- Top (so-t5, final of run t17-e2c, commit 307a180): setup +12.3 ps and
-  hold +0.71 ps over every mode and corner, static drop 1.58% VDD and
-  1.56% VSS on the assumed bump map (limit 2%), DRC and LVS clean. Open:
-  clock slew 69.7 ps at TT on 2 of 3,772 pins (limit 60), on one clock
-  leaf whose 13 flops stand in an 80 um column of the spine.
-- Flat (`runs/flat/`, run flat-t17c): open are hold -3.1 ps at FF inside
-  u_slice2 on a scan input (the slice alone has +0.9 ps there), and
-  `scan_en` of u_slice0, 17.7 ps over the 3,000 ps shift budget.
+- Slice (so8, final of run r6-e2c, commit 853d144): SIGNOFF PASS, 28
+  checks. Setup +20.4 ps at SS, hold +5.7 ps at FF, shift setup +6.47 ns,
+  clock slew 25.9 ps at TT, static drop 0.86% VDD and 0.84% VSS, DRC and
+  LVS clean, utilization 57.1%.
+- Top (so-t6, final of run t20-e2a, commit 366650b): setup -1.2 ps at SS
+  (`lane_select[93]` into `u_epoch_tracker.holds[220]`, open), hold +1.0 ps
+  at FF, shift setup +7.43 ns, clock slew 21.6 ps at TT, static drop 1.58%
+  VDD and 1.56% VSS on the assumed bump map (limit 2%), DRC and LVS clean,
+  levels passed on the slice of so8.
+- Flat (`runs/flat/`, run flat-t20): no slice port path over budget
+  version 2 in any mode or corner; setup WNS -1.2 ps at SS (the top path
+  above), hold WNS +1.9 ps at FF, `scan_en` 838.6 ps or more inside its
+  shift budget.
 
 Worst margin of each slice port group against budget version 2 in the flat
-run of the final databases (`runs/flat/`, run flat-t17c), in ps, func mode,
+run of the final databases (`runs/flat/`, run flat-t20), in ps, func mode,
 setup at SS / hold at FF:
 
 | port group | u_slice0 (R0) | u_slice1 (MY) | u_slice2 (MX) | u_slice3 (R180) |
 |---|---|---|---|---|
-| spine inputs | +276.4 / +33.3 | +275.5 / +37.9 | +400.6 / +29.3 | +391.9 / +42.3 |
-| reset | +293.6 / +196.5 | +279.1 / +208.3 | +315.1 / +180.5 | +291.4 / +203.7 |
-| scan input | +80.1 / +32.8 | +78.4 / +42.4 | +84.2 / +25.9 | +77.5 / +44.9 |
-| media inputs | +29.4 / +21.9 | +26.9 / +30.0 | +33.9 / +17.7 | +23.6 / +32.6 |
-| spine outputs | +414.1 / +50.7 | +468.5 / +39.2 | +509.7 / +57.9 | +548.0 / +44.9 |
-| scan output | +51.9 / +99.4 | +68.2 / +88.1 | +162.3 / +61.2 | +162.9 / +46.2 |
-| media outputs | +34.5 / +38.3 | +38.1 / +30.1 | +31.5 / +42.4 | +41.3 / +27.4 |
-| scan_en, shift setup at SS | -17.7 | +130.9 | +2.5 | +146.1 |
+| spine inputs | +230.4 / +29.4 | +228.1 / +37.5 | +361.4 / +27.2 | +355.8 / +43.7 |
+| reset | +302.8 / +203.8 | +278.1 / +229.2 | +329.2 / +180.3 | +238.1 / +215.7 |
+| scan input | +78.0 / +32.4 | +77.6 / +44.4 | +78.3 / +29.7 | +59.9 / +43.9 |
+| media inputs | +31.7 / +21.0 | +26.6 / +31.0 | +36.1 / +16.9 | +22.6 / +34.3 |
+| spine outputs | +463.2 / +49.9 | +409.5 / +42.2 | +530.6 / +53.7 | +539.9 / +43.0 |
+| scan output | +72.4 / +96.1 | +40.9 / +83.3 | +160.7 / +58.9 | +162.7 / +46.3 |
+| media outputs | +32.3 / +39.2 | +38.5 / +29.1 | +29.3 / +43.3 | +42.4 / +25.8 |
+| scan_en, shift setup at SS | +848.4 | +842.0 | +853.2 | +838.6 |
 
 | item | target | measured | run |
 |---|---|---|---|
 | descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | sign-off bench, run so2 |
 | releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | sign-off bench, run so2 |
 | durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, run so2 |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so6 and so-t1 |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so8 and so-t6 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 18 of 20 (commit 52ff5e9); slice 29 of 30 and 19 of 20 | sign-off `mutants` |
-| slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 49,066 routed | runs so7, r6-e2 |
-| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 33,065 routed | runs so-t5, t17-e2c |
-| slice setup slack at SS | 0 | +3.4 ps (func), +6.47 ns (shift) | sign-off so6, so7 |
-| slice hold slack at FF | 0 | +0.9 ps (func and shift) | sign-off so6, so7 |
-| slice DRC and LVS | no violation | 0 and 0 | sign-off so6 |
-| slice clock slew at TT | at most 60 ps | 26.6 ps | sign-off so6 |
-| slice static drop | at most 1% | 0.86% VDD, 0.83% VSS | sign-off so6 |
-| top setup and hold slack | 0 | +12.3 ps setup at SS, +0.71 ps hold at FF | sign-off so-t5 |
-| top clock slew at TT | at most 60 ps | 69.7 ps on 2 of 3,772 pins (open) | sign-off so-t5 |
-| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t5 |
-| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t5 |
-| flat timing, slice ports | budget version 2 | func: none over; shift: `scan_en` of u_slice0 17.7 ps over; hold WNS -3.1 ps at FF inside u_slice2 | `runs/flat/`, run flat-t17c |
-| slice utilization | 56% after routing | 56.9% | final of r6-e2, `scripts/check_layout.tcl` |
-| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | final of t17-e2c, `scripts/check_layout.tcl` |
+| slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 49,386 routed | runs so8, r6-e2c |
+| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 32,610 routed | runs so-t6, t20-e2a |
+| slice setup slack at SS | 0 | +20.4 ps (func), +6.47 ns (shift) | sign-off so8 |
+| slice hold slack at FF | 0 | +5.7 ps (func and shift) | sign-off so8 |
+| slice DRC and LVS | no violation | 0 and 0 | sign-off so8 |
+| slice clock slew at TT | at most 60 ps | 25.9 ps | sign-off so8 |
+| slice static drop | at most 1% | 0.86% VDD, 0.84% VSS | sign-off so8 |
+| top setup and hold slack | 0 | -1.2 ps setup at SS on 3 endpoints (open), +1.0 ps hold at FF | sign-off so-t6 |
+| top clock slew at TT | at most 60 ps | 21.6 ps | sign-off so-t6 |
+| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t6 |
+| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t6 |
+| flat timing, slice ports | budget version 2 | none over in func and shift; setup WNS -1.2 ps at SS (a top path), hold WNS +1.9 ps at FF | `runs/flat/`, run flat-t20 |
+| slice utilization | 56% after routing | 57.1% | final of r6-e2c, `scripts/check_layout.tcl` |
+| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | final of t20-e2a, `scripts/check_layout.tcl` |
 | media port cells in the edge strips | all | 332 of 332 | runs t9 to t13, `scripts/check_floorplan.tcl` |
-| slice clock tree at SS | no bound in the plan | insertion 248.7 ps, skew 48.8 ps | run r6-e2, `scripts/clock_report.tcl` |
-| top clock tree at SS | no bound in the plan | insertion 442.4 ps, skew 73.7 ps (the top's registers; its slice pins at 206.9 ps) | final of t17-e2c, `scripts/clock_report.tcl` |
-| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, final netlists of r6-e2 and t17-e2c |
+| slice clock tree at SS | no bound in the plan | insertion 248.9 ps, skew 51.4 ps | run r6-e2c, `scripts/clock_report.tcl` |
+| top clock tree at SS | no bound in the plan | insertion 442.6 ps, spread 41.3 ps (the top's flops; its slice pins at 205.3 ps) | final of t20-e2a, `scripts/clock_report.tcl` |
+| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, final netlists of r6-e2c and t20-e2a |
 | control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh` |
-| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, finals of r6-e2 and t17-e2c |
+| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, finals of r6-e2c and t20-e2a |
 
 Figures from the flow are the flow's own timing, with the register files'
 typical-only views; sign-off extracts and times every level afresh.
