@@ -1225,3 +1225,18 @@ macros, taps and port buffers included.
        +838.6 to +853.2 ps against its 3,000 ps in shift at SS. Layout
        checks, clock reports, scan shift (8 and 36 chains) and four-state
        passed in the same run. Report in ``runs/flat/``
+   * - handoff-t20
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make handoff HANDOFF_RUN="so8 (slice) and t20-e2a (top)"`` on a
+       clean tree at 1be887e, 4 threads, about 5 minutes: 22 files in
+       ``build/handoff``; the four hand-off checks in fresh sta sessions
+       passed (no unconstrained endpoint, no unclocked register); manifest
+       written. Not a release: the top is not signed off
