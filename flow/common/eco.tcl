@@ -39,7 +39,11 @@ set before [poe_instance_states]
 # Repair on the extracted wires. New and resized cells move, the rest stay.
 global_route -start_incremental
 repair_design
-repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN)
+set setup_options {}
+if {!$::env(ECO_PIN_SWAP)} {
+    lappend setup_options -skip_pin_swap
+}
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options
 poe_free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 poe_hold_scan_enable
