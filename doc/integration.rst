@@ -95,18 +95,18 @@ spread from the earliest to the latest register.
 
 The top's figures are counted from its ``clk`` pin.
 
-.. table:: Top clock tree, final database of run t20-e2a, extracted wires (ps)
+.. table:: Top clock tree, final database of run t20-e2c, extracted wires (ps)
 
    =======================================  ===========================  ===========================
    sinks                                    SS mean / spread             FF mean / spread
    =======================================  ===========================  ===========================
-   the top's 3,772 flops                    442.6 / 41.3                 271.8 / 32.6
-   the ledger register files' clock pins    466.3 / 8.0                  285.2 / 6.7
-   the four slice ``clk`` pins              205.3 / 6.4                  136.0 / 15.0
+   the top's 3,772 flops                    442.5 / 41.6                 271.8 / 32.9
+   the ledger register files' clock pins    466.4 / 8.4                  285.3 / 6.9
+   the four slice ``clk`` pins              205.0 / 6.2                  135.9 / 14.8
    =======================================  ===========================  ===========================
 
 A slice's flops are clocked a slice insertion delay after its pin, at about
-454.2 ps at SS (205.3 + 248.9) against the top's 442.6 ps, so the two levels
+453.9 ps at SS (205.0 + 248.9) against the top's 442.5 ps, so the two levels
 are balanced to within 12 ps at their means. The figures come from
 ``scripts/clock_report.tcl`` (``make own-checks``).
 
@@ -178,7 +178,7 @@ two levels add, the limit is shared between them.
    level                              share of the 3%  measured
    =================================  ===============  ==============================
    ``poe_slice``, inside the slice    1%               0.86% VDD, 0.84% VSS (run so8)
-   ``poe_top``, from the feed points  2%               1.58% VDD, 1.56% VSS (run so-t6)
+   ``poe_top``, from the feed points  2%               1.58% VDD, 1.56% VSS (run so-t7)
    =================================  ===============  ==============================
 
 The slice drew 55.5 mW at TT in run so8. Each register file is counted at the
@@ -337,7 +337,7 @@ measured outside delay for setup, and the outside delay less the budget for
 hold. A negative margin is over budget. The table gives the worst margin
 of each instance and port group.
 
-.. list-table:: Worst margin against version 2, run flat-t20 (ps): setup at SS / hold at FF, func mode
+.. list-table:: Worst margin against version 2, run flat-t21 (ps): setup at SS / hold at FF, func mode
    :header-rows: 1
 
    * - port group
@@ -346,45 +346,45 @@ of each instance and port group.
      - u_slice2 (MX)
      - u_slice3 (R180)
    * - spine inputs
-     - +230.4 / +29.4
-     - +228.1 / +37.5
-     - +361.4 / +27.2
-     - +355.8 / +43.7
+     - +229.0 / +29.6
+     - +226.9 / +37.6
+     - +359.9 / +27.6
+     - +354.3 / +43.8
    * - reset
-     - +302.8 / +203.8
-     - +278.1 / +229.2
-     - +329.2 / +180.3
-     - +238.1 / +215.7
+     - +302.5 / +204.1
+     - +277.6 / +229.4
+     - +329.0 / +180.5
+     - +237.8 / +215.9
    * - scan input
-     - +78.0 / +32.4
-     - +77.6 / +44.4
-     - +78.3 / +29.7
-     - +59.9 / +43.9
+     - +77.8 / +32.4
+     - +77.6 / +44.3
+     - +78.1 / +29.7
+     - +60.0 / +43.8
    * - media inputs
-     - +31.7 / +21.0
-     - +26.6 / +31.0
-     - +36.1 / +16.9
-     - +22.6 / +34.3
+     - +31.5 / +21.0
+     - +26.7 / +30.9
+     - +36.0 / +16.9
+     - +22.6 / +34.2
    * - spine outputs
-     - +463.2 / +49.9
-     - +409.5 / +42.2
-     - +530.6 / +53.7
-     - +539.9 / +43.0
+     - +463.6 / +49.8
+     - +409.0 / +42.2
+     - +530.9 / +53.5
+     - +540.0 / +43.4
    * - scan output
-     - +72.4 / +96.1
-     - +40.9 / +83.3
-     - +160.7 / +58.9
-     - +162.7 / +46.3
+     - +72.6 / +96.1
+     - +40.9 / +83.4
+     - +160.9 / +58.9
+     - +162.7 / +46.4
    * - media outputs
-     - +32.3 / +39.2
-     - +38.5 / +29.1
-     - +29.3 / +43.3
-     - +42.4 / +25.8
+     - +32.5 / +39.2
+     - +38.5 / +29.3
+     - +29.5 / +43.3
+     - +42.3 / +25.9
    * - ``scan_en``, shift setup at SS
-     - +848.4
-     - +842.0
-     - +853.2
-     - +838.6
+     - +847.9
+     - +841.7
+     - +852.7
+     - +838.3
 
 The slices' spine outputs reach the spine with less wire from the south slices
 than from the north ones, which is why u_slice2 and u_slice3 have the most
@@ -397,14 +397,13 @@ four instances.
 Open items
 ----------
 
-The design is not signed off yet. The slice passes sign-off (run so8). The
-top's sign-off (run so-t6) leaves one item open:
-
-* Setup at SS at the top is -1.2 ps on 3 of 8,547 endpoints
-  (``lane_select[93]`` into ``u_epoch_tracker.holds[220]``), a path inside
-  the spine. Flat timing (run flat-t20) reads the same figure. The hold
-  buffers of the top's last ECO round took it below zero once they were
-  routed.
+Both levels pass sign-off on their final databases (runs so8 and so-t7),
+and flat timing of the two (run flat-t21) meets version 2 on every slice
+port path. One item is left before the design counts as signed off:
+``make signoff`` has not been run from a clean checkout. The final
+databases were built stage by stage over several runs, and the slice's two
+ECO rounds and the top's first were kept as built when the ECO script last
+changed, since its change leaves their commands as they were.
 
 Every figure that rests on the register files' typical-only views is an
 estimate, as said above.

@@ -1,5 +1,5 @@
-Flat misses of flat-t17c, and the top's long clock leaf
-=======================================================
+Flat misses of flat-t17c, the top's long clock leaf and its last setup path
+===========================================================================
 
 Flat run flat-t17c left two misses against budget version 2, and the top's
 sign-off so-t5 one. Each was traced to its cause and fixed in the flow; the
@@ -144,8 +144,9 @@ estimate (+6.0 ps), then put in 242 hold buffers; on their wires setup was
 -1.2 ps (``lane_select[93]`` to ``u_epoch_tracker.holds[220]``) and hold
 +3.5 ps at FF. A rerun with a setup margin of 5 ps made the same single swap,
 since its estimate was already above 5 ps, and was stopped. A third round
-(eco3) now repairs setup on the second round's wires to 10 ps and hold to
-3 ps.
+on the second round's wires (t20-e3, setup to 10 ps and hold to 3 ps)
+stopped twice on pin access (DRT-1231), and its last attempt routed every
+net again and came out at -8.5 ps, so it was taken out of the flow.
 
 Flat timing of t20-e2a with the slice of r6-e2c (func at FF and shift at SS,
 scratch run): 0 slice port paths over budget version 2, hold WNS +1.9 ps at
@@ -159,24 +160,61 @@ in so-t5, with no register leaf of the top over 50 um. Flat timing of the
 finals (flat-t20, ``runs/flat/``) has no slice port path over budget
 version 2 in either mode.
 
+Top setup after the second ECO round, run t20-e2c
+-------------------------------------------------
+
+The path that so-t6 left at -1.17 ps is 27 cells long and runs from the
+ingress's ``lane_select`` register, on a gated branch of the tree, into the
+epoch tracker. The source (t20's first round) already had it at -0.3 ps.
+The second round's single pin swap was on ``_22235_``, an AO22 fed by the
+10-load net of ``place2931``. Timed on the first round's extracted wires
+straight after the swap, the path read::
+
+    before  33.5   68.1   40.2  630.1 v place2931/Y (BUFx5_ASAP7_75t_L)
+             3.7   30.5  133.7  763.9 v _22235_/Y (AO22x2_ASAP7_75t_L)
+    after   33.4   68.1   40.2  630.1 v place2931/Y (BUFx5_ASAP7_75t_L)
+             3.7   27.8   47.4  677.5 v _22235_/Y (AO22x2_ASAP7_75t_L)
+
+The extracted network still names the old pin, so the timer lost the 70 ps
+of wire to the moved input. Once routed, the swapped gate took 133.5 ps and
+the path ended at -1.2 ps. Sizing keeps every pin name, and a probe that
+upsized the same path and then read the same wires in again gave the same
+figure as the repair's own estimate (+7.3 ps on ``holds[220]``). The top's
+second round now makes no pin swaps (``ECO2_PIN_SWAP = 0``).
+
+Run t20-e2c repeated the second round with that setting. It upsized two
+cells (``place3106`` from BUFx2 to BUFx3, ``_35176_`` from INVx1 to INVx2),
+put in the same 242 hold buffers and routed 6,685 nets again without a
+DRT-1231 stop. On its own wires setup is +4.9 ps and hold at FF +3.4 ps.
+The slice's rounds keep pin swaps, since their commands, and so their
+databases, stay as they were. Sign-off of the new final (so-t7) gave SIGNOFF
+PASS, and the flat run of the two finals (flat-t21) has no slice port path
+over budget version 2 and no register below zero.
+
 .. list-table::
    :header-rows: 1
 
    * - figure
      - before (so-t5, flat-t17c)
-     - after (so-t6, so8, flat-t20)
+     - so-t6, so8, flat-t20
+     - so-t7, so8, flat-t21
    * - top clock slew at TT
      - 69.7 ps on 2 pins
      - 21.6 ps
+     - 21.5 ps
    * - flat hold WNS at FF
      - -3.1 ps (inside u_slice2)
      - +1.9 ps (a top port path)
+     - +1.7 ps (the same path)
    * - ``scan_en`` margin, u_slice0, shift at SS
      - -17.7 ps
      - +848.4 ps
+     - +847.9 ps
    * - slice hold at FF (sign-off)
      - +0.9 ps
+     - +5.7 ps
      - +5.7 ps
    * - top setup at SS (sign-off)
      - +12.3 ps
      - -1.2 ps
+     - +4.9 ps

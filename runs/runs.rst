@@ -1240,3 +1240,60 @@ macros, taps and port buffers included.
        ``build/handoff``; the four hand-off checks in fresh sta sessions
        passed (no unconstrained endpoint, no unclocked register); manifest
        written. Not a release: the top is not signed off
+   * - t20-e2c
+     - poe_top
+     - ECO round 2
+     - +4.9
+     - 0
+     - +3.4
+     -
+     - 0
+     - 3,617
+     - 32,610
+     - second round again on t20's first-round wires, with pin swaps off
+       (``ECO2_PIN_SWAP = 0``, commit eca64d6), 12 threads: 2 cells
+       upsized (``place3106`` BUFx2 to BUFx3 on ``lane_select[93]``,
+       ``_35176_`` INVx1 to INVx2), estimate +6.0 ps; 242 hold buffers to
+       6 ps; 6,685 nets routed again to 0 violations, first attempt. On its
+       own wires setup +4.9 ps (``lane_select[93]`` to
+       ``u_epoch_tracker.holds[220]``), hold +25.9 ps at SS and +3.4 ps at
+       FF. The slice's ECO rounds and the top's first round were not run
+       again: the change leaves their commands as they were, and their
+       stamps were recomputed
+   * - so-t7
+     - poe_top
+     - sign-off
+     - +4.9
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 3,451
+     - 32,610
+     - final of t20-e2c with the slice of so8; ``signoff run
+       signoff/poe_top.toml -j 8 --record`` on a clean clone of eca64d6
+       beside ``make own-checks``, 22 minutes. SIGNOFF PASS, 28 checks.
+       Setup at SS +4.88 ps, TT +196.3, FF +253.2; hold SS +21.3, TT
+       +9.7, FF +1.1 ps; shift setup +7.43 ns; clock slew 21.5 ps at TT;
+       static drop 1.58% VDD and 1.56% VSS; power 245.3 mW; DRC nothing
+       beyond the stock classes (134 of 667 windows), LVS clean; levels
+       passed on so8; mutants 26 of 30 and 18 of 20 in control logic (the
+       six survivors of so-t6); figures written to ``runs/signoff.csv``
+   * - flat-t21
+     - both
+     - flat timing
+     - +4.9
+     - 0
+     - +1.7
+     -
+     -
+     -
+     -
+     - ``make own-checks NUM_CORES=4`` on the finals of t20-e2c and
+       r6-e2c (commit eca64d6): 0 slice port paths over budget version 2
+       in all five sessions, no register below zero in any; setup WNS
+       +4.9 ps at SS, hold WNS +2.5 ps at SS, +1.7 ps at FF, +1.3 ps in
+       shift at SS; ``scan_en`` +838.3 to +852.7 ps against its 3,000 ps
+       in shift at SS. Layout checks, clock reports, scan shift (8 and 36
+       chains) and four-state passed in the same run. Report in
+       ``runs/flat/``

@@ -8,73 +8,75 @@ epoch, in epoch order. It is built in ASAP7 at 900 MHz (`clk`, 1.111 ns) as
 four hardened channel slices (`poe_slice`, 192 pending entries each) around
 a spine of top logic (`poe_top`).
 
-![poe_top after routing (final of run t20-e2a), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](doc/layout_top.png)
+![poe_top after routing (final of run t20-e2c), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](doc/layout_top.png)
 
 ## Status
 
-The design is not signed off, and release 1.0 waits for one item. The slice
-passes sign-off (SIGNOFF PASS, run so8). The top, rebuilt against it, passes
-every check but setup at SS, which it misses by 1.2 ps on 3 of 8,547
-endpoints (SIGNOFF OPEN, run so-t6). The flat run of both final databases
-meets budget version 2 on every slice port path of the four instances in
-both modes (run flat-t20) and shows the same 1.2 ps top path.
+Both levels pass sign-off on their final databases: the slice (SIGNOFF
+PASS, run so8) and the top built against it (SIGNOFF PASS, run so-t7). The
+flat run of the two final databases meets budget version 2 on every slice
+port path of the four instances in both modes, with no register of either
+level missing setup or hold (run flat-t21). The design is not yet signed
+off as a whole, and release 1.0 waits, because these databases were built
+stage by stage over several runs and `make signoff` has not yet been run
+once from a clean checkout.
 
 - Slice (so8, final of run r6-e2c, commit 853d144): SIGNOFF PASS, 28
   checks. Setup +20.4 ps at SS, hold +5.7 ps at FF, shift setup +6.47 ns,
   clock slew 25.9 ps at TT, static drop 0.86% VDD and 0.84% VSS, DRC and
   LVS clean, utilization 57.1%.
-- Top (so-t6, final of run t20-e2a, commit 366650b): setup -1.2 ps at SS
-  (`lane_select[93]` into `u_epoch_tracker.holds[220]`, open), hold +1.0 ps
-  at FF, shift setup +7.43 ns, clock slew 21.6 ps at TT, static drop 1.58%
-  VDD and 1.56% VSS on the assumed bump map (limit 2%), DRC and LVS clean,
-  levels passed on the slice of so8.
-- Flat (`runs/flat/`, run flat-t20): no slice port path over budget
-  version 2 in any mode or corner; setup WNS -1.2 ps at SS (the top path
-  above), hold WNS +1.9 ps at FF, `scan_en` 838.6 ps or more inside its
-  shift budget.
+- Top (so-t7, final of run t20-e2c, commit eca64d6): SIGNOFF PASS, 28
+  checks. Setup +4.9 ps at SS, hold +1.1 ps at FF, shift setup +7.43 ns,
+  clock slew 21.5 ps at TT, static drop 1.58% VDD and 1.56% VSS on the
+  assumed bump map (limit 2%), DRC and LVS clean, levels passed on the
+  slice of so8.
+- Flat (`runs/flat/`, run flat-t21): no slice port path over budget
+  version 2 in any mode or corner; setup WNS +4.9 ps at SS (the top path
+  `lane_select[93]` into `u_epoch_tracker.holds[220]`), hold WNS +1.7 ps at
+  FF, `scan_en` 838.3 ps or more inside its shift budget.
 
 Worst margin of each slice port group against budget version 2 in the flat
-run of the final databases (`runs/flat/`, run flat-t20), in ps, func mode,
+run of the final databases (`runs/flat/`, run flat-t21), in ps, func mode,
 setup at SS / hold at FF:
 
 | port group | u_slice0 (R0) | u_slice1 (MY) | u_slice2 (MX) | u_slice3 (R180) |
 |---|---|---|---|---|
-| spine inputs | +230.4 / +29.4 | +228.1 / +37.5 | +361.4 / +27.2 | +355.8 / +43.7 |
-| reset | +302.8 / +203.8 | +278.1 / +229.2 | +329.2 / +180.3 | +238.1 / +215.7 |
-| scan input | +78.0 / +32.4 | +77.6 / +44.4 | +78.3 / +29.7 | +59.9 / +43.9 |
-| media inputs | +31.7 / +21.0 | +26.6 / +31.0 | +36.1 / +16.9 | +22.6 / +34.3 |
-| spine outputs | +463.2 / +49.9 | +409.5 / +42.2 | +530.6 / +53.7 | +539.9 / +43.0 |
-| scan output | +72.4 / +96.1 | +40.9 / +83.3 | +160.7 / +58.9 | +162.7 / +46.3 |
-| media outputs | +32.3 / +39.2 | +38.5 / +29.1 | +29.3 / +43.3 | +42.4 / +25.8 |
-| scan_en, shift setup at SS | +848.4 | +842.0 | +853.2 | +838.6 |
+| spine inputs | +229.0 / +29.6 | +226.9 / +37.6 | +359.9 / +27.6 | +354.3 / +43.8 |
+| reset | +302.5 / +204.1 | +277.6 / +229.4 | +329.0 / +180.5 | +237.8 / +215.9 |
+| scan input | +77.8 / +32.4 | +77.6 / +44.3 | +78.1 / +29.7 | +60.0 / +43.8 |
+| media inputs | +31.5 / +21.0 | +26.7 / +30.9 | +36.0 / +16.9 | +22.6 / +34.2 |
+| spine outputs | +463.6 / +49.8 | +409.0 / +42.2 | +530.9 / +53.5 | +540.0 / +43.4 |
+| scan output | +72.6 / +96.1 | +40.9 / +83.4 | +160.9 / +58.9 | +162.7 / +46.4 |
+| media outputs | +32.5 / +39.2 | +38.5 / +29.3 | +29.5 / +43.3 | +42.3 / +25.9 |
+| scan_en, shift setup at SS | +847.9 | +841.7 | +852.7 | +838.3 |
 
 | item | target | measured | run |
 |---|---|---|---|
 | descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | sign-off bench, run so2 |
 | releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | sign-off bench, run so2 |
 | durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, run so2 |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so8 and so-t6 |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so8 and so-t7 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 18 of 20 (commit 52ff5e9); slice 29 of 30 and 19 of 20 | sign-off `mutants` |
 | slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 49,386 routed | runs so8, r6-e2c |
-| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 32,610 routed | runs so-t6, t20-e2a |
+| top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 32,610 routed | runs so-t7, t20-e2c |
 | slice setup slack at SS | 0 | +20.4 ps (func), +6.47 ns (shift) | sign-off so8 |
 | slice hold slack at FF | 0 | +5.7 ps (func and shift) | sign-off so8 |
 | slice DRC and LVS | no violation | 0 and 0 | sign-off so8 |
 | slice clock slew at TT | at most 60 ps | 25.9 ps | sign-off so8 |
 | slice static drop | at most 1% | 0.86% VDD, 0.84% VSS | sign-off so8 |
-| top setup and hold slack | 0 | -1.2 ps setup at SS on 3 endpoints (open), +1.0 ps hold at FF | sign-off so-t6 |
-| top clock slew at TT | at most 60 ps | 21.6 ps | sign-off so-t6 |
-| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t6 |
-| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t6 |
-| flat timing, slice ports | budget version 2 | none over in func and shift; setup WNS -1.2 ps at SS (a top path), hold WNS +1.9 ps at FF | `runs/flat/`, run flat-t20 |
+| top setup and hold slack | 0 | +4.9 ps setup at SS, +1.1 ps hold at FF | sign-off so-t7 |
+| top clock slew at TT | at most 60 ps | 21.5 ps | sign-off so-t7 |
+| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t7 |
+| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t7 |
+| flat timing, slice ports | budget version 2 | none over in func and shift; setup WNS +4.9 ps at SS (a top path), hold WNS +1.7 ps at FF | `runs/flat/`, run flat-t21 |
 | slice utilization | 56% after routing | 57.1% | final of r6-e2c, `scripts/check_layout.tcl` |
-| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | final of t20-e2a, `scripts/check_layout.tcl` |
+| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | final of t20-e2c, `scripts/check_layout.tcl` |
 | media port cells in the edge strips | all | 332 of 332 | runs t9 to t13, `scripts/check_floorplan.tcl` |
 | slice clock tree at SS | no bound in the plan | insertion 248.9 ps, skew 51.4 ps | run r6-e2c, `scripts/clock_report.tcl` |
-| top clock tree at SS | no bound in the plan | insertion 442.6 ps, spread 41.3 ps (the top's flops; its slice pins at 205.3 ps) | final of t20-e2a, `scripts/clock_report.tcl` |
-| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, final netlists of r6-e2c and t20-e2a |
+| top clock tree at SS | no bound in the plan | insertion 442.5 ps, spread 41.6 ps (the top's flops; its slice pins at 205.0 ps) | final of t20-e2c, `scripts/clock_report.tcl` |
+| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, final netlists of r6-e2c and t20-e2c |
 | control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh` |
-| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, finals of r6-e2c and t20-e2a |
+| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, finals of r6-e2c and t20-e2c |
 
 Figures from the flow are the flow's own timing, with the register files'
 typical-only views; sign-off extracts and times every level afresh.
