@@ -63,7 +63,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=fill"
+      "+test=fill",
+      "+test=reports"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_slice0"

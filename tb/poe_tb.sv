@@ -644,8 +644,8 @@ module poe_tb;
     end
   endtask
 
-  task automatic release_completion(int channel);
-    channel_release_requests[channel] <= channel_release_requests[channel] + 1;
+  task automatic release_completion(int channel, int count = 1);
+    channel_release_requests[channel] <= channel_release_requests[channel] + count;
   endtask
 
   task automatic inject_completion(int channel, int tag, int count = 1);
@@ -737,6 +737,12 @@ module poe_tb;
       rate = backlog * 1000 / int'(last_release[s] - first_release + 1);
       $display("bench: slice %0d released its backlog of %0d in %0d cycles", s, backlog,
                last_release[s] - first_release + 1);
+
+      // one release a cycle while the channel is always ready
+      if (last_release[s] - first_release + 1 > longint'(backlog))
+        sb.fail($sformatf("backlog_drain: slice %0d took %0d cycles for %0d releases with media%0d_wr_ready high",
+                          s, last_release[s] - first_release + 1, backlog, s));
+
       if (rate < worst_rate)
         worst_rate = rate;
       wait_quiet("backlog drain");
@@ -1718,6 +1724,53 @@ module poe_tb;
     end_case("report_fairness");
   endtask
 
+  // Reports of a slice that holds no write of the epoch
+
+  task automatic run_reports();
+    logic [19:0] handle;
+    logic [127:0] lane0;
+    logic [127:0] lane1;
+    int waited;
+
+    set_channels(100, 2, 6);
+    ack_ready_percent = 100;
+
+    // Initiators 32 to 63 each put a barrier-only epoch in slice s, two writes a beat. Their completions return one
+    // a cycle, faster than the top takes reports, so the slice's reports queue up. Initiators 0 to 31 then close
+    // epochs that have no write in slice s. Slice s sees their close markers and the grants of their next epochs
+    // while its queue drains, and must report none of them. We run this straight after reset, so the next epochs
+    // carry tags that the ledger has never closed, and a stray report would retire one of them at once.
+    begin_case("foreign_reports");
+    for (int s = 0; s < 4; s++) begin
+      wait_quiet("foreign_reports");
+      channel_hold_completions[s] <= 1'b1;
+      step(2);
+      for (int k = 32; k < 64; k += 2) begin
+        lane0 = make_write(k, s, 1, handle);
+        lane1 = make_write(k + 1, s, 1, handle);
+        push(2'b11, lane0, lane1);
+      end
+      waited = 0;
+      while (sb.in_flight_count[s] < 32) begin
+        @(posedge clk);
+        waited++;
+        if (waited > 500) begin
+          sb.fail($sformatf("foreign_reports: %0d of 32 writes in flight at media%0d", sb.in_flight_count[s], s));
+          $finish;
+        end
+      end
+      release_completion(s, 32);
+      for (int k = 0; k < 32; k += 2) begin
+        lane0 = make_write(k, (s + 1) % 4, 1, handle);
+        lane1 = make_write(k + 1, (s + 2 + k / 2 % 2) % 4, 1, handle);
+        push(2'b11, lane0, lane1);
+      end
+      wait_quiet("foreign_reports");
+      channel_hold_completions[s] <= 1'b0;
+    end
+    end_case("foreign_reports");
+  endtask
+
   initial begin
     int value;
     sb = new();
@@ -1743,6 +1796,7 @@ module poe_tb;
       "limits":    run_limits();
       "random":    run_random();
       "fill":      run_fill();
+      "reports":   run_reports();
       default: begin
         sb.fail($sformatf("unknown test %s", test_name));
         $finish;
