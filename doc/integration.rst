@@ -397,7 +397,7 @@ four instances.
 Open items
 ----------
 
-Both levels pass sign-off on their final databases (runs so8 and so-t7),
+Both levels pass sign-off on their final databases (runs so9 and so-t8),
 and flat timing of the two (run flat-t21) meets version 2 on every slice
 port path. One item is left before the design counts as signed off:
 ``make signoff`` has not been run from a clean checkout. The final

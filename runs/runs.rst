@@ -1259,7 +1259,9 @@ macros, taps and port buffers included.
        ``u_epoch_tracker.holds[220]``), hold +25.9 ps at SS and +3.4 ps at
        FF. The slice's ECO rounds and the top's first round were not run
        again: the change leaves their commands as they were, and their
-       stamps were recomputed
+       stamps were recomputed. The top's first round, run again under the
+       new script in a scratch folder (12 threads), gave a byte-identical
+       database and SPEF but for the SPEF's date line
    * - so-t7
      - poe_top
      - sign-off
@@ -1297,3 +1299,36 @@ macros, taps and port buffers included.
        in shift at SS. Layout checks, clock reports, scan shift (8 and 36
        chains) and four-state passed in the same run. Report in
        ``runs/flat/``
+   * - so9
+     - poe_slice
+     - sign-off
+     - +20.4
+     - 0
+     - +5.7
+     - 0
+     - 0
+     - 6,645
+     - 49,386
+     - final of r6-e2c again, with the bench of 46adf5e (run
+       ``test=reports`` and the drain-rate check); ``signoff run
+       signoff/poe_slice.toml -j 10 --record`` on a clean clone, 13
+       minutes. SIGNOFF PASS, 27 checks (lock had nothing to compare in the
+       clone's folder; ``--only lock`` from the working tree passed).
+       Figures as so8; bench 14 of 14, gatesim 22 of 22, coverage 100%;
+       mutants 29 of 30 and 19 of 20, survivors as in so8
+       (``runs/mutant_survivors.rst``)
+   * - so-t8
+     - poe_top
+     - sign-off
+     - +4.9
+     - 0
+     - +1.1
+     - 0
+     - 0
+     - 3,451
+     - 32,610
+     - final of t20-e2c with the bench of 46adf5e, after so9; ``signoff run
+       signoff/poe_top.toml -j 12 --record`` on the same clone, 20 minutes.
+       SIGNOFF PASS, 28 checks (lock as in so9). Figures as so-t7; mutants
+       27 of 30 and 19 of 20: 27 and 109 are now caught, 8, 11, 17 and 94
+       survive (``runs/mutant_survivors.rst``)

@@ -12,24 +12,25 @@ a spine of top logic (`poe_top`).
 
 ## Status
 
-Both levels pass sign-off on their final databases: the slice (SIGNOFF
-PASS, run so8) and the top built against it (SIGNOFF PASS, run so-t7). The
-flat run of the two final databases meets budget version 2 on every slice
-port path of the four instances in both modes, with no register of either
-level missing setup or hold (run flat-t21). The design is not yet signed
+Both levels pass sign-off on their final databases with the current
+testbench: the slice (SIGNOFF PASS, run so9) and the top built against it
+(SIGNOFF PASS, run so-t8). The flat run of the two final databases meets
+budget version 2 on every slice port path of the four instances in both
+modes, with no register of either level missing setup or hold (run
+flat-t21). The design is not yet signed
 off as a whole, and release 1.0 waits, because these databases were built
 stage by stage over several runs and `make signoff` has not yet been run
 once from a clean checkout.
 
-- Slice (so8, final of run r6-e2c, commit 853d144): SIGNOFF PASS, 28
-  checks. Setup +20.4 ps at SS, hold +5.7 ps at FF, shift setup +6.47 ns,
-  clock slew 25.9 ps at TT, static drop 0.86% VDD and 0.84% VSS, DRC and
-  LVS clean, utilization 57.1%.
-- Top (so-t7, final of run t20-e2c, commit eca64d6): SIGNOFF PASS, 28
+- Slice (so9, final of run r6-e2c, commit 853d144): SIGNOFF PASS, 27
+  checks and lock in a run of its own. Setup +20.4 ps at SS, hold +5.7 ps
+  at FF, shift setup +6.47 ns, clock slew 25.9 ps at TT, static drop 0.86%
+  VDD and 0.84% VSS, DRC and LVS clean, utilization 57.1%.
+- Top (so-t8, final of run t20-e2c, commit eca64d6): SIGNOFF PASS, 28
   checks. Setup +4.9 ps at SS, hold +1.1 ps at FF, shift setup +7.43 ns,
   clock slew 21.5 ps at TT, static drop 1.58% VDD and 1.56% VSS on the
   assumed bump map (limit 2%), DRC and LVS clean, levels passed on the
-  slice of so8.
+  slice of so9.
 - Flat (`runs/flat/`, run flat-t21): no slice port path over budget
   version 2 in any mode or corner; setup WNS +4.9 ps at SS (the top path
   `lane_select[93]` into `u_epoch_tracker.holds[220]`), hold WNS +1.7 ps at
@@ -55,19 +56,19 @@ setup at SS / hold at FF:
 | descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | sign-off bench, run so2 |
 | releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | sign-off bench, run so2 |
 | durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, run so2 |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so8 and so-t7 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | top 26 of 30 and 18 of 20 (commit 52ff5e9); slice 29 of 30 and 19 of 20 | sign-off `mutants` |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so9 and so-t8 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 (survivors in `runs/mutant_survivors.rst`) | sign-off `mutants`, runs so9 and so-t8 |
 | slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 49,386 routed | runs so8, r6-e2c |
 | top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 32,610 routed | runs so-t7, t20-e2c |
-| slice setup slack at SS | 0 | +20.4 ps (func), +6.47 ns (shift) | sign-off so8 |
-| slice hold slack at FF | 0 | +5.7 ps (func and shift) | sign-off so8 |
-| slice DRC and LVS | no violation | 0 and 0 | sign-off so8 |
-| slice clock slew at TT | at most 60 ps | 25.9 ps | sign-off so8 |
-| slice static drop | at most 1% | 0.86% VDD, 0.84% VSS | sign-off so8 |
-| top setup and hold slack | 0 | +4.9 ps setup at SS, +1.1 ps hold at FF | sign-off so-t7 |
-| top clock slew at TT | at most 60 ps | 21.5 ps | sign-off so-t7 |
-| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t7 |
-| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t7 |
+| slice setup slack at SS | 0 | +20.4 ps (func), +6.47 ns (shift) | sign-off so9 |
+| slice hold slack at FF | 0 | +5.7 ps (func and shift) | sign-off so9 |
+| slice DRC and LVS | no violation | 0 and 0 | sign-off so9 |
+| slice clock slew at TT | at most 60 ps | 25.9 ps | sign-off so9 |
+| slice static drop | at most 1% | 0.86% VDD, 0.84% VSS | sign-off so9 |
+| top setup and hold slack | 0 | +4.9 ps setup at SS, +1.1 ps hold at FF | sign-off so-t8 |
+| top clock slew at TT | at most 60 ps | 21.5 ps | sign-off so-t8 |
+| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t8 |
+| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t8 |
 | flat timing, slice ports | budget version 2 | none over in func and shift; setup WNS +4.9 ps at SS (a top path), hold WNS +1.7 ps at FF | `runs/flat/`, run flat-t21 |
 | slice utilization | 56% after routing | 57.1% | final of r6-e2c, `scripts/check_layout.tcl` |
 | outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | final of t20-e2c, `scripts/check_layout.tcl` |
