@@ -403,7 +403,9 @@ port path. One item is left before the design counts as signed off:
 ``make signoff`` has not been run from a clean checkout. The final
 databases were built stage by stage over several runs, and the slice's two
 ECO rounds and the top's first were kept as built when the ECO script last
-changed, since its change leaves their commands as they were.
+changed, since its change leaves their commands as they were. Each of
+those three rounds, run again under the changed script, gave the same
+database byte for byte (run t20-e2c in the run table).
 
 Every figure that rests on the register files' typical-only views is an
 estimate, as said above.

@@ -1259,9 +1259,10 @@ macros, taps and port buffers included.
        ``u_epoch_tracker.holds[220]``), hold +25.9 ps at SS and +3.4 ps at
        FF. The slice's ECO rounds and the top's first round were not run
        again: the change leaves their commands as they were, and their
-       stamps were recomputed. The top's first round, run again under the
-       new script in a scratch folder (12 threads), gave a byte-identical
-       database and SPEF but for the SPEF's date line
+       stamps were recomputed. Run again under the new script in a scratch
+       folder, the top's first round (12 threads) and the slice's first and
+       second rounds (5 threads) gave byte-identical databases and SPEF but
+       for the SPEF's date line, and the same metrics
    * - so-t7
      - poe_top
      - sign-off
@@ -1332,3 +1333,18 @@ macros, taps and port buffers included.
        SIGNOFF PASS, 28 checks (lock as in so9). Figures as so-t7; mutants
        27 of 30 and 19 of 20: 27 and 109 are now caught, 8, 11, 17 and 94
        survive (``runs/mutant_survivors.rst``)
+   * - handoff-t21
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make handoff HANDOFF_RUN="so9 (slice) and t20-e2c (top)"`` on a
+       clean clone of 568a5e6, 3 threads, about 6 minutes: 22 files in
+       ``build/handoff``; the four hand-off checks in fresh sta sessions
+       passed; manifest names that commit. Not a release: ``make signoff``
+       has not yet been run from a clean checkout
