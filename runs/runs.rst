@@ -1348,3 +1348,21 @@ macros, taps and port buffers included.
        ``build/handoff``; the four hand-off checks in fresh sta sessions
        passed; manifest names that commit. Not a release: ``make signoff``
        has not yet been run from a clean checkout
+   * - clean-1
+     - poe_slice
+     - ECO round 2, stopped
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--release`` on a clean clone
+       of dc79e77 with an empty build folder, to time the clean build; stopped
+       in the slice's second ECO round at the end of the session. Synthesis
+       21:27 to 21:29, floorplan, placement, clock tree and route by 22:17,
+       first ECO round 22:17 to 22:39. The synthesized netlist and the
+       floorplan, placement, clock tree, route and first ECO databases are
+       byte-identical to those that so9 signed off. From these times the
+       whole run takes 4.5 to 5 hours
