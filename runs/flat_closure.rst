@@ -175,8 +175,8 @@ straight after the swap, the path read::
     after   33.4   68.1   40.2  630.1 v place2931/Y (BUFx5_ASAP7_75t_L)
              3.7   27.8   47.4  677.5 v _22235_/Y (AO22x2_ASAP7_75t_L)
 
-The extracted network still names the old pin, so the timer lost the 70 ps
-of wire to the moved input. Once routed, the swapped gate took 133.5 ps and
+The extracted network still names the old pin, so the timer lost the
+67.8 ps of wire to the moved input. Once routed, the swapped gate took 133.5 ps and
 the path ended at -1.2 ps. Sizing keeps every pin name, and a probe that
 upsized the same path and then read the same wires in again gave the same
 figure as the repair's own estimate (+7.3 ps on ``holds[220]``). The top's

@@ -17,10 +17,9 @@ testbench: the slice (SIGNOFF PASS, run so9) and the top built against it
 (SIGNOFF PASS, run so-t8). The flat run of the two final databases meets
 budget version 2 on every slice port path of the four instances in both
 modes, with no register of either level missing setup or hold (run
-flat-t21). The design is not yet signed
-off as a whole, and release 1.0 waits, because these databases were built
-stage by stage over several runs and `make signoff` has not yet been run
-once from a clean checkout.
+flat-t21). The design is not yet signed off as a whole, and release 1.0
+waits, because these databases were built stage by stage over several runs
+and `make signoff` has not yet been run once from a clean checkout.
 
 - Slice (so9, final of run r6-e2c, commit 853d144): SIGNOFF PASS, 27
   checks and lock in a run of its own. Setup +20.4 ps at SS, hold +5.7 ps
