@@ -397,15 +397,22 @@ four instances.
 Open items
 ----------
 
-Both levels pass sign-off on their final databases (runs so9 and so-t8),
-and flat timing of the two (run flat-t21) meets version 2 on every slice
-port path. One item is left before the design counts as signed off:
-``make signoff`` has not been run from a clean checkout. The final
-databases were built stage by stage over several runs, and the slice's two
-ECO rounds and the top's first were kept as built when the ECO script last
-changed, since its change leaves their commands as they were. Each of
-those three rounds, run again under the changed script, gave the same
-database byte for byte (run t20-e2c in the run table).
+Release 1.0 is signed off. One ``make signoff`` from a clean checkout
+(run release-1) rebuilt both levels and gave SIGNOFF PASS on each with the
+release bars, and the flat timing in the same run meets version 2 on every
+slice port path of the four instances. Its databases are byte-identical to
+those of runs so9, so-t8 and flat-t21, whose figures this document quotes.
+The hand-off views in ``build/handoff`` come from that run (run handoff-r1),
+and the manifest names the commit.
+
+Nothing fails, but a few points are worth knowing. The ECO rounds of the
+slice and the top's first round may swap the inputs of a gate. Until the
+next extraction the timer then reads the wire of the old pin, so a round's
+own estimate can be off by a wire. The sign-off extraction is made from the
+routed layout and is not affected. Four top mutants and two slice mutants
+survive the testbench (``runs/mutant_survivors.rst``). Three of them
+change no port in any cycle, and three change a port only where the
+interface specification leaves the outcome free.
 
 Every figure that rests on the register files' typical-only views is an
 estimate, as said above.

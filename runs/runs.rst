@@ -1366,3 +1366,36 @@ macros, taps and port buffers included.
        floorplan, placement, clock tree, route and first ECO databases are
        byte-identical to those that so9 signed off. From these times the
        whole run takes 4.5 to 5 hours
+   * - release-1
+     - both
+     - sign-off, release
+     - +4.9
+     - 0
+     - +1.1
+     - 0
+     - 0
+     -
+     -
+     - ``make signoff NUM_CORES=12 SIGNOFF_ARGS=--release`` on a clean clone
+       of 89f6016 with an empty build folder and no HOME, 3 h 48 min (see
+       ``release.rst``). SIGNOFF PASS at both levels with the release bars:
+       poe_slice 28 checks, poe_top 29 checks (lock run apart from the
+       working tree, passed). Own checks passed: layout targets, clock
+       reports, scan shift, four-state, flat timing with 0 slice port paths
+       over version 2. Every stage database of both levels byte-identical to
+       those of so9 and so-t8, so all figures equal theirs. WNS and hold are
+       the top's; the slice has +20.4 and +5.7
+   * - handoff-r1
+     - both
+     - hand-off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``make handoff HANDOFF_RUN=release-1`` in the same clone after
+       release-1, 4 threads, 5 minutes: 22 files in ``build/handoff``, the
+       four hand-off checks in fresh sta sessions passed, manifest names
+       commit 89f6016

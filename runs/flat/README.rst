@@ -15,6 +15,11 @@ group and instance) and ``port_groups.txt`` (worst outside and inside delay
 by port bus) are written from the five summaries by
 ``scripts/flat_budget.py``.
 
+The release run release-1 (``make signoff`` from a clean checkout of
+89f6016) timed the same databases again. Its five path reports are
+byte-identical to flat-t21's, and its summaries differ only in the path of
+the SDC that they print, so these files stand for the release too.
+
 .. list-table:: Flat figures (ps)
    :header-rows: 1
 

@@ -12,26 +12,36 @@ a spine of top logic (`poe_top`).
 
 ## Status
 
-Both levels pass sign-off on their final databases with the current
-testbench: the slice (SIGNOFF PASS, run so9) and the top built against it
-(SIGNOFF PASS, run so-t8). The flat run of the two final databases meets
-budget version 2 on every slice port path of the four instances in both
-modes, with no register of either level missing setup or hold (run
-flat-t21). The design is not yet signed off as a whole, and release 1.0
-waits, because these databases were built stage by stage over several runs
-and `make signoff` has not yet been run once from a clean checkout.
+Release 1.0 is the design at commit 89f6016. One `make signoff` from a
+clean checkout of that commit (run release-1, 3 h 48 min, `runs/release.rst`)
+rebuilt both levels to GDS and gave SIGNOFF PASS on the slice and on the top
+with the release bars, and the project's own checks passed, flat timing
+against budget version 2 among them. Nothing is pending. Every database of
+that run is byte-identical to the one that runs so9 and so-t8 signed off, so
+the figures below, which name those runs, are the release's. The hand-off
+views of release 1.0 were built from it by `make handoff` (run handoff-r1).
 
-- Slice (so9, final of run r6-e2c, commit 853d144): SIGNOFF PASS, 27
-  checks and lock in a run of its own. Setup +20.4 ps at SS, hold +5.7 ps
-  at FF, shift setup +6.47 ns, clock slew 25.9 ps at TT, static drop 0.86%
-  VDD and 0.84% VSS, DRC and LVS clean, utilization 57.1%.
-- Top (so-t8, final of run t20-e2c, commit eca64d6): SIGNOFF PASS, 28
-  checks. Setup +4.9 ps at SS, hold +1.1 ps at FF, shift setup +7.43 ns,
+Some things stay open outside sign-off. Every figure on a path through a
+register file is an estimate, because the register files have typical-only
+timing and power views (`doc/integration.rst`, Figures on typical-only
+models). Four top mutants and two slice mutants survive the testbench, for
+the reasons in `runs/mutant_survivors.rst`. The ECO rounds of the slice and
+the top's first round may still swap pins, which leaves the timer reading
+the old pin's wire until the next extraction (`runs/flat_closure.rst`); the
+top's second round does not.
+
+- Slice (release-1; so9, final of run r6-e2c): SIGNOFF PASS, 28 checks in
+  release-1, lock in a run of its own. Setup +20.4 ps at SS, hold +5.7 ps at
+  FF, shift setup +6.47 ns, clock slew 25.9 ps at TT, static drop 0.86% VDD
+  and 0.84% VSS, DRC and LVS clean, utilization 57.1%.
+- Top (release-1; so-t8, final of run t20-e2c): SIGNOFF PASS, 29 checks in
+  release-1. Setup +4.9 ps at SS, hold +1.1 ps at FF, shift setup +7.43 ns,
   clock slew 21.5 ps at TT, static drop 1.58% VDD and 1.56% VSS on the
   assumed bump map (limit 2%), DRC and LVS clean, levels passed on the
-  slice of so9.
-- Flat (`runs/flat/`, run flat-t21): no slice port path over budget
-  version 2 in any mode or corner; setup WNS +4.9 ps at SS (the top path
+  slice of the same run.
+- Flat (`runs/flat/`, run flat-t21, repeated in release-1 with the same
+  path reports): no slice port path over budget version 2 in any mode or
+  corner; setup WNS +4.9 ps at SS (the top path
   `lane_select[93]` into `u_epoch_tracker.holds[220]`), hold WNS +1.7 ps at
   FF, `scan_en` 838.3 ps or more inside its shift budget.
 
@@ -52,31 +62,31 @@ setup at SS / hold at FF:
 
 | item | target | measured | run |
 |---|---|---|---|
-| descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | sign-off bench, run so2 |
-| releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | sign-off bench, run so2 |
-| durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, run so2 |
-| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so9 and so-t8 |
-| mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 (survivors in `runs/mutant_survivors.rst`) | sign-off `mutants`, runs so9 and so-t8 |
+| descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | sign-off bench, runs so2 and release-1 |
+| releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | sign-off bench, runs so2 and release-1 |
+| durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, runs so2 and release-1 |
+| coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so9, so-t8 and release-1 |
+| mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 (survivors in `runs/mutant_survivors.rst`) | sign-off `mutants`, runs so9, so-t8 and release-1 |
 | slice cells | 48,000 at most (72,000 synthesized) | 44,165 synthesized, 49,386 routed | runs so8, r6-e2c |
 | top cells (own logic) | 30,000 at most (45,000 synthesized) | 23,408 synthesized, 32,610 routed | runs so-t7, t20-e2c |
-| slice setup slack at SS | 0 | +20.4 ps (func), +6.47 ns (shift) | sign-off so9 |
-| slice hold slack at FF | 0 | +5.7 ps (func and shift) | sign-off so9 |
-| slice DRC and LVS | no violation | 0 and 0 | sign-off so9 |
-| slice clock slew at TT | at most 60 ps | 25.9 ps | sign-off so9 |
-| slice static drop | at most 1% | 0.86% VDD, 0.84% VSS | sign-off so9 |
-| top setup and hold slack | 0 | +4.9 ps setup at SS, +1.1 ps hold at FF | sign-off so-t8 |
-| top clock slew at TT | at most 60 ps | 21.5 ps | sign-off so-t8 |
-| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t8 |
-| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t8 |
-| flat timing, slice ports | budget version 2 | none over in func and shift; setup WNS +4.9 ps at SS (a top path), hold WNS +1.7 ps at FF | `runs/flat/`, run flat-t21 |
-| slice utilization | 56% after routing | 57.1% | final of r6-e2c, `scripts/check_layout.tcl` |
-| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | final of t20-e2c, `scripts/check_layout.tcl` |
+| slice setup slack at SS | 0 | +20.4 ps (func), +6.47 ns (shift) | sign-off so9 and release-1 |
+| slice hold slack at FF | 0 | +5.7 ps (func and shift) | sign-off so9 and release-1 |
+| slice DRC and LVS | no violation | 0 and 0 | sign-off so9 and release-1 |
+| slice clock slew at TT | at most 60 ps | 25.9 ps | sign-off so9 and release-1 |
+| slice static drop | at most 1% | 0.86% VDD, 0.84% VSS | sign-off so9 and release-1 |
+| top setup and hold slack | 0 | +4.9 ps setup at SS, +1.1 ps hold at FF | sign-off so-t8 and release-1 |
+| top clock slew at TT | at most 60 ps | 21.5 ps | sign-off so-t8 and release-1 |
+| top DRC and LVS | no violation | 0 router violations, LVS clean, DRC nothing beyond the stock classes (134 of 667 windows) | sign-off so-t8 and release-1 |
+| top static drop | at most 2% | 1.58% VDD, 1.56% VSS (35 bumps per rail, 570 feed points) | sign-off so-t8 and release-1 |
+| flat timing, slice ports | budget version 2 | none over in func and shift; setup WNS +4.9 ps at SS (a top path), hold WNS +1.7 ps at FF | `runs/flat/`, runs flat-t21 and release-1 |
+| slice utilization | 56% after routing | 57.1% | final of r6-e2c, `scripts/check_layout.tcl`, also in release-1 |
+| outline | 5:4 | 281.772 x 225.400 um (1.2501), column channels 3.53 um | final of t20-e2c, `scripts/check_layout.tcl`, also in release-1 |
 | media port cells in the edge strips | all | 332 of 332 | runs t9 to t13, `scripts/check_floorplan.tcl` |
-| slice clock tree at SS | no bound in the plan | insertion 248.9 ps, skew 51.4 ps | run r6-e2c, `scripts/clock_report.tcl` |
-| top clock tree at SS | no bound in the plan | insertion 442.5 ps, spread 41.6 ps (the top's flops; its slice pins at 205.0 ps) | final of t20-e2c, `scripts/clock_report.tcl` |
-| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, final netlists of r6-e2c and t20-e2c |
-| control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh` |
-| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, finals of r6-e2c and t20-e2c |
+| slice clock tree at SS | no bound in the plan | insertion 248.9 ps, skew 51.4 ps | run r6-e2c, `scripts/clock_report.tcl`, also in release-1 |
+| top clock tree at SS | no bound in the plan | insertion 442.5 ps, spread 41.6 ps (the top's flops; its slice pins at 205.0 ps) | final of t20-e2c, `scripts/clock_report.tcl`, also in release-1 |
+| scan shift through every chain | every chain its stitched length | slice 8 chains (826 flops at most), top 36 chains (943) | `scripts/scan_shift.sh`, final netlists of r6-e2c and t20-e2c, also in release-1 |
+| control outputs after reset (four-state) | never unknown | none unknown over 124 cycles | `scripts/four_state.sh`, release-1 |
+| SLVT share | at most 32% | 0% (LVT only) at both levels | `scripts/check_layout.tcl`, finals of r6-e2c and t20-e2c, also in release-1 |
 
 Figures from the flow are the flow's own timing, with the register files'
 typical-only views; sign-off extracts and times every level afresh.
@@ -91,6 +101,7 @@ typical-only views; sign-off extracts and times every level afresh.
 | `doc/integration.rst` | for chip integration: outline, pins, clock, power, reset, scan, budgets, hand-off views |
 | `model/README.rst` | the Murphi models of the protocol and pipelines |
 | `runs/runs.rst` | every decisive run with its figures |
+| `runs/release.rst` | the release run of 1.0: verdicts, own checks, stage times |
 
 ## Layout of the repository
 
