@@ -41,9 +41,9 @@ top's second round does not.
   slice of the same run.
 - Flat (`runs/flat/`, run flat-t21, repeated in release-1 with the same
   path reports): no slice port path over budget version 2 in any mode or
-  corner; setup WNS +4.9 ps at SS (the top path
-  `lane_select[93]` into `u_epoch_tracker.holds[220]`), hold WNS +1.7 ps at
-  FF, `scan_en` 838.3 ps or more inside its shift budget.
+  corner; setup WNS +4.9 ps at SS (the top path `lane_select[93]` into
+  `u_epoch_tracker.holds[220]`), hold WNS +1.7 ps at FF, `scan_en` 838.3 ps
+  or more inside its shift budget.
 
 Worst margin of each slice port group against budget version 2 in the flat
 run of the final databases (`runs/flat/`, run flat-t21), in ps, func mode,
