@@ -269,3 +269,14 @@ check-layout: $(OUT)/final/6_final.odb
 clock-report: $(OUT)/final/6_final.spef
 	LAYOUT_DB=$(OUT)/final/6_final.odb LAYOUT_LEVEL=$(LEVEL) SPEF=$< openroad -exit -no_init -no_splash \
 		-threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(OUT)/final/clock_report.txt
+
+# Synthesis with the hierarchy kept, for the area table by unit and kind
+# (outside the flow: no stage reads it)
+area: $(OUT)/area/area.txt
+
+$(OUT)/area/inputs.hash: $(RTL_FILES) $(RTL_LIST) flow/common/area.tcl scripts/area_kinds.py FORCE
+	$(call stamp,area,$(filter-out FORCE,$^) $(ABC_SCRIPT),$(SYNTH_SETTINGS))
+
+$(OUT)/area/area.txt: $(OUT)/area/inputs.hash
+	STAGE_DIR=$(@D) yosys -q -l $(@D)/area.log -c flow/common/area.tcl > /dev/null
+	python3 scripts/area_kinds.py $(LEVEL) $(@D)/area.json $(@D)/area_stat.txt > $@.new && mv $@.new $@
