@@ -39,6 +39,9 @@ module poe_slice #(
     $error("poe_slice: ENTRIES must be a multiple of 4 from 192 to 256");
   end
 
+  // width of a count of writes, up to ENTRIES
+  localparam int COUNT_BITS = $clog2(ENTRIES + 1);
+
   // reset input register
   logic reset_n;
 
@@ -87,7 +90,7 @@ module poe_slice #(
   logic [7:0]              taken_entry;
   logic                    load_valid;
   logic [5:0]              load_initiator;
-  logic [8:0]              load_count;
+  logic [COUNT_BITS-1:0]   load_count;
 
   // completion
   logic                    free_valid;
@@ -115,7 +118,8 @@ module poe_slice #(
   );
 
   entry_state #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES    (ENTRIES),
+    .COUNT_BITS (COUNT_BITS)
   ) u_entry_state (
     .clk               (clk),
     .rst_n             (reset_n),
@@ -170,7 +174,8 @@ module poe_slice #(
   );
 
   release_picker #(
-    .ENTRIES (ENTRIES)
+    .ENTRIES    (ENTRIES),
+    .COUNT_BITS (COUNT_BITS)
   ) u_release_picker (
     .clk                   (clk),
     .rst_n                 (reset_n),

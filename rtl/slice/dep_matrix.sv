@@ -43,21 +43,17 @@ module dep_matrix #(
   end
 
   // bit masks
-  logic [2:0][63:0] bit_select;
-
-  for (genvar k = 0; k < 3; k++) begin : g_bit
-    logic [5:0] position;
-    logic [7:0] high;
-    logic [7:0] low;
-
-    assign position = (k == 2) ? clear_entry[7:2] : set_entry[k][7:2];
-    assign high     = 8'd1 << position[5:3];
-    assign low      = 8'd1 << position[2:0];
-
-    for (genvar b = 0; b < 64; b++) begin : g_position
-      assign bit_select[k][b] = high[b / 8] & low[b % 8] & ROW_USED[b];
+  function automatic logic [63:0] position_select(logic [5:0] position);
+    logic [7:0]  high;
+    logic [7:0]  low;
+    logic [63:0] onehot;
+    high = 8'd1 << position[5:3];
+    low  = 8'd1 << position[2:0];
+    for (int b = 0; b < 64; b++) begin
+      onehot[b] = high[b / 8] & low[b % 8] & ROW_USED[b];
     end
-  end
+    return onehot;
+  endfunction
 
   // write port of each macro
   logic [3:0]       write_enable;
@@ -75,12 +71,16 @@ module dep_matrix #(
     assign set1  = set_valid[1] && set_entry[1][1:0] == 2'(m);
     assign clear = clear_valid && clear_entry[1:0] == 2'(m);
 
-    // The four sources never meet in one macro (see below), so the port is
-    // an AND-OR of them, which keeps the late admission signals shallow.
+    // The four sources never meet in one macro (see below). The address is
+    // an AND-OR of them, which keeps the late admission signals shallow; the
+    // mask decodes the one source's bit position, a decoder a macro in place
+    // of one a source ANDed into every macro.
+    logic [5:0] position;
+    assign position = set0 ? set_entry[0][7:2] : set1 ? set_entry[1][7:2] : clear_entry[7:2];
+
     assign write_enable[m]  = sweep_busy | set0 | set1 | clear;
     assign write_data[m]    = {64{set0 | set1}};
-    assign write_mask[m]    = ({64{sweep_busy}} & ROW_USED) | ({64{clear}} & bit_select[2])
-                              | ({64{set0}} & bit_select[0]) | ({64{set1}} & bit_select[1]);
+    assign write_mask[m]    = ({64{sweep_busy}} & ROW_USED) | ({64{set0 | set1 | clear}} & position_select(position));
     assign write_address[m] = ({6{sweep_busy}} & sweep_row) | ({6{clear}} & clear_initiator)
                               | ({6{set0}} & set_initiator[0]) | ({6{set1}} & set_initiator[1]);
 

@@ -8,7 +8,9 @@
 // and land in the count register a cycle later. The count of the current
 // cycle is the register plus the registered events.
 module entry_state #(
-  parameter int ENTRIES = 192
+  parameter int ENTRIES    = 192,
+  // width of a count of writes, up to ENTRIES
+  parameter int COUNT_BITS = $clog2(ENTRIES + 1)
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -33,7 +35,7 @@ module entry_state #(
   input  logic [7:0]              taken_entry,
   input  logic                    load_valid,
   input  logic [5:0]              load_initiator,
-  input  logic [8:0]              load_count,
+  input  logic [COUNT_BITS-1:0]   load_count,
 
   input  logic                    free_valid,
   input  logic [7:0]              free_entry,
@@ -75,8 +77,7 @@ module entry_state #(
     return onehot;
   endfunction
 
-  logic [ENTRIES-1:0] allocate0_select;
-  logic [ENTRIES-1:0] allocate1_select;
+  logic [ENTRIES-1:0] allocate_select;
   logic [ENTRIES-1:0] pick_select;
   logic [ENTRIES-1:0] taken_select;
   logic [ENTRIES-1:0] free_select;
@@ -86,8 +87,6 @@ module entry_state #(
   logic [63:0]  completion_select;
   logic [63:0]  load_select;
 
-  assign allocate0_select  = ENTRIES'(decode_entry(lane_write[0], lane_entry[0]));
-  assign allocate1_select  = ENTRIES'(decode_entry(lane_write[1], lane_entry[1]));
   assign pick_select       = ENTRIES'(decode_entry(pick_valid, pick_entry));
   assign taken_select      = ENTRIES'(decode_entry(taken_valid, taken_entry));
   assign free_select       = ENTRIES'(decode_entry(free_valid, free_entry));
@@ -111,19 +110,17 @@ module entry_state #(
   // per initiator, with the open epoch kept as its distance from the granted one
   logic [63:0][3:0] granted;
   logic [63:0][4:0] distance;
-  logic [63:0][8:0] count;
+  logic [63:0][COUNT_BITS-1:0] count;
   logic [63:0]      held;
   logic [63:0]      increment0;
   logic [63:0]      increment1;
-  logic [63:0]      open_granted;
-  logic [63:0]      next_granted;
   logic [63:0]      last_ready;
   logic [63:0]      last_write;
   logic [63:0][1:0] added;
   logic [63:0]      removed;
-  logic [63:0][8:0] count_now;
+  logic [63:0][COUNT_BITS-1:0] count_now;
 
-  logic [8:0] load_base;
+  logic [COUNT_BITS-1:0] load_base;
 
   // count events of the last cycle
   logic [1:0]      added_valid;
@@ -167,13 +164,9 @@ module entry_state #(
     assign lane0_hit    = lane0_select[i];
     assign lane1_hit    = lane1_select[i];
 
-    // A write joins the granted epoch's count if its epoch is granted by now,
-    // counting a grant of this cycle. The epoch of lane 1 is one past the
-    // open epoch when lane 0 closed it.
-    assign open_granted[i] = grant_hit ? distance[i] == 5'd1 : distance[i] == 5'd0;
-    assign next_granted[i] = grant_hit ? distance[i] == 5'd0 : distance[i] == 5'd31;
-    assign increment0[i]   = lane0_hit && lane_write[0] && open_granted[i];
-    assign increment1[i]   = lane1_hit && lane_write[1] && (same_initiator ? next_granted[i] : open_granted[i]);
+    // a write of the granted epoch admitted to this initiator
+    assign increment0[i]   = lane0_hit && lane_releasable[0];
+    assign increment1[i]   = lane1_hit && lane_releasable[1];
 
     assign closes   = 2'(lane0_hit && lane_close[0]) + 2'(lane1_hit && lane_close[1]);
     assign closed   = distance[i] != 5'd0 && distance[i] <= 5'd16;
@@ -184,10 +177,10 @@ module entry_state #(
     assign added[i]     = 2'(added_select[0][i]) + 2'(added_select[1][i]);
     assign removed[i]   = removed_select[i];
     assign step         = 3'(added[i]) - 3'(removed[i]);
-    assign count_now[i] = count[i] + 9'(signed'(step));
+    assign count_now[i] = count[i] + COUNT_BITS'(signed'(step));
 
-    assign report_now[i]    = held[i] && closed && count_now[i] == 9'd0;
-    assign last_ready[i]    = held[i] && closed && count_now[i] == 9'd1;
+    assign report_now[i]    = held[i] && closed && count_now[i] == '0;
+    assign last_ready[i]    = held[i] && closed && count_now[i] == COUNT_BITS'(1);
     assign last_write[i]    = last_ready[i] && !increment0[i] && !increment1[i] && !load_hit;
     assign granted_epoch[i] = granted[i];
 
@@ -205,7 +198,7 @@ module entry_state #(
           held[i] <= increment0[i] | increment1[i];
         end else begin
           held[i] <= (held[i] && !report_now[i] && !(completion_hit && last_write[i]))
-                     || increment0[i] || increment1[i] || (load_hit && load_count != 9'd0);
+                     || increment0[i] || increment1[i] || (load_hit && load_count != '0);
         end
       end
     end
@@ -216,8 +209,13 @@ module entry_state #(
       if (rst_n && grant_hit) begin
         assert (granted_tag == granted[i] + 4'd1)
           else $error("entry_state: grant of tag %0d out of order for initiator %0d", granted_tag, i);
-        assert (count_now[i] == 9'd0)
+        assert (count_now[i] == '0)
           else $error("entry_state: grant for initiator %0d with %0d writes outstanding", i, count_now[i]);
+      end
+      // the count register holds COUNT_BITS bits, enough for every entry
+      if (rst_n) begin
+        assert (count_now[i] <= COUNT_BITS'(ENTRIES))
+          else $error("entry_state: initiator %0d counts %0d writes, more than the entries", i, count_now[i]);
       end
     end
 `else
@@ -230,8 +228,13 @@ module entry_state #(
       if (rst_n && reset_seen && grant_hit) begin
         assert (granted_tag == granted[i] + 4'd1)
           else $error("entry_state: grant of tag %0d out of order for initiator %0d", granted_tag, i);
-        assert (count_now[i] == 9'd0)
+        assert (count_now[i] == '0)
           else $error("entry_state: grant for initiator %0d with %0d writes outstanding", i, count_now[i]);
+      end
+      // the count register holds COUNT_BITS bits, enough for every entry
+      if (rst_n && reset_seen) begin
+        assert (count_now[i] <= COUNT_BITS'(ENTRIES))
+          else $error("entry_state: initiator %0d counts %0d writes, more than the entries", i, count_now[i]);
       end
     end
 `endif
@@ -240,7 +243,7 @@ module entry_state #(
   // The grant count arrives for one initiator at a time, so one adder
   // serves all of them. None of that epoch's writes is released yet, so no
   // completion can meet it.
-  assign load_base = load_count + count[load_initiator] + 9'(added[load_initiator]) - 9'(removed[load_initiator]);
+  assign load_base = load_count + count[load_initiator] + COUNT_BITS'(added[load_initiator]) - COUNT_BITS'(removed[load_initiator]);
 
 `ifdef SYNTHESIS
   always @(posedge clk) begin
@@ -263,9 +266,24 @@ module entry_state #(
   end
 `endif
 
-  // equal to |increment0 and |increment1, taken from the lane's own initiator to keep the path short
-  assign lane_releasable[0] = lane_write[0] && open_granted[lane_initiator[0]];
-  assign lane_releasable[1] = lane_write[1] && (same_initiator ? next_granted[lane_initiator[1]] : open_granted[lane_initiator[1]]);
+  // A write joins the granted epoch's count if its epoch is granted by now,
+  // counting a grant of this cycle. The epoch of lane 1 is one past the
+  // open epoch when lane 0 closed it. Each lane looks up its initiator's
+  // distance and grant once, in place of a compare at every initiator.
+  logic [1:0][4:0] lane_distance;
+  logic [1:0]      lane_granted;
+  logic [1:0]      lane_open_granted;
+  logic            lane1_next_granted;
+
+  for (genvar k = 0; k < 2; k++) begin : g_lane
+    assign lane_distance[k]     = distance[lane_initiator[k]];
+    assign lane_granted[k]      = granted_valid && granted_initiator == lane_initiator[k];
+    assign lane_open_granted[k] = lane_granted[k] ? lane_distance[k] == 5'd1 : lane_distance[k] == 5'd0;
+  end
+
+  assign lane1_next_granted = lane_granted[1] ? lane_distance[1] == 5'd0 : lane_distance[1] == 5'd31;
+  assign lane_releasable[0] = lane_write[0] && lane_open_granted[0];
+  assign lane_releasable[1] = lane_write[1] && (same_initiator ? lane1_next_granted : lane_open_granted[1]);
 
   // A completion that empties its initiator's closed epoch is reported
   // straight away. The lookup settles late, so the admissions of the cycle
@@ -276,26 +294,34 @@ module entry_state #(
                            && !(load_valid && load_initiator == free_initiator);
 
   // epoch of each admitted write
-  logic [63:0][3:0] open_epoch;
-  logic [1:0][3:0]  lane_epoch;
+  logic [1:0][3:0] lane_epoch;
 
-  for (genvar i = 0; i < 64; i++) begin : g_open
-    assign open_epoch[i] = granted[i] + distance[i][3:0];
-  end
-
-  assign lane_epoch[0] = open_epoch[lane_initiator[0]];
-  assign lane_epoch[1] = open_epoch[lane_initiator[1]] + 4'(same_initiator);
+  assign lane_epoch[0] = granted[lane_initiator[0]] + lane_distance[0][3:0];
+  assign lane_epoch[1] = granted[lane_initiator[1]] + lane_distance[1][3:0] + 4'(same_initiator);
 
   // Two writes of one cycle are in different banks, so each entry takes its
-  // initiator and epoch from its bank's lane.
+  // initiator and epoch from its bank's lane, and one decoder a bank selects
+  // the entries allocated.
   logic [1:0][5:0] bank_initiator;
   logic [1:0][3:0] bank_epoch;
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic from_lane0;
+    logic         from_lane0;
+    logic         write;
+    logic [7:0]   entry;
+    // the decoder's other bank and the entries past ENTRIES are left unread
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [255:0] onehot;
+    /* verilator lint_on UNUSEDSIGNAL */
     assign from_lane0        = lane_write[0] && lane_entry[0][0] == 1'(b);
+    assign write             = from_lane0 || (lane_write[1] && lane_entry[1][0] == 1'(b));
+    assign entry             = from_lane0 ? lane_entry[0] : lane_entry[1];
     assign bank_initiator[b] = from_lane0 ? lane_initiator[0] : lane_initiator[1];
     assign bank_epoch[b]     = from_lane0 ? lane_epoch[0] : lane_epoch[1];
+    assign onehot            = decode_entry(write, entry);
+    for (genvar e = b; e < ENTRIES; e += 2) begin : g_select
+      assign allocate_select[e] = onehot[e];
+    end
   end
 
   // per entry
@@ -304,17 +330,15 @@ module entry_state #(
     logic       released;
     logic [5:0] initiator;
     logic [3:0] epoch;
-    logic       allocate0;
-    logic       allocate1;
+    logic       allocate;
 
-    assign allocate0 = allocate0_select[e];
-    assign allocate1 = allocate1_select[e];
+    assign allocate = allocate_select[e];
 
     // {released, waiting}: free 00, blocked 01, picked 11, in flight 10
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         waiting <= 1'b0;
-      end else if (allocate0 || allocate1) begin
+      end else if (allocate) begin
         waiting <= 1'b1;
       end else if (taken_select[e]) begin
         waiting <= 1'b0;
@@ -332,7 +356,7 @@ module entry_state #(
     end
 
     always_ff @(posedge clk) begin
-      if (allocate0 || allocate1) begin
+      if (allocate) begin
         initiator <= bank_initiator[e % 2];
         epoch     <= bank_epoch[e % 2];
       end
@@ -342,7 +366,7 @@ module entry_state #(
 `ifdef SYNTHESIS
     always @(posedge clk) begin
       if (rst_n) begin
-        assert (!((allocate0 || allocate1) && (waiting || released)) && !(pick_select[e] && !(waiting && !released))
+        assert (!(allocate && (waiting || released)) && !(pick_select[e] && !(waiting && !released))
                 && !(taken_select[e] && !(waiting && released)))
           else $error("entry_state: entry %0d allocated, picked or taken from the wrong state", e);
       end
@@ -355,7 +379,7 @@ module entry_state #(
     always @(posedge clk) begin
       if (!rst_n) reset_seen <= 1'b1;
       if (rst_n && reset_seen) begin
-        assert (!((allocate0 || allocate1) && (waiting || released)) && !(pick_select[e] && !(waiting && !released))
+        assert (!(allocate && (waiting || released)) && !(pick_select[e] && !(waiting && !released))
                 && !(taken_select[e] && !(waiting && released)))
           else $error("entry_state: entry %0d allocated, picked or taken from the wrong state", e);
       end

@@ -5,7 +5,9 @@
 // A write admitted to an initiator whose row is held sets the row's requeue
 // flag instead of joining it, so a streaming initiator cannot starve others.
 module release_picker #(
-  parameter int ENTRIES = 192
+  parameter int ENTRIES    = 192,
+  // width of a count of writes, up to ENTRIES
+  parameter int COUNT_BITS = $clog2(ENTRIES + 1)
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -38,7 +40,7 @@ module release_picker #(
   output logic [7:0]              taken_entry,
   output logic                    load_valid,
   output logic [5:0]              load_initiator,
-  output logic [8:0]              load_count,
+  output logic [COUNT_BITS-1:0]   load_count,
 
   output logic                    media_wr_valid,
   output logic [71:0]             media_wr_data,
@@ -171,7 +173,7 @@ module release_picker #(
   logic            count_loaded;
   logic [15:0][4:0] count_part;
   logic            load_loaded;
-  logic [8:0]      load_count_sum;
+  logic [COUNT_BITS-1:0] load_count_sum;
   logic [255:0]    masked_padded;
 
   assign masked_padded = 256'(masked_row);
@@ -197,7 +199,7 @@ module release_picker #(
   always_comb begin
     load_count_sum = '0;
     for (int j = 0; j < 16; j++) begin
-      load_count_sum = load_count_sum + 9'(count_part[j]);
+      load_count_sum = load_count_sum + COUNT_BITS'(count_part[j]);
     end
   end
 
@@ -212,7 +214,7 @@ module release_picker #(
   assign mark_initiator[0] = lane_initiator[0];
   assign mark_valid[1]     = lane_releasable[1];
   assign mark_initiator[1] = lane_initiator[1];
-  assign mark_valid[2]     = load_valid && load_count != 9'd0 && !load_loaded;
+  assign mark_valid[2]     = load_valid && load_count != '0 && !load_loaded;
   assign mark_initiator[2] = load_initiator;
 
   for (genvar x = 0; x < 3; x++) begin : g_mark
@@ -396,12 +398,15 @@ module release_picker #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid && read_load) begin
-      slot_row[read_slot] <= masked_row;
-    end
-    if (pick_valid) begin
-      slot_row[head] <= row & ~pick_onehot;
+  // The head row clears its picked bit from its own register, which holds
+  // the same bits as the head row read above
+  for (genvar s = 0; s < 3; s++) begin : g_row
+    always_ff @(posedge clk) begin
+      if (pick_valid && head == 2'(s)) begin
+        slot_row[s] <= slot_row[s] & ~pick_onehot;
+      end else if (read_valid && read_load && read_slot == 2'(s)) begin
+        slot_row[s] <= masked_row;
+      end
     end
   end
 
