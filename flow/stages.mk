@@ -145,9 +145,7 @@ $(OUT)/route/5_route.spef: $(OUT)/route/5_route.odb
 # ECO_SETUP_MARGIN (ps) is the setup slack that a round's repair aims at, to
 # cover what the reroute of the opened nets then costs
 export ECO_SETUP_MARGIN ?= 0
-# ECO_PIN_SWAP: 1 lets the setup repair swap a gate's inputs, 0 keeps them
-export ECO_PIN_SWAP ?= 1
-ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN ECO_PIN_SWAP
+ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN
 
 eco: $(OUT)/eco/5_eco.odb
 eco2: $(OUT)/eco2/5_eco.odb
@@ -188,10 +186,8 @@ $(eval $(call eco_round,eco2,eco/5_eco))
 # a driver's pin, and stopped (RSZ-0074, run t17-e2a).
 export ECO2_SETUP_MARGIN ?= 0
 export ECO2_HOLD_MARGIN ?= $(HOLD_MARGIN)
-export ECO2_PIN_SWAP ?= $(ECO_PIN_SWAP)
 $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO2_SETUP_MARGIN)
 $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private HOLD_MARGIN := $(ECO2_HOLD_MARGIN)
-$(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private ECO_PIN_SWAP := $(ECO2_PIN_SWAP)
 
 # Fill, final database and the merged GDS. The register files have no layout
 # of their own, so the merge takes their cells empty.

@@ -39,11 +39,11 @@ set before [poe_instance_states]
 # Repair on the extracted wires. New and resized cells move, the rest stay.
 global_route -start_incremental
 repair_design
-set setup_options {}
-if {!$::env(ECO_PIN_SWAP)} {
-    lappend setup_options -skip_pin_swap
-}
-repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) {*}$setup_options
+# No gate's inputs are swapped. A swap leaves the extracted wires naming the
+# old pins, so the round's own timer loses the moved pin's wire (run t20-e2a:
+# one swap read 47.4 ps through its gate, and 133.5 ps once routed). Sizing
+# and buffering keep the pins and read true on the same wires.
+repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
 poe_free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 poe_hold_scan_enable

@@ -68,12 +68,6 @@ export ECO_SETUP_MARGIN := 30
 # address), and flat timing read that path 2.4 ps worse than the top alone, so
 # its hold repair aims 6 ps above zero
 export ECO2_HOLD_MARGIN := 6
-# The second round swaps no gate inputs. A swap leaves the extracted wires
-# naming the old pins, so the timer loses the moved pin's wire. In t20-e2a
-# the one swap (an AO22 on lane_select into the epoch tracker) read 47.4 ps
-# through that gate instead of 133.7 ps, routed it took 133.5 ps, and setup
-# ended at -1.2 ps. Sizing keeps the pins and reads true on the same wires.
-export ECO2_PIN_SWAP := 0
 
 # Final
 # Two ECO rounds: the first one's detailed route moved the worst setup paths'
