@@ -40,6 +40,19 @@ if {$height < $least} {
 # groups of eight rows
 set width [poe_snap $width 1.728]
 set height [expr {ceil($height / 2.16) * 2.16}]
+
+# An outline set by the plan (SLICE_WIDTH and SLICE_HEIGHT in um) stands in for
+# the derived one, on the same grids
+if {$::env(SLICE_WIDTH) ne "" || $::env(SLICE_HEIGHT) ne ""} {
+    set width $::env(SLICE_WIDTH)
+    set height $::env(SLICE_HEIGHT)
+    if {abs($width / 1.728 - round($width / 1.728)) > 1e-6 || abs($height / 2.16 - round($height / 2.16)) > 1e-6} {
+        error "floorplan: slice outline $width x $height um is off the 1.728 um and 2.16 um grids"
+    }
+    if {$height < $least} {
+        error [format "floorplan: slice height %s um is under the store column's %.3f um" $height $least]
+    }
+}
 puts [format "outline: cells %.0f um2, macros %.0f um2, slice %.3f x %.3f um" $cell_area $macro_area $width $height]
 initialize_floorplan -site $::env(SITE) \
     -die_area [list 0 0 $width $height] \
