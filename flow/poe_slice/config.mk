@@ -28,9 +28,10 @@ export SUPPLY_PIN_LAYER := M6
 # both the M4 and the M6 track grids, whose offsets differ
 export PIN_LAYERS := M4
 export MEDIA_PIN_SPAN := 12
-# Outline set by the plan (empty: derived from the cell area as above)
-export SLICE_WIDTH ?=
-export SLICE_HEIGHT ?=
+# Outline from the plan (Revision 1.1, slice area): 50 row groups, and the
+# widest slice that leaves the top a spine of at least 32.4 um in a 5:4 die
+export SLICE_WIDTH ?= 119.232
+export SLICE_HEIGHT ?= 108.0
 LEVEL_FLOORPLAN_SETTINGS := SLICE_WIDTH SLICE_HEIGHT TOP_SPINE_WIDTH TOP_EDGE_STRIP TOP_COLUMN_CHANNEL HOLD_BUFFER_STRIP MATRIX_CHANNEL \
 	SUPPLY_PIN_LAYER PIN_LAYERS MEDIA_PIN_SPAN
 

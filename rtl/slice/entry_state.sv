@@ -114,6 +114,8 @@ module entry_state #(
   logic [63:0]      held;
   logic [63:0]      increment0;
   logic [63:0]      increment1;
+  logic [63:0]      open_granted;
+  logic [63:0]      next_granted;
   logic [63:0]      last_ready;
   logic [63:0]      last_write;
   logic [63:0][1:0] added;
@@ -164,9 +166,13 @@ module entry_state #(
     assign lane0_hit    = lane0_select[i];
     assign lane1_hit    = lane1_select[i];
 
-    // a write of the granted epoch admitted to this initiator
-    assign increment0[i]   = lane0_hit && lane_releasable[0];
-    assign increment1[i]   = lane1_hit && lane_releasable[1];
+    // A write joins the granted epoch's count if its epoch is granted by now,
+    // counting a grant of this cycle. The epoch of lane 1 is one past the
+    // open epoch when lane 0 closed it.
+    assign open_granted[i] = grant_hit ? distance[i] == 5'd1 : distance[i] == 5'd0;
+    assign next_granted[i] = grant_hit ? distance[i] == 5'd0 : distance[i] == 5'd31;
+    assign increment0[i]   = lane0_hit && lane_write[0] && open_granted[i];
+    assign increment1[i]   = lane1_hit && lane_write[1] && (same_initiator ? next_granted[i] : open_granted[i]);
 
     assign closes   = 2'(lane0_hit && lane_close[0]) + 2'(lane1_hit && lane_close[1]);
     assign closed   = distance[i] != 5'd0 && distance[i] <= 5'd16;
@@ -266,24 +272,9 @@ module entry_state #(
   end
 `endif
 
-  // A write joins the granted epoch's count if its epoch is granted by now,
-  // counting a grant of this cycle. The epoch of lane 1 is one past the
-  // open epoch when lane 0 closed it. Each lane looks up its initiator's
-  // distance and grant once, in place of a compare at every initiator.
-  logic [1:0][4:0] lane_distance;
-  logic [1:0]      lane_granted;
-  logic [1:0]      lane_open_granted;
-  logic            lane1_next_granted;
-
-  for (genvar k = 0; k < 2; k++) begin : g_lane
-    assign lane_distance[k]     = distance[lane_initiator[k]];
-    assign lane_granted[k]      = granted_valid && granted_initiator == lane_initiator[k];
-    assign lane_open_granted[k] = lane_granted[k] ? lane_distance[k] == 5'd1 : lane_distance[k] == 5'd0;
-  end
-
-  assign lane1_next_granted = lane_granted[1] ? lane_distance[1] == 5'd0 : lane_distance[1] == 5'd31;
-  assign lane_releasable[0] = lane_write[0] && lane_open_granted[0];
-  assign lane_releasable[1] = lane_write[1] && (same_initiator ? lane1_next_granted : lane_open_granted[1]);
+  // equal to |increment0 and |increment1, taken from the lane's own initiator to keep the path short
+  assign lane_releasable[0] = lane_write[0] && open_granted[lane_initiator[0]];
+  assign lane_releasable[1] = lane_write[1] && (same_initiator ? next_granted[lane_initiator[1]] : open_granted[lane_initiator[1]]);
 
   // A completion that empties its initiator's closed epoch is reported
   // straight away. The lookup settles late, so the admissions of the cycle
@@ -293,11 +284,12 @@ module entry_state #(
                            && !(lane_releasable[1] && lane_initiator[1] == free_initiator)
                            && !(load_valid && load_initiator == free_initiator);
 
-  // epoch of each admitted write
+  // Epoch of each admitted write: the lane looks up its initiator's granted
+  // epoch and distance and adds them, in place of an adder at every initiator
   logic [1:0][3:0] lane_epoch;
 
-  assign lane_epoch[0] = granted[lane_initiator[0]] + lane_distance[0][3:0];
-  assign lane_epoch[1] = granted[lane_initiator[1]] + lane_distance[1][3:0] + 4'(same_initiator);
+  assign lane_epoch[0] = granted[lane_initiator[0]] + distance[lane_initiator[0]][3:0];
+  assign lane_epoch[1] = granted[lane_initiator[1]] + distance[lane_initiator[1]][3:0] + 4'(same_initiator);
 
   // Two writes of one cycle are in different banks, so each entry takes its
   // initiator and epoch from its bank's lane, and one decoder a bank selects
