@@ -507,6 +507,173 @@ Flops, the tree and most logic are LVT. SLVT is used only on critical paths,
 at or below 32% of cells at each level. DFFHQx4 is barred, since it has no
 scan twin.
 
+Revision 1.1, slice area
+------------------------
+
+Die cost sets the expander's margin, so revision 1.1 shrinks the slice and
+the die around it with the same function, ports, register map, ``ENTRIES`` =
+192, register files and port budget version 2. Its own targets are a slice
+outline at least 12% below 1.0's 122.688 x 110.160 um (13,515 um2) and a die
+of at most 56,500 um2, 5:4 as before. Every other target of 1.0 still holds
+at both levels and flat. The area table and the measured savings are in
+``runs/area_recovery.rst``.
+
+Changes
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - saving at synthesis
+     - effect on the pipeline
+   * - counts of writes in ``COUNT_BITS`` = clog2(ENTRIES + 1) bits, 8 at 192
+       entries (9 before); a count never passes ENTRIES, which an assertion
+       checks in simulation
+     - 127 um2, 64 flops
+     - none
+   * - the lane epoch of an admitted write from its initiator's granted epoch
+       and distance, looked up once a lane, in place of an adder at every
+       initiator
+     - 37 um2 with the releasable test, which went back (below)
+     - none
+   * - the head row clears its picked bit from its own register, so the
+       one-cycle loop no longer passes the head row's 3:1 mux on its way back
+     - 148 um2
+     - none, the loop is shorter
+   * - each matrix register file decodes the bit position of its one write,
+       in place of one decoder a source ANDed into every file
+     - 81 um2
+     - none; the address stays an AND-OR of the sources, so the late
+       admission signals stay shallow there
+   * - allocation decodes one entry a store bank, as two writes of one cycle
+       are in different banks
+     - 44 um2
+     - none
+
+The savings are on the synthesis with the hierarchy kept, each on the one
+before. On the flow's flat synthesis the slice goes from 5,567 um2 of
+standard cells (44,165 cells) to 5,278 um2 (41,199 cells), 5.2% less. None of
+the changes moves a register or adds a cycle, so the durable-to-release
+latency stays at 10 cycles, one release per slice a cycle and two admissions
+a cycle stay as they are, and the picker and ledger pipelines of the
+cycle-level model are unchanged.
+
+These were measured and dropped:
+
+* A steer queue of 20 places (threshold 2) saves 109 um2, but the link then
+  stalls behind a held slice before the write that would release it gets
+  through, and the locked bench's ``stale_report`` case waits in vain. At
+  22 places the bench passes with two places to spare, which is too little
+  margin for 55 um2.
+* Two row registers instead of three save about 190 um2 after routing, but a
+  row with one write would then cost a bubble, against one release per slice
+  a cycle.
+* Updating counts and distances through three shared ports a cycle, and
+  popcounts as explicit adder trees, came out larger.
+* The releasable test by lookup (with the lane epoch) put three more gate
+  levels on ``lane_releasable`` into ``last_completion``: -14.4 ps at
+  placement against +1.7 ps for 1.0. It is back on per-initiator compares.
+* ABC's area mappers (``amap``, ``map -a``) give up to 11% less area at
+  synthesis, but placement then missed setup by 246 ps on 2,476 endpoints.
+
+Outline
+~~~~~~~
+
+The slice height is a whole number of row groups (2.16 um) and its width a
+multiple of 1.728 um. The die is two slices and the column channel high,
+``H = 2h + 4 + 1.08`` um with the core margins, and exactly 5:4 wide on the
+site grid. The spine takes the width that the slices and the two 2 um edge
+strips leave, ``W - 4 - 2w``, and must stay at 32.4 um or more, since the
+top's logic failed detailed placement in a 28.4 um spine (run t7) and closed
+in 32.4 um in 1.0. Utilization is standard cells with taps over the core less
+the register files' 1,498 um2, 56% after routing (53 to 59% in the own
+check).
+
+.. list-table::
+   :header-rows: 1
+
+   * - slice (um)
+     - row groups
+     - slice area
+     - die (um)
+     - die area
+     - spine
+     - cells at 56% (um2)
+   * - 122.688 x 110.160 (1.0)
+     - 51
+     - 13,515
+     - 281.772 x 225.400
+     - 63,510
+     - 32.4
+     - 6,589
+   * - 119.232 x 108.000
+     - 50
+     - 12,877 (-4.7%)
+     - 276.372 x 221.080
+     - 61,100 (-3.8%)
+     - 33.9
+     - 6,235
+   * - 115.776 x 105.840
+     - 49
+     - 12,254 (-9.3%)
+     - 270.972 x 216.760
+     - 58,736 (-7.5%)
+     - 35.4
+     - 5,890
+   * - 114.048 x 103.680
+     - 48
+     - 11,824 (-12.5%)
+     - 265.572 x 212.440
+     - 56,418 (-11.2%)
+     - 33.5
+     - 5,652
+
+A 5:4 die of 56,500 um2 is at most 212.6 um high, so the targets need the
+48-group slice, and that slice holds 5,652 um2 of routed cells at 56% (5,955
+at 59%). The 1.0 slice routed at 6,714 um2, so the targets need 16% less
+(11% at the top of the band). The clock tree, split clock gates, hold and
+repair buffers, taps and scan flops added 20.6% to the flat synthesis in 1.0
+and shrink only with the wires. At that ratio the changes above give about
+6,360 um2 routed, which the 50-group slice holds at 57%. The planned saving
+does not reach the two area targets.
+
+Attempts at the area targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three attempts, each a different way to close the gap, each judged at
+placement or the clock tree before any routing:
+
+1. The changes above in the 50-group slice, 119.232 x 108.000 um.
+2. Fewer copies of the split clock gates: 608 of 1.0's 790 copies drive the
+   entries' ten-flop initiator and epoch registers, whose flops the placer
+   puts apart. A gate split within 32 um in place of 16 um leaves fewer
+   copies. With the 22-place steer queue on top, it aims at the 49-group
+   slice.
+3. Two row registers, with the next row read committed late: the read is
+   issued every cycle that an initiator waits, and a row register takes it
+   at the end of the cycle in which it frees, so that a row with one write
+   still costs no bubble. This saves about 190 um2 after routing and changes
+   the picker pipeline, so the cycle-level model (``ROW_DEPTH``) and
+   ``make model`` come before its RTL.
+
+If the targets stay unmet, the best outline reached is released, and its
+figures and what limits them go into the pending list and the README.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+Budget version 2 counts the media budgets and hold minimums from the slice's
+mean clock arrival, with about 14 ps left on the media inputs in 1.0. A
+smaller slice and a shorter die move both trees, so the slice keeps its
+insertion delay near 1.0's 248.9 ps at SS and the top its arrival at the
+slice pins near 205.0 ps. The flat check of every slice port against
+version 2 runs on the top's first clock tree or global route with the new
+slice's views, before detailed routing.
+
+The top's supply feed points are regenerated for the new die, both rails on
+one pattern (``signoff/poe_top.feed.toml``).
+
 RTL freeze
 ----------
 
@@ -523,3 +690,8 @@ Changes after freeze, each with its reason:
   random start the top's reset pipeline holds the slices' rst_n high before
   their first reset). Synthesis reads the same text as before, so both
   synthesized netlists are byte-identical to the frozen ones.
+- 4c98707 and 27077b0 (revision 1.1, slice area; reason: the slice area
+  target and the area table of ``runs/area_recovery.rst``): counts of writes
+  in ``COUNT_BITS`` bits, the lane epoch by lookup, the head row cleared from
+  its own register, one matrix mask decoder a register file and one
+  allocation decoder a store bank (Revision 1.1, slice area).

@@ -1,0 +1,412 @@
+Slice area recovery for revision 1.1
+====================================
+
+Release 1.0 (commit 89f6016, run release-1) signs off a slice of
+122.688 x 110.160 um (13,515 um2) in a die of 281.772 x 225.400 um
+(63,510 um2). Revision 1.1 aims at a slice outline at least 12% smaller and a
+die of at most 56,500 um2 with the same function, budgets and targets. This
+record gives where the slice's area goes, what each change saved, and the
+attempts at the outline. The plan derives the outline (``doc/plan.rst``,
+Revision 1.1, slice area).
+
+Release 1.0 baseline
+--------------------
+
+The flow's flat synthesis of 1.0 gives 44,165 standard cells and 6 register
+files, 5,567.2 um2 of standard cells (7,034.9 um2 with the register files),
+with 6,605 flops and 226 clock gates. The placed and routed figures below
+come from the databases of release-1 (``scripts/area_layout.tcl``, which
+counts taps but no fill or decap; the register files measure 1,498.1 um2 by
+their LEF outlines).
+
+.. list-table:: Standard cells of the 1.0 slice by stage
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - area (um2)
+     - utilization
+   * - synthesis
+     - 44,165
+     - 5,567.2
+     -
+   * - placement
+     - 46,555
+     - 6,213.3
+     - 52.8%
+   * - clock tree
+     - 49,018
+     - 6,680.7
+     -
+   * - route
+     - 49,058
+     - 6,689.8
+     -
+   * - final
+     - 49,386
+     - 6,713.7
+     - 57.1%
+
+.. list-table:: The routed 1.0 slice by class
+   :header-rows: 1
+
+   * - class
+     - cells
+     - area (um2)
+   * - scan flops
+     - 6,605
+     - 2,407.5
+   * - logic
+     - 34,764
+     - 3,431.8
+   * - clock gates, synthesized
+     - 226
+     - 64.3
+   * - clock gates, split copies
+     - 790
+     - 226.7
+   * - clock tree buffers
+     - 639
+     - 154.9
+   * - hold buffers
+     - 1,349
+     - 98.3
+   * - repair buffers
+     - 2,388
+     - 241.2
+   * - port buffers
+     - 281
+     - 20.6
+   * - taps
+     - 2,344
+     - 68.4
+
+Of the 790 split copies, 608 come from the 192 gates of the entries'
+initiator and epoch registers (ten flops each, placed apart beside the
+completion lookup and the picker's mask) and 168 from the 24 gates of the
+steer queue's places (72 flops each).
+
+Where the area goes
+-------------------
+
+``make area-poe_slice`` synthesizes the slice with the hierarchy kept and the
+flow's mapping (``flow/common/area.tcl``) and tables it by unit and kind
+(``scripts/area_kinds.py``). A register's kind follows its name, and a
+combinational cell is counted to the registers, unit outputs and macro pins
+that it feeds, split evenly where it feeds several kinds. Buffers are
+counted apart. Each unit is mapped on its own, so the total is 287 um2 above
+the flat synthesis. For 1.0 (commit 89f6016):
+
+.. list-table:: 1.0 slice with the hierarchy kept, by unit and kind (um2)
+   :header-rows: 1
+
+   * - unit
+     - kind
+     - flops
+     - flop area
+     - logic cells
+     - logic area
+     - total
+   * - ``entry_state``
+     - per-initiator state and update
+     - 1,216
+     - 354.6
+     - 8,368
+     - 809.9
+     - 1,164.5
+   * -
+     - per-entry initiator and epoch
+     - 1,920
+     - 559.9
+     - 3,614
+     - 315.9
+     - 875.7
+   * -
+     - per-entry state and update
+     - 384
+     - 112.0
+     - 1,989
+     - 183.3
+     - 295.3
+   * -
+     - per-initiator lookups
+     -
+     -
+     - 2,302
+     - 228.6
+     - 228.6
+   * -
+     - per-initiator report compare
+     -
+     -
+     - 1,784
+     - 175.7
+     - 175.7
+   * -
+     - fanout buffers
+     -
+     -
+     - 1,089
+     - 80.9
+     - 80.9
+   * -
+     - grant, event and free-count registers
+     - 41
+     - 11.9
+     - 619
+     - 48.1
+     - 60.1
+   * - ``release_picker``
+     - row registers with mask, load and clear
+     - 576
+     - 168.0
+     - 3,427
+     - 340.9
+     - 508.8
+   * -
+     - popcount
+     - 69
+     - 20.1
+     - 2,202
+     - 232.9
+     - 253.1
+   * -
+     - initiator queue
+     - 71
+     - 20.7
+     - 2,069
+     - 180.0
+     - 200.7
+   * -
+     - row issue, slots and control
+     - 69
+     - 20.1
+     - 1,062
+     - 100.0
+     - 120.1
+   * -
+     - output skid and register
+     - 228
+     - 66.5
+     - 616
+     - 48.0
+     - 114.5
+   * -
+     - fanout buffers
+     -
+     -
+     - 772
+     - 60.9
+     - 60.9
+   * -
+     - find-first-set and encode
+     - 8
+     - 2.3
+     - 632
+     - 53.8
+     - 56.1
+   * - ``slice_ingress``
+     - steer queue (24 places of 72 bits)
+     - 1,728
+     - 503.9
+     - 442
+     - 40.8
+     - 544.7
+   * -
+     - lane selection and macro choice
+     -
+     -
+     - 2,611
+     - 245.8
+     - 245.8
+   * -
+     - free-entry search
+     - 28
+     - 8.2
+     - 1,042
+     - 85.0
+     - 93.2
+   * -
+     - steer input register
+     - 146
+     - 42.6
+     - 2
+     - 0.2
+     - 42.7
+   * -
+     - fanout buffers, queue pointers and fill
+     - 20
+     - 5.8
+     - 556
+     - 44.9
+     - 50.7
+   * - ``completion``
+     - durable report queue
+     - 71
+     - 20.7
+     - 1,776
+     - 164.7
+     - 185.4
+   * -
+     - durable output, lookup, control and buffers
+     - 21
+     - 6.1
+     - 2,768
+     - 263.4
+     - 269.6
+   * - ``dep_matrix``
+     - write ports, sweep and buffers
+     - 7
+     - 2.0
+     - 1,292
+     - 154.9
+     - 156.9
+   * - ``desc_store``
+     - store ports and buffers
+     - 1
+     - 0.3
+     - 697
+     - 70.0
+     - 70.3
+   * - all
+     -
+     - 6,605
+     - 1,926.0
+     - 41,731
+     - 3,928.4
+     - 5,854.4
+
+Flops are a third of it, and most of them hold state that the specification
+asks for: 12 bits for each of the 192 entries, 19 for each of the 64
+initiators, the 24-place steer queue and the three row registers. The
+per-initiator logic is 64 small copies (a count with its step, a distance, a
+granted epoch, report and last-write tests), each near the size that its
+function needs (a single copy maps to about 11 um2 on its own).
+
+What each change saved
+----------------------
+
+Each candidate was tried on the hierarchical synthesis (about a minute),
+each on the one before, and kept only if the locked bench passed. Per-unit
+figures of two runs vary by up to 52 um2 where the unit itself did not
+change (``release_picker``, runs e1 and v1), so small differences are noise.
+The flow's flat synthesis is the figure that counts.
+
+.. list-table:: Candidates, standard-cell area of the hierarchical synthesis (um2)
+   :header-rows: 1
+
+   * - run
+     - change
+     - area
+     - change
+     - outcome
+   * - 1.0
+     - release 1.0
+     - 5,854.4
+     -
+     -
+   * - e1
+     - counts of writes in 8 bits (``COUNT_BITS``), 9 before
+     - 5,727.6
+     - -126.8
+     - kept
+   * - e3
+     - steer queue of 20 places (threshold 2), on e1
+     - 5,618.3
+     - -109.3
+     - dropped: the locked bench's ``collide`` run fails (``stale_report``: an
+       epoch not acknowledged within 2,000 cycles, since the link stalls behind
+       the held slice with fewer free places)
+   * - d22
+     - steer queue of 22 places (threshold 4), on e1
+     -
+     -
+     - bench passes; held back, since it leaves two places between the
+       bench's stall case and a hang
+   * - e2
+     - popcount as a tree of adders, on e1
+     - 5,923.7
+     - +196.1
+     - dropped
+   * - e2b
+     - popcount as a tree of full and half adders, on e1
+     - 5,774.1
+     - +46.5
+     - dropped
+   * - r2
+     - count and distance updated through three shared ports a cycle, on e1
+     - 5,863.6
+     - +136.0
+     - dropped: the ports' 64:1 muxes and the per-initiator selects cost more
+       than the adders they replace
+   * - v1
+     - each lane looks up its initiator's distance and grant, on e1
+     - 5,690.7
+     - -36.9
+     - epoch lookup kept, releasable test dropped (timing, below)
+   * - r4
+     - the head row clears its picked bit from its own register, on v1
+     - 5,542.7
+     - -148.0
+     - kept
+   * - r5
+     - each matrix macro decodes the bit position of its one write, on r4
+     - 5,462.2
+     - -80.5
+     - kept
+   * - r6
+     - allocation decodes one entry a store bank, on r5
+     - 5,418.5
+     - -43.7
+     - kept
+   * - c7
+     - the releasable test back on per-initiator compares, on r6
+     - 5,503.9
+     - +85.4
+     - kept
+
+The releasable test was dropped from v1 after placement: looking up the
+distance first put three more gate levels on ``lane_releasable``, which
+reaches ``last_completion`` and the enable of the durable output registers'
+clock gate. Placement of r6 (run a1-p) read -14.4 ps there, against +1.7 ps
+for 1.0 at the same stage::
+
+    Startpoint: u_slice_ingress.read_row[4]$_SDFFE_PN0P_
+    Endpoint: _75307_ (rising clock gating-check end-point clocked by clk)
+                                -14.4   slack (VIOLATED)
+
+ABC scripts were tried on the flat synthesis of r6 (5,261.0 um2 with the
+flow's area script):
+
+.. list-table:: ABC scripts on the flat synthesis of r6
+   :header-rows: 1
+
+   * - script
+     - cells
+     - area (um2)
+     - outcome
+   * - the flow's (``abc_area.script``)
+     - 41,361
+     - 5,261.0
+     - kept
+   * - the same without ``buffer -c``
+     - 38,425
+     - 5,036.4
+     - no gain: placement removes ABC's buffers and buffers afresh
+   * - ``map -a`` in place of ``map``
+     - 38,737
+     - 4,946.0
+     - not placed (maps for area alone, as ``amap``)
+   * - ``amap`` in place of ``map``
+     - 35,310
+     - 4,671.9
+     - dropped: placement read -245.7 ps at SS on 2,476 endpoints, -191.7 ps
+       after repair (run a2-p, stopped)
+
+The ABC script ignores the delay target: 1,111, 1,500 and 2,500 ps gave the
+same netlist.
+
+With c7 the flat synthesis is 41,199 cells and 5,277.5 um2 of standard cells,
+5.2% below 1.0, at 6,540 flops and 229 clock gates. The bench, coverage (100%
+of lines and branches) and mutants (29 of 30 and 19 of 20, the same two
+survivors as 1.0) pass (commit 4c98707; c7 passed the bench again).

@@ -21,14 +21,25 @@ that run is byte-identical to the one that runs so9 and so-t8 signed off, so
 the figures below, which name those runs, are the release's. The hand-off
 views of release 1.0 were built from it by `make handoff` (run handoff-r1).
 
+Revision 1.1 is in progress on main and is not released: a smaller slice
+and die with the same function, budgets and targets (`doc/plan.rst`,
+Revision 1.1, slice area; `runs/area_recovery.rst`). Its slice RTL is
+restructured for area (5.2% less standard-cell area at synthesis, locked
+bench, coverage and mutants passing), the ECO rounds no longer swap gate
+inputs, and the slice outline is 119.232 x 108.000 um. Main therefore no
+longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
+`make signoff`. The planned savings do not reach the two area targets (a
+slice 12% smaller and a die of 56,500 um2), and 1.1 has not been closed or
+signed off at either level yet.
+
 Some things stay open outside sign-off. Every figure on a path through a
 register file is an estimate, because the register files have typical-only
 timing and power views (`doc/integration.rst`, Figures on typical-only
 models). Four top mutants and two slice mutants survive the testbench, for
-the reasons in `runs/mutant_survivors.rst`. The ECO rounds of the slice and
-the top's first round may still swap pins, which leaves the timer reading
-the old pin's wire until the next extraction (`runs/flat_closure.rst`); the
-top's second round does not.
+the reasons in `runs/mutant_survivors.rst`. In release 1.0 the ECO rounds of the
+slice and the top's first round may still swap pins, which leaves the timer
+reading the old pin's wire until the next extraction
+(`runs/flat_closure.rst`).
 
 - Slice (release-1; so9, final of run r6-e2c): SIGNOFF PASS, 28 checks in
   release-1, lock in a run of its own. Setup +20.4 ps at SS, hold +5.7 ps at
