@@ -42,6 +42,9 @@ run_step rtl_slice signoff run signoff/poe_slice.toml -j "$THREADS" \
 
 # Slice through global placement, failing on unconstrained endpoints,
 # unmatched constraints, illegal macros and unconnected supplies
+run_step bench_area bash scripts/bench_area.sh
+run_step bench_area_bad bash tests/cases/bench_area_bad.sh
+
 run_step place_slice make place-poe_slice NUM_CORES="$THREADS"
 run_step early_slice signoff run signoff/poe_slice.toml -j "$THREADS" \
     --early build/poe_slice/place/3_place.odb --out build/check/signoff/poe_slice.early

@@ -1,0 +1,744 @@
+// Testbench of poe_top for the slice counts, grant lookup, picker and allocation, run chosen by +test=NAME
+module poe_tb_area;
+  import poe_ref::*;
+
+  typedef struct {
+    logic [1:0]   valid;
+    logic [255:0] data;
+  } beat;
+
+  // ports
+  logic         clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic [1:0]   fab_desc_valid = 2'b00;
+  logic [255:0] fab_desc_data = '0;
+  logic         fab_desc_ready;
+  logic         fab_ack_valid;
+  logic [31:0]  fab_ack_data;
+  logic         fab_ack_ready = 1'b0;
+  logic         media_wr_valid[4];
+  logic [71:0]  media_wr_data[4];
+  logic         media_wr_ready[4];
+  logic         media_cpl_valid[4];
+  logic [7:0]   media_cpl_tag[4];
+  logic [35:0]  scan_out;
+
+  poe_top dut (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .fab_desc_valid   (fab_desc_valid),
+    .fab_desc_data    (fab_desc_data),
+    .fab_desc_ready   (fab_desc_ready),
+    .fab_ack_valid    (fab_ack_valid),
+    .fab_ack_data     (fab_ack_data),
+    .fab_ack_ready    (fab_ack_ready),
+    .media0_wr_valid  (media_wr_valid[0]),
+    .media0_wr_data   (media_wr_data[0]),
+    .media0_wr_ready  (media_wr_ready[0]),
+    .media0_cpl_valid (media_cpl_valid[0]),
+    .media0_cpl_tag   (media_cpl_tag[0]),
+    .media1_wr_valid  (media_wr_valid[1]),
+    .media1_wr_data   (media_wr_data[1]),
+    .media1_wr_ready  (media_wr_ready[1]),
+    .media1_cpl_valid (media_cpl_valid[1]),
+    .media1_cpl_tag   (media_cpl_tag[1]),
+    .media2_wr_valid  (media_wr_valid[2]),
+    .media2_wr_data   (media_wr_data[2]),
+    .media2_wr_ready  (media_wr_ready[2]),
+    .media2_cpl_valid (media_cpl_valid[2]),
+    .media2_cpl_tag   (media_cpl_tag[2]),
+    .media3_wr_valid  (media_wr_valid[3]),
+    .media3_wr_data   (media_wr_data[3]),
+    .media3_wr_ready  (media_wr_ready[3]),
+    .media3_cpl_valid (media_cpl_valid[3]),
+    .media3_cpl_tag   (media_cpl_tag[3]),
+    .scan_en          (1'b0),
+    .scan_in          (36'd0),
+    .scan_out         (scan_out)
+  );
+
+  // channel controllers
+  logic [31:0] seed = 32'd1;
+  logic [6:0]  ready_percent[4] = '{100, 100, 100, 100};
+  logic        hold_ready[4] = '{0, 0, 0, 0};
+  logic [15:0] latency_min[4] = '{4, 4, 4, 4};
+  logic [15:0] latency_max[4] = '{20, 20, 20, 20};
+  logic        hold_completions[4] = '{0, 0, 0, 0};
+  int          release_requests[4] = '{0, 0, 0, 0};
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    poe_channel_model #(.CHANNEL(c)) u_channel (
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .seed             (seed),
+      .ready_percent    (ready_percent[c]),
+      .hold_ready       (hold_ready[c]),
+      .latency_min      (latency_min[c]),
+      .latency_max      (latency_max[c]),
+      .hold_completions (hold_completions[c]),
+      .release_requests (release_requests[c]),
+      .inject_requests  (0),
+      .inject_tag       (9'h100),
+      .wr_valid         (media_wr_valid[c]),
+      .wr_data          (media_wr_data[c]),
+      .wr_ready         (media_wr_ready[c]),
+      .cpl_valid        (media_cpl_valid[c]),
+      .cpl_tag          (media_cpl_tag[c])
+    );
+  end
+
+  always begin
+    #0.555 clk = 1'b1;
+    #0.556 clk = 1'b0;
+  end
+
+  poe_scoreboard sb;
+  string       test_name = "";
+  longint      cycle = 0;
+  longint      last_activity = 0;
+  longint      max_cycles = 200000;
+  int          hang_limit = 3000;
+  int unsigned random_state;
+
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random32() % 32'(limit));
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + random_below(high - low + 1);
+  endfunction
+
+  // port observations
+  beat         queue[$];
+  beat         current;
+  bit          presenting = 0;
+  int          ack_ready_percent = 100;
+  int          reads_issued = 0;
+  int          reads_answered = 0;
+  int          read_value[int];
+  int          releases[4] = '{0, 0, 0, 0};
+  longint      last_release[4] = '{-1, -1, -1, -1};
+  bit          tag_used[4][256];
+  bit          release_waiting[4] = '{0, 0, 0, 0};
+  logic [71:0] release_word[4];
+  int          watch_slice = 0;
+  longint      close_next_beats = 0;
+  longint      dual_beside_release = 0;
+
+  function automatic bit is_write(logic [127:0] lane);
+    return lane[127:124] == 4'(OPCODE_WRITE);
+  endfunction
+
+  // Sample every port at the edge, feed the model, then drive the next cycle
+  always @(posedge clk) begin
+    bit taken;
+    logic [127:0] lane0;
+    logic [127:0] lane1;
+
+    cycle++;
+    sb.cycle = cycle;
+    taken = 0;
+    if (rst_n) begin
+      for (int c = 0; c < 4; c++) begin
+        if (release_waiting[c] && (!media_wr_valid[c] || media_wr_data[c] != release_word[c]))
+          sb.fail($sformatf("media%0d release %018h withdrawn or changed before it was taken", c, release_word[c]));
+        release_waiting[c] = media_wr_valid[c] && !media_wr_ready[c];
+        release_word[c] = media_wr_data[c];
+      end
+
+      if (fab_ack_valid && fab_ack_ready) begin
+        sb.acknowledge(fab_ack_data);
+        if (fab_ack_data[31:30] == 2'd2) begin
+          read_value[reads_answered] = int'(fab_ack_data[15:0]);
+          reads_answered++;
+        end
+        last_activity = cycle;
+      end
+      for (int c = 0; c < 4; c++)
+        if (media_wr_valid[c] && media_wr_ready[c]) begin
+          sb.release_write(c, media_wr_data[c]);
+          releases[c]++;
+          last_release[c] = cycle;
+          tag_used[c][media_wr_data[c][71:64]] = 1'b1;
+          last_activity = cycle;
+        end
+      for (int c = 0; c < 4; c++)
+        if (media_cpl_valid[c]) begin
+          void'(sb.complete(c, int'(media_cpl_tag[c])));
+          last_activity = cycle;
+        end
+
+      if (fab_desc_ready && presenting) begin
+        sb.admit_pair(current.valid, current.data);
+        for (int l = 0; l < 2; l++)
+          if (current.valid[l] && sb.lane_error[l])
+            sb.fail($sformatf("lane %0d (%032h) dropped as an error", l, current.data[l*128 +: 128]));
+
+        // beats of interest, counted to show that the stimulus reached them
+        lane0 = current.data[127:0];
+        lane1 = current.data[255:128];
+        if (current.valid == 2'b11 && is_write(lane0) && is_write(lane1) && lane0[113]
+            && lane0[123:118] == lane1[123:118])
+          close_next_beats++;
+        if (current.valid == 2'b11 && is_write(lane0) && is_write(lane1) && int'(lane0[21:20]) == watch_slice
+            && int'(lane1[21:20]) == watch_slice && media_wr_valid[watch_slice] && media_wr_ready[watch_slice])
+          dual_beside_release++;
+        taken = 1;
+        last_activity = cycle;
+      end
+      sb.end_cycle();
+    end
+
+    // watchdog
+    if (cycle > max_cycles) begin
+      sb.fail($sformatf("watchdog: run exceeded %0d cycles", max_cycles));
+      $finish;
+    end
+    if (rst_n && cycle - last_activity > longint'(hang_limit) && (queue.size() != 0 || presenting || !sb.quiet())) begin
+      sb.fail($sformatf("watchdog: no transfer at any port for %0d cycles with work outstanding", hang_limit));
+      $finish;
+    end
+
+    if (taken)
+      presenting = 0;
+    if (!presenting && queue.size() > 0) begin
+      current = queue.pop_front();
+      presenting = 1;
+    end
+    fab_desc_valid <= presenting ? current.valid : 2'b00;
+    fab_desc_data <= current.data;
+    fab_ack_ready <= rst_n && random_below(100) < ack_ready_percent;
+  end
+
+  // packets, with INTERLEAVE left at 0 so that line bits [1:0] pick the channel
+
+  int          gen_epoch[64];
+  logic [19:0] next_handle = 20'd1;
+
+  function automatic logic [127:0] write(int initiator, int channel, bit barrier);
+    logic [127:0] lane;
+    logic [63:0]  line;
+    line = {random32(), random32()};
+    line[1:0] = 2'(channel);
+    lane = '0;
+    lane[127:124] = 4'(OPCODE_WRITE);
+    lane[123:118] = 6'(initiator);
+    lane[117:114] = 4'(gen_epoch[initiator]);
+    lane[113] = barrier;
+    lane[65:20] = line[45:0];
+    lane[19:0] = next_handle;
+    next_handle++;
+    if (barrier)
+      gen_epoch[initiator]++;
+    return lane;
+  endfunction
+
+  function automatic void push(logic [1:0] valid, logic [127:0] lane0, logic [127:0] lane1);
+    beat item;
+    item.valid = valid;
+    item.data = {lane1, lane0};
+    queue.push_back(item);
+  endfunction
+
+  // count writes of one initiator to one slice, two a beat, the last a barrier
+  task automatic push_writes(int initiator, int slice, int count);
+    logic [127:0] lane0;
+    for (int k = 0; k < count; k += 2) begin
+      lane0 = write(initiator, slice, k + 1 == count);
+      if (k + 1 < count)
+        push(2'b11, lane0, write(initiator, slice, k + 2 == count));
+      else
+        push(2'b01, lane0, '0);
+    end
+  endtask
+
+  function automatic void shuffle(inout int list[$]);
+    int other;
+    int swap;
+    for (int k = list.size() - 1; k > 0; k--) begin
+      other = random_below(k + 1);
+      swap = list[k];
+      list[k] = list[other];
+      list[other] = swap;
+    end
+  endfunction
+
+  // waits
+
+  task automatic step(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic give_up(string what, int limit);
+    sb.fail($sformatf("%s: not reached within %0d cycles", what, limit));
+    $finish;
+  endtask
+
+  task automatic wait_sent();
+    while (queue.size() != 0 || presenting)
+      @(posedge clk);
+  endtask
+
+  task automatic wait_quiet(string what, int limit = 20000);
+    int waited = 0;
+    while (!(sb.quiet() && queue.size() == 0 && !presenting)) begin
+      @(posedge clk);
+      if (++waited > limit) begin
+        sb.check_drained(what);
+        give_up({what, ": block idle"}, limit);
+      end
+    end
+  endtask
+
+  task automatic wait_released(logic [19:0] handle, string what, int limit = 2000);
+    int waited = 0;
+    while (!sb.release_cycle.exists(int'(handle))) begin
+      @(posedge clk);
+      if (++waited > limit)
+        give_up($sformatf("%s: release of handle %05h", what, handle), limit);
+    end
+  endtask
+
+  task automatic wait_acked(int initiator, int epoch, string what, int limit = 4000);
+    int waited = 0;
+    while (!sb.ack_cycle.exists(epoch_key(initiator, epoch))) begin
+      @(posedge clk);
+      if (++waited > limit)
+        give_up($sformatf("%s: acknowledgment of initiator %0d epoch %0d", what, initiator, epoch), limit);
+    end
+  endtask
+
+  task automatic read_register(int address, output int value);
+    logic [127:0] lane;
+    int order;
+    int waited = 0;
+    lane = '0;
+    lane[127:124] = 4'(OPCODE_CONFIG_READ);
+    lane[91:80] = 12'(address);
+    order = reads_issued++;
+    push(2'b01, lane, '0);
+    while (!read_value.exists(order)) begin
+      @(posedge clk);
+      if (++waited > 5000)
+        give_up($sformatf("config read of %03h", address), 5000);
+    end
+    value = read_value[order];
+  endtask
+
+  task automatic set_channels(int percent, int low, int high);
+    for (int c = 0; c < 4; c++) begin
+      ready_percent[c] <= 7'(percent);
+      latency_min[c] <= 16'(low);
+      latency_max[c] <= 16'(high);
+      hold_ready[c] <= 1'b0;
+      hold_completions[c] <= 1'b0;
+    end
+  endtask
+
+  task automatic release_completion(int channel, int count);
+    release_requests[channel] <= release_requests[channel] + count;
+  endtask
+
+  // Idle block: every slice must have all of its entries free again
+  task automatic check_free(string what);
+    int value;
+    wait_quiet(what);
+    step(2 * SAMPLE_SLACK);
+    for (int s = 0; s < 4; s++) begin
+      read_register(ADDRESS_FREE_COUNT + s, value);
+      if (value != sb.entries)
+        sb.fail($sformatf("%s: FREE_COUNT of slice %0d is %0d while idle, expected %0d", what, s, value, sb.entries));
+    end
+  endtask
+
+  task automatic check_tags_used(int slice, string what);
+    int missing = 0;
+    for (int t = 0; t < sb.entries; t++)
+      if (!tag_used[slice][t])
+        missing++;
+    $display("bench: media%0d carried %0d of its %0d entry tags", slice, sb.entries - missing, sb.entries);
+    if (missing != 0)
+      sb.fail($sformatf("%s: media%0d never carried %0d of its entry tags", what, slice, missing));
+  endtask
+
+  // runs
+
+  // One epoch of one initiator takes every entry of a slice, with the slice's completions held so that all of it
+  // is in flight at once. grant_after < 0: the epoch is granted before its writes arrive. Otherwise the epoch before
+  // it holds a write in another slice, and its completion, which grants our epoch, is let go once grant_after of
+  // our writes have been taken, or after the slice has been read full when grant_after is past ENTRIES.
+  task automatic count_fill(int initiator, int slice, int grant_after);
+    logic [127:0] closing;
+    logic [127:0] follower;
+    int other;
+    int epoch;
+    int base;
+    int done;
+    int value;
+    int waited;
+    string what;
+
+    what = $sformatf("count_bound initiator %0d slice %0d grant after %0d", initiator, slice, grant_after);
+    other = (slice + 2) % 4;
+    wait_quiet(what);
+    base = sb.accepted_total[slice];
+    hold_completions[slice] <= 1'b1;
+    if (grant_after < 0)
+      hold_ready[slice] <= 1'b1;
+    else
+      hold_completions[other] <= 1'b1;
+    step(2);
+
+    if (grant_after < 0) begin
+      epoch = gen_epoch[initiator];
+      push_writes(initiator, slice, sb.entries);
+    end else begin
+
+      // lane 0 closes the epoch before, lane 1 opens ours in the same beat
+      closing = write(initiator, other, 1);
+      epoch = gen_epoch[initiator];
+      push(2'b11, closing, write(initiator, slice, 0));
+      push_writes(initiator, slice, sb.entries - 1);
+
+      // A completion let go now waits in the channel until the closing write arrives.
+      if (grant_after <= sb.entries) begin
+        waited = 0;
+        while (sb.accepted_total[slice] - base < grant_after) begin
+          @(posedge clk);
+          if (++waited > 2000)
+            give_up({what, ": admissions"}, 2000);
+        end
+        release_completion(other, 1);
+      end
+    end
+    follower = write(initiator, (slice + 1) % 4, 0);
+    push(2'b01, follower, '0);
+    wait_sent();
+    step(40);
+
+    read_register(ADDRESS_FREE_COUNT + slice, value);
+    if (value != 0)
+      sb.fail($sformatf("%s: FREE_COUNT %0d with all %0d entries taken by one epoch", what, value, sb.entries));
+
+    // the next epoch's barrier waits for an entry in the full slice
+    push(2'b01, write(initiator, slice, 1), '0);
+    if (grant_after < 0)
+      hold_ready[slice] <= 1'b0;
+    else if (grant_after > sb.entries)
+      release_completion(other, 1);
+    waited = 0;
+    while (sb.in_flight_count[slice] < sb.entries) begin
+      @(posedge clk);
+      if (++waited > 4 * sb.entries)
+        give_up($sformatf("%s: %0d of %0d writes in flight", what, sb.in_flight_count[slice], sb.entries),
+                4 * sb.entries);
+    end
+
+    // every completion but the last, then the epoch must still wait
+    done = sb.completed_total[slice];
+    release_completion(slice, sb.entries - 1);
+    waited = 0;
+    while (sb.completed_total[slice] - done < sb.entries - 1) begin
+      @(posedge clk);
+      if (++waited > 4 * sb.entries)
+        give_up({what, ": completions"}, 4 * sb.entries);
+    end
+    step(60);
+    if (sb.ack_cycle.exists(epoch_key(initiator, epoch)))
+      sb.fail($sformatf("%s: epoch %0d acknowledged with one of its %0d writes in flight", what, epoch, sb.entries));
+    if (sb.release_cycle.exists(int'(follower[19:0])))
+      sb.fail($sformatf("%s: epoch %0d released with epoch %0d not durable", what, epoch + 1, epoch));
+    release_completion(slice, 1);
+    wait_acked(initiator, epoch, what);
+    hold_completions[slice] <= 1'b0;
+    hold_completions[other] <= 1'b0;
+    wait_acked(initiator, epoch + 1, what);
+    wait_quiet(what);
+  endtask
+
+  task automatic run_count_bound();
+    int offsets[$] = '{1, 3, 65, 129};
+    set_channels(100, 2, 10);
+    for (int s = 0; s < 4; s++) begin
+      count_fill(4 * s + 1, s, -1);
+      count_fill(4 * s + 2, s, sb.entries + 1);
+    end
+
+    // the grant lands early, mid-stream, in each of the last beats and just after them
+    for (int k = sb.entries - 31; k <= sb.entries; k += 2)
+      offsets.push_back(k);
+    offsets.push_back(sb.entries);
+    foreach (offsets[j])
+      count_fill(20 + j, j % 4, offsets[j]);
+  endtask
+
+  // Few initiators, short epochs and short channel latencies, so that closes, grants and admissions of one
+  // initiator keep meeting, lane 1 often writing the epoch that lane 0 closes
+  task automatic run_grant_race();
+    int chosen[3];
+    int count;
+    int left[64];
+    int initiator;
+    logic [1:0] valid;
+    logic [127:0] lanes[2];
+    int low;
+
+    for (int i = 0; i < 64; i++)
+      left[i] = random_range(1, 3);
+    for (int phase = 0; phase < 12; phase++) begin
+      count = random_range(1, 3);
+      for (int k = 0; k < 3; k++)
+        chosen[k] = random_below(64);
+      for (int c = 0; c < 4; c++) begin
+        low = random_range(1, 8);
+        ready_percent[c] <= 7'(random_range(60, 100));
+        latency_min[c] <= 16'(low);
+        latency_max[c] <= 16'(low + random_below(12));
+      end
+      ack_ready_percent = random_range(40, 100);
+      for (int t = 0; t < 800; t++) begin
+        if (queue.size() < 2) begin
+          valid = random_below(8) == 0 ? 2'(random_range(1, 2)) : 2'b11;
+          initiator = chosen[random_below(count)];
+          for (int l = 0; l < 2; l++) begin
+            lanes[l] = '0;
+            if (!valid[l])
+              continue;
+            if (l == 1 && random_below(2) == 0)
+              initiator = chosen[random_below(count)];
+            left[initiator]--;
+            lanes[l] = write(initiator, random_below(4), left[initiator] == 0);
+            if (left[initiator] == 0)
+              left[initiator] = random_range(1, 3);
+          end
+          push(valid, lanes[0], lanes[1]);
+        end
+        @(posedge clk);
+      end
+    end
+    wait_quiet("grant_race");
+    $display("bench: %0d beats with lane 0 closing an epoch and lane 1 writing the next of the same initiator",
+             close_next_beats);
+    if (close_next_beats == 0)
+      sb.fail("grant_race: no beat closed an epoch in lane 0 and wrote the next one in lane 1");
+  endtask
+
+  // Backlogs of each row shape in every slice while its channel is held, then one drain with every channel ready
+  task automatic run_row_drain();
+    int rows[4][$];
+    int order[$];
+    int backlog[4];
+    int base[4];
+    longint first[4];
+    int shape;
+    int size;
+    int next[4];
+    int picks;
+    int waited;
+    bit draining;
+    logic [127:0] lanes[2];
+    int lane;
+    string names[4] = '{"one write a row", "one row", "four rows", "mixed rows"};
+    string slow = "";
+
+    set_channels(100, 4, 30);
+    for (int round = 0; round < 4; round++) begin
+      wait_quiet("row_drain");
+      for (int s = 0; s < 4; s++)
+        hold_ready[s] <= 1'b1;
+      step(2);
+
+      for (int s = 0; s < 4; s++) begin
+        rows[s].delete();
+        shape = (s + round) % 4;
+        order.delete();
+        for (int i = 0; i < 64; i++)
+          order.push_back(i);
+        shuffle(order);
+        case (shape)
+          0: rows[s] = order;
+          1: repeat (sb.entries) rows[s].push_back(order[0]);
+          2: for (int k = 0; k < sb.entries; k++) rows[s].push_back(order[k % 4]);
+          default: begin
+            foreach (order[j]) begin
+              size = random_range(1, 8);
+              if (rows[s].size() + size > sb.entries)
+                break;
+              repeat (size) rows[s].push_back(order[j]);
+            end
+            shuffle(rows[s]);
+          end
+        endcase
+        backlog[s] = rows[s].size();
+        next[s] = 0;
+      end
+
+      // slices in turn, two writes a beat
+      picks = 0;
+      lane = 0;
+      while (picks < backlog[0] + backlog[1] + backlog[2] + backlog[3]) begin
+        for (int s = 0; s < 4; s++)
+          if (next[s] < backlog[s]) begin
+            lanes[lane] = write(rows[s][next[s]], s, 0);
+            next[s]++;
+            picks++;
+            lane++;
+            if (lane == 2) begin
+              push(2'b11, lanes[0], lanes[1]);
+              lane = 0;
+            end
+          end
+      end
+      if (lane == 1)
+        push(2'b01, lanes[0], '0);
+      wait_sent();
+      step(40);
+
+      for (int s = 0; s < 4; s++) begin
+        base[s] = releases[s];
+        first[s] = -1;
+        hold_ready[s] <= 1'b0;
+      end
+      waited = 0;
+      draining = 1;
+      while (draining) begin
+        @(posedge clk);
+        draining = 0;
+        for (int s = 0; s < 4; s++) begin
+          if (first[s] < 0 && releases[s] != base[s])
+            first[s] = last_release[s];
+          if (releases[s] - base[s] < backlog[s])
+            draining = 1;
+        end
+        if (++waited > 2000)
+          give_up("row_drain: backlog drained", 2000);
+      end
+
+      // one release a cycle while the channel is always ready
+      for (int s = 0; s < 4; s++) begin
+        $display("bench: round %0d slice %0d released %0d writes (%s) in %0d cycles", round, s, backlog[s],
+                 names[(s + round) % 4], last_release[s] - first[s] + 1);
+        if (last_release[s] - first[s] + 1 != longint'(backlog[s]))
+          slow = {slow, slow == "" ? "" : ";", $sformatf(" slice %0d round %0d (%s, %0d writes in %0d cycles)", s,
+                  round, names[(s + round) % 4], backlog[s], last_release[s] - first[s] + 1)};
+      end
+    end
+
+    // close every epoch
+    for (int i = 0; i < 64; i += 2)
+      push(2'b11, write(i, random_below(4), 1), write(i + 1, random_below(4), 1));
+    check_free("row_drain");
+    sb.check_drained("row_drain");
+
+    // The first failure ends the run, so we report every slow drain at once, after the drained state is checked.
+    if (slow != "")
+      sb.fail({"row_drain: releases with gaps while media_wr_ready stayed high:", slow});
+  endtask
+
+  // Two writes a cycle into one slice that releases a write every cycle
+  task automatic run_same_cycle_macros();
+    int slice;
+    int low;
+    int high;
+    int span;
+    int every;
+    int other;
+    int left[64];
+    int initiator;
+    logic [127:0] lanes[2];
+
+    slice = int'(seed % 4);
+    watch_slice = slice;
+    for (int i = 0; i < 64; i++)
+      left[i] = 0;
+    for (int t = 0; t < 256; t++)
+      tag_used[slice][t] = 1'b0;
+
+    // phases: few initiators without barriers, then epochs of 4 to 12 writes, then a channel that stalls
+    for (int phase = 0; phase < 3; phase++) begin
+      set_channels(phase == 2 ? 70 : 100, 1, phase == 2 ? 80 : 30 + 10 * phase);
+      low = random_below(56);
+      span = phase == 0 ? 3 : phase == 1 ? 8 : 64;
+      every = phase == 0 ? 0 : 12;
+      other = phase == 2 ? 20 : 0;
+      for (int t = 0; t < 1500; t++) begin
+        if (queue.size() < 2) begin
+          initiator = (low + random_below(span)) % 64;
+          for (int l = 0; l < 2; l++) begin
+            if (l == 1 && random_below(2) == 0)
+              initiator = (low + random_below(span)) % 64;
+            if (every > 0 && left[initiator] == 0)
+              left[initiator] = random_range(4, every);
+            if (every > 0)
+              left[initiator]--;
+            lanes[l] = write(initiator, random_below(100) < other ? (slice + 1 + random_below(3)) % 4 : slice,
+                             every > 0 && left[initiator] == 0);
+          end
+          push(2'b11, lanes[0], lanes[1]);
+        end
+        @(posedge clk);
+      end
+      wait_quiet("same_cycle_macros");
+    end
+
+    // close every epoch
+    for (int i = 0; i < 64; i += 2)
+      push(2'b11, write(i, random_below(4), 1), write(i + 1, random_below(4), 1));
+    wait_quiet("same_cycle_macros");
+    $display("bench: %0d two-write beats to slice %0d taken while media%0d took a release", dual_beside_release,
+             slice, slice);
+    if (dual_beside_release < 1000)
+      sb.fail($sformatf("same_cycle_macros: only %0d two-write beats met a release of slice %0d", dual_beside_release,
+                        slice));
+    check_tags_used(slice, "same_cycle_macros");
+  endtask
+
+  initial begin
+    int value;
+    sb = new();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "count_bound";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 32'd1;
+    random_state = seed * 32'h9E37_79B9 + 32'h2545_F491;
+    sb.case_name = test_name;
+    for (int i = 0; i < 64; i++)
+      gen_epoch[i] = 0;
+
+    // reset, then the entry count from the register map
+    repeat (10) @(posedge clk);
+    rst_n <= 1'b1;
+    for (int s = 0; s < 4; s++)
+      read_register(ADDRESS_FREE_COUNT + s, value);
+    $display("bench: %s, seed %0d, ENTRIES %0d", test_name, seed, sb.entries);
+
+    case (test_name)
+      "count_bound":       run_count_bound();
+      "grant_race":        run_grant_race();
+      "row_drain":         run_row_drain();
+      "same_cycle_macros": run_same_cycle_macros();
+      default: begin
+        sb.fail($sformatf("unknown test %s", test_name));
+        $finish;
+      end
+    endcase
+
+    check_free("end of run");
+    sb.check_drained("end of run");
+    if (sb.failures == 0) begin
+      $display("bench: %0d cycles, releases %0d %0d %0d %0d", cycle, releases[0], releases[1], releases[2],
+               releases[3]);
+      $display("BENCH PASS %s", test_name);
+    end else
+      $display("BENCH FAIL %s: %0d checks failed", test_name, sb.failures);
+    $finish;
+  end
+
+endmodule
