@@ -93,3 +93,13 @@ With the new bench (commit 46adf5e), sign-off of the same databases caught
 29 of 30 and 19 of 20 in the slice (so9, survivors 27 and 95) and 27 of 30
 and 19 of 20 at the top (so-t8, survivors 8, 11, 17 and 94). Its ``gatesim``
 check passed 22 of 22 items at both levels, the new run among them.
+
+Revision 1.1
+------------
+
+On the slice RTL of revision 1.1 (commit 27077b0) the sign-off mutants check
+caught 29 of 30 and 19 of 20 in control logic, with the same two survivors
+under new numbers: 24 is 1.0's slice 27 (``slice_ingress.sv:227``) and 92 is
+slice 95 (``desc_store.sv:70``). Neither line changed, so the reasons above
+stand. Coverage stayed at 100% of lines and branches (run slice-rtl3,
+``--only lock,design,bench,coverage,mutants``).
