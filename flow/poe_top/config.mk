@@ -6,7 +6,7 @@ RTL_LIST := rtl/files.f
 # black-boxed slice uses
 MACROS := fakeregfile_64x64 fakeregfile_128x64
 export SYNTH_BLACKBOXES := poe_slice
-export BLOCK_PARAMETERS := ENTRIES
+export BLOCK_PARAMETERS := ENTRIES COUNT_BITS
 
 # Floorplan
 export BLOCK_LEFS := build/poe_slice/views/poe_slice.lef
@@ -14,8 +14,8 @@ export BLOCK_GDS := build/poe_slice/final/6_final.gds
 export BLOCK_LIB_FILES := build/poe_slice/views/poe_slice_SS.lib
 export ASPECT := 1.25
 # The spine's logic failed detailed placement at 28.4 um (run t7) and closed at
-# 32.4 um in release 1.0
-export TOP_SPINE_WIDTH := 32.4
+# 32.396 um in release 1.0
+export TOP_SPINE_WIDTH := 32.39
 export TOP_EDGE_STRIP := 2
 export TOP_COLUMN_CHANNEL := 4
 # Rows north and south of the slices for the fabric and scan pins' buffers
