@@ -161,3 +161,130 @@ testbench prints them, with the run that holds them.
        barrier between them orders them. The reference model accepts either
        order.
      - bench case ``same_line`` (run ``test=collide``)
+
+Revision 1.1, slice area
+------------------------
+
+The work order for the slice area recovery was reviewed before it was issued
+(AR-1 to AR-6), and the plan (Revision 1.1, slice area) with its RTL change
+was reviewed once more against the specification (RV-1 to RV-9). The second
+review found no functional fault: equivalence checks of the three changed
+slice units against 1.0 were proven, under the two rules that the allocator
+keeps and the assertions check (two writes of one cycle in different banks,
+at most one write a cycle to each matrix register file).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - AR-1
+     - A 5:4 die of 55,000 um2 leaves a 48-group slice only a 31.5 um spine,
+       near the 28.4 um that failed detailed placement.
+     - serious
+     - The outline is derived in the plan before any RTL, with the spine at
+       32.39 um or more, which the top's floorplan enforces. The die target is
+       56,500 um2, which a 48-group slice with a 33.5 um spine meets.
+     - plan (Revision 1.1, Outline); top floorplan check of the spine
+   * - AR-2
+     - A target on standard-cell area alone rewards moving entry state into
+       extra register files.
+     - serious
+     - Targets on the slice outline and the die. No register file is added
+       and every entry's state stays in flops.
+     - sign-off ``macros`` and the lock's limits; ``runs/area_recovery.rst``
+   * - AR-3
+     - A smaller slice and a shorter die move both clock trees, and a 15 ps
+       shift breaks version 2's 14 ps on the media inputs.
+     - serious
+     - The slice's insertion delay at SS stays within 10 ps of 1.0's
+       248.9 ps and the top's arrival at the slice pins within 10 ps of
+       205.0 ps. Both are read by ``scripts/clock_report.tcl`` on the top's
+       first clock tree, before detailed routing, and flat timing against
+       version 2 follows on the first routed top.
+     - not yet run: the top's first clock tree with the clock-tree views of
+       the slice stopped in repair_design (signal 11)
+   * - AR-4
+     - A three-attempt rule over every target would let 1.1 ship with a hold
+       or budget miss.
+     - serious
+     - Only the two area targets may end as misses. Any other miss means no
+       release 1.1, and 1.0 stays the release. An outline counts as reached
+       once it is routed and signed off.
+     - plan (Attempts at the area targets); the release run of 1.1
+   * - AR-5
+     - Pipeline changes go untried by the model, and the locked bench cannot
+       take new tests.
+     - serious
+     - No change of revision 1.1 moves a register of the picker or ledger
+       pipelines, and ``make model`` passed unchanged. New tests are in
+       ``tb/poe_tb_area.sv`` with ``tb/runs_area.txt``, run by ``make check``.
+     - ``make model`` (messages, ledger and picker passed); bench runs
+       ``count_bound``, ``grant_race``, ``row_drain`` and ``same_cycle_macros``
+   * - AR-6
+     - 1.0's supply feed points reach x = 274.1 um, outside a smaller die.
+     - minor
+     - ``signoff/poe_top.feed.toml`` is generated again from the new top
+       floorplan by ``scripts/feed_points.tcl``, both rails on one lattice.
+     - the file's points lie inside the 276.372 x 221.080 um die (x 4.4 to
+       274.1 um, y 13.0 to 208.0 um); no check holds them to the die yet
+   * - RV-1
+     - The first plan judged two of its three attempts in 50 and 49 row
+       groups, where neither can meet the targets.
+     - serious
+     - Each attempt is judged in the 48-group outline (114.048 x 103.680 um).
+     - runs a1-p48 and a2d (``runs/area_recovery.rst``)
+   * - RV-2
+     - The clock-arrival answer to AR-3 had no bound and no check that could
+       run before detailed routing.
+     - serious
+     - The 10 ps bounds of AR-3, read on the top's first clock tree.
+     - as AR-3
+   * - RV-3
+     - The lane epoch lookup was kept without a measured saving of its own.
+     - minor
+     - Measured apart: 1.0's per-initiator epoch adders on the final RTL
+       cost 33 um2 on the flat synthesis and 62 um2 with the hierarchy kept.
+     - runs c8 and flat4
+   * - RV-4
+     - Some figures were given as measured that no run recorded (two row
+       registers, the 22-place queue, the final RTL at placement).
+     - minor
+     - The two-register figure is marked as an estimate. The 22-place queue
+       and the final RTL were measured (runs d22, r11, a1-p48).
+     - ``runs/area_recovery.rst``
+   * - RV-5
+     - The locked bench never fills a count beyond 105, so the narrower count
+       was not reached at its bound.
+     - minor
+     - Bench run ``count_bound`` fills one initiator's epoch to all 192
+       entries of a slice, with the grant before, after and during the
+       stream.
+     - run ``test=count_bound`` of ``tb/runs_area.txt``
+   * - RV-6
+     - Nothing held the feed points to the new die.
+     - minor
+     - Generated again (AR-6).
+     - as AR-6
+   * - RV-7
+     - The plan did not say that any miss but the two area targets means no
+       release 1.1.
+     - minor
+     - Stated (AR-4).
+     - plan (Attempts at the area targets)
+   * - RV-8
+     - The 1.1 area targets are checked by no script; the locked limits hold
+       1.0's outline.
+     - minor
+     - None yet: an own check of the slice outline and the die against the
+       targets is still to be written.
+     - open
+   * - RV-9
+     - The new spine floor of 32.4 um refused 1.0's own 32.396 um spine.
+     - minor
+     - The floor is 32.39 um.
+     - top floorplan

@@ -535,7 +535,7 @@ Changes
    * - the lane epoch of an admitted write from its initiator's granted epoch
        and distance, looked up once a lane, in place of an adder at every
        initiator
-     - 37 um2 with the releasable test, which went back (below)
+     - 62 um2 (33 um2 on the flat synthesis)
      - none
    * - the head row clears its picked bit from its own register, so the
        one-cycle loop no longer passes the head row's 3:1 mux on its way back
@@ -564,11 +564,13 @@ These were measured and dropped:
 * A steer queue of 20 places (threshold 2) saves 109 um2, but the link then
   stalls behind a held slice before the write that would release it gets
   through, and the locked bench's ``stale_report`` case waits in vain. At
-  22 places the bench passes with two places to spare, which is too little
-  margin for 55 um2.
-* Two row registers instead of three save about 190 um2 after routing, but a
-  row with one write would then cost a bubble, against one release per slice
-  a cycle.
+  22 places (threshold 4) the bench passes with two places to spare, for
+  55 um2 (65 um2 flat). It is kept for the second attempt below, not for the
+  first.
+* Two row registers instead of three would save about 190 um2 after routing
+  (an estimate from the area table: 192 flops and a third of the row logic),
+  but a row with one write would then cost a bubble, against one release per
+  slice a cycle.
 * Updating counts and distances through three shared ports a cycle, and
   popcounts as explicit adder trees, came out larger.
 * The releasable test by lookup (with the lane epoch) put three more gate
@@ -641,15 +643,15 @@ does not reach the two area targets.
 Attempts at the area targets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three attempts, each a different way to close the gap, each judged at
-placement or the clock tree before any routing:
+Each attempt is a different way to close the gap, and each is judged in the
+48-group outline (114.048 x 103.680 um) at placement or the clock tree, since
+only that outline meets both targets:
 
-1. The changes above in the 50-group slice, 119.232 x 108.000 um.
-2. Fewer copies of the split clock gates: 608 of 1.0's 790 copies drive the
-   entries' ten-flop initiator and epoch registers, whose flops the placer
-   puts apart. A gate split within 32 um in place of 16 um leaves fewer
-   copies. With the 22-place steer queue on top, it aims at the 49-group
-   slice.
+1. The changes above.
+2. The changes above with fewer copies of the split clock gates and the
+   22-place steer queue. 608 of 1.0's 790 copies drive the entries' ten-flop
+   initiator and epoch registers, whose flops the placer puts apart, and a
+   gate split within 32 um in place of 16 um leaves fewer copies.
 3. Two row registers, with the next row read committed late: the read is
    issued every cycle that an initiator waits, and a row register takes it
    at the end of the cycle in which it frees, so that a row with one write
@@ -657,19 +659,24 @@ placement or the clock tree before any routing:
    the picker pipeline, so the cycle-level model (``ROW_DEPTH``) and
    ``make model`` come before its RTL.
 
-If the targets stay unmet, the best outline reached is released, and its
-figures and what limits them go into the pending list and the README.
+Only the two area targets may end as misses. Any other miss means that there
+is no release 1.1 and 1.0 stays the release. If the three attempts leave the
+area targets unmet, the smallest outline that was routed and signed off is
+released, and its figures and what limits them go into the pending list and
+the README. Until then the layout is built in the 50-group outline, the
+smallest that holds the first attempt's cells inside the utilization band.
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
 
 Budget version 2 counts the media budgets and hold minimums from the slice's
-mean clock arrival, with about 14 ps left on the media inputs in 1.0. A
-smaller slice and a shorter die move both trees, so the slice keeps its
-insertion delay near 1.0's 248.9 ps at SS and the top its arrival at the
-slice pins near 205.0 ps. The flat check of every slice port against
-version 2 runs on the top's first clock tree or global route with the new
-slice's views, before detailed routing.
+mean clock arrival, with about 14 ps left on the media inputs and the spine
+inputs' hold in 1.0. A smaller slice and a shorter die move both trees, so
+the slice's insertion delay at SS stays within 10 ps of 1.0's 248.9 ps and
+the top's arrival at the slice pins within 10 ps of 205.0 ps.
+``scripts/clock_report.tcl`` reads both on the top's first clock tree,
+before detailed routing, and the flat check of every slice port against
+version 2 follows on the first routed top.
 
 The top's supply feed points are regenerated for the new die, both rails on
 one pattern (``signoff/poe_top.feed.toml``).

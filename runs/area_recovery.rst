@@ -317,12 +317,6 @@ The flow's flat synthesis is the figure that counts.
      - dropped: the locked bench's ``collide`` run fails (``stale_report``: an
        epoch not acknowledged within 2,000 cycles, since the link stalls behind
        the held slice with fewer free places)
-   * - d22
-     - steer queue of 22 places (threshold 4), on e1
-     -
-     -
-     - bench passes; held back, since it leaves two places between the
-       bench's stall case and a hang
    * - e2
      - popcount as a tree of adders, on e1
      - 5,923.7
@@ -364,6 +358,19 @@ The flow's flat synthesis is the figure that counts.
      - 5,503.9
      - +85.4
      - kept
+   * - c8
+     - 1.0's per-initiator epoch adders in place of the lane epoch lookup,
+       on c7
+     - 5,565.6
+     - +61.7
+     - not kept: the lookup saves 62 um2 here and 32.9 um2 on the flat
+       synthesis
+   * - d22
+     - steer queue of 22 places (threshold 4), on c7
+     - 5,448.5
+     - -55.4
+     - bench passes; 65.0 um2 less on the flat synthesis; used in the second
+       attempt
 
 The releasable test was dropped from v1 after placement: looking up the
 distance first put three more gate levels on ``lane_releasable``, which
@@ -410,3 +417,95 @@ With c7 the flat synthesis is 41,199 cells and 5,277.5 um2 of standard cells,
 5.2% below 1.0, at 6,540 flops and 229 clock gates. The bench, coverage (100%
 of lines and branches) and mutants (29 of 30 and 19 of 20, the same two
 survivors as 1.0) pass (commit 4c98707; c7 passed the bench again).
+
+Layouts of revision 1.1
+-----------------------
+
+Run r11 builds the slice of commit 27077b0 in the 50-group outline
+(119.232 x 108.000 um), 8 threads; the other runs were placed beside it in
+scratch worktrees, 4 to 6 threads. Figures are the flow's own at SS.
+
+.. list-table:: Slice layouts of revision 1.1
+   :header-rows: 1
+
+   * - run
+     - design and outline
+     - stage
+     - cells (um2)
+     - utilization
+     - WNS (ps)
+     - hold SS / FF (ps)
+   * - a1-p
+     - RTL of r6, 50 groups
+     - placement
+     - 5,878.2
+     - 52.8%
+     - -14.4
+     -
+   * - a2-p
+     - r6 mapped by ``amap``, 48 groups
+     - placement, stopped
+     -
+     -
+     - -191.7
+     -
+   * - r11
+     - 27077b0, 50 groups
+     - placement
+     - 5,942.7
+     - 53.4%
+     - -7.1
+     - -13.5 (ideal clock)
+   * - r11
+     -
+     - clock tree
+     - 6,342.8
+     - 57.0%
+     - -6.2
+     - +9.2 / -0.0
+   * - r11
+     -
+     - route
+     - 6,362.1
+     - 57.1%
+     - -59.4
+     - +15.8 / -4.4
+   * - a2c
+     - 27077b0, clock gates split within 32 um, 50 groups
+     - clock tree
+     - 6,295.6
+     - 56.5%
+     - -0.8
+     - +15.7 / +0.1
+   * - a2d
+     - as a2c with the 22-place steer queue, 49 groups
+     - clock tree
+     - 6,182.2
+     - 58.8%
+     - -0.2
+     - +16.1 / +0.4
+   * - a1-p48
+     - 27077b0, 48 groups (first attempt)
+     - placement
+     - 5,936.9
+     - 58.8%
+     - +3.4
+     - -14.2 (ideal clock)
+
+First attempt. In the 48-group outline the slice of 27077b0 places at 58.8%.
+From placement to the clock tree r11 grew by 6.7%, so the first attempt would
+reach about 62.8% at the clock tree and more after routing, above the own
+check's 53 to 59%. It misses.
+
+Second attempt. Splitting clock gates within 32 um left 488 copies in place
+of r11's 631 (142.0 um2 in place of 182.1) and 476 tree buffers in place of
+512, with better slack at the clock tree (a2c). With the 22-place queue the
+49-group slice holds 6,182.2 um2 at the clock tree, 58.8% (a2d), which is
+61.3% of the 48-group slice's free area.
+
+r11's route lost 57 ps between the global route (-2.3 ps after repair) and
+the extracted wires (-59.4 ps, TNS -8,300 ps), on the picker's paths from
+``head`` into ``queued``, where the head select's buffer tree has a 141 ps
+stage. 1.0's route gained 4 ps there. Its first ECO round stopped on RSZ-0074
+at net4293 (a 13-load buffer net of that tree) in every attempt: with the net
+and its driver left untouched, and with no buffering in the setup repair.
