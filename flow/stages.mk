@@ -160,16 +160,23 @@ $$(OUT)/$(1)/inputs.hash: $$(OUT)/$(2).odb $$(OUT)/$(2).spef $$(SDC_FUNC) $$(BLO
 	$$(call stamp,$(1),$$(filter-out FORCE,$$^),$$(ECO_SETTINGS))
 
 $$(OUT)/$(1)/5_eco.odb: $$(OUT)/$(1)/inputs.hash
-	rm -f $$(@D)/no_access.txt
+	rm -f $$(@D)/no_access.txt $$(@D)/no_route_tree.txt
 	for attempt in 1 2 3; do \
 		reroute=changed; if [ $$$$attempt = 3 ]; then reroute=all; fi; \
 		STAGE_DIR=$$(@D) ECO_SOURCE=$(2) ECO_REROUTE=$$$$reroute openroad -exit -no_init -no_splash -threads $$(NUM_CORES) \
 			-log $$(@D)/eco.log flow/common/eco.tcl > /dev/null && exit 0; \
 		cp $$(@D)/eco.log $$(@D)/eco.$$$$attempt.log; \
 		pins=$$$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$(@D)/eco.log); \
-		if [ -z "$$$$pins" ]; then echo "$(1): attempt $$$$attempt failed, not on DRT-1231"; exit 1; fi; \
-		echo "$$$$pins" >> $$(@D)/no_access.txt; \
-		echo "$(1): attempt $$$$attempt stopped on DRT-1231 at $$$$pins"; \
+		nets=$$$$(sed -n "s/.*\[ERROR RSZ-0074\] .* and net '\([^']*\)'.*/\1/p" $$(@D)/eco.log); \
+		if [ -n "$$$$pins" ]; then \
+			echo "$$$$pins" >> $$(@D)/no_access.txt; \
+			echo "$(1): attempt $$$$attempt stopped on DRT-1231 at $$$$pins"; \
+		elif [ -n "$$$$nets" ]; then \
+			echo "$$$$nets" >> $$(@D)/no_route_tree.txt; \
+			echo "$(1): attempt $$$$attempt stopped on RSZ-0074 at $$$$nets"; \
+		else \
+			echo "$(1): attempt $$$$attempt failed, not on DRT-1231 or RSZ-0074"; exit 1; \
+		fi; \
 	done; exit 1
 
 $$(OUT)/$(1)/5_eco.spef: $$(OUT)/$(1)/5_eco.odb

@@ -491,6 +491,20 @@ scratch worktrees, 4 to 6 threads. Figures are the flow's own at SS.
      - 58.8%
      - +3.4
      - -14.2 (ideal clock)
+   * - a2-48
+     - as a2d, 48 groups (second attempt)
+     - placement
+     - 5,796.9
+     - 57.4%
+     - -0.7
+     -
+   * - a2-48
+     -
+     - clock tree
+     - 6,145.6
+     - 60.9%
+     - -0.4
+     - +8.5 / +0.4
 
 First attempt. In the 48-group outline the slice of 27077b0 places at 58.8%.
 From placement to the clock tree r11 grew by 6.7%, so the first attempt would
@@ -500,8 +514,10 @@ check's 53 to 59%. It misses.
 Second attempt. Splitting clock gates within 32 um left 488 copies in place
 of r11's 631 (142.0 um2 in place of 182.1) and 476 tree buffers in place of
 512, with better slack at the clock tree (a2c). With the 22-place queue the
-49-group slice holds 6,182.2 um2 at the clock tree, 58.8% (a2d), which is
-61.3% of the 48-group slice's free area.
+49-group slice holds 6,182.2 um2 at the clock tree, 58.8% (a2d). In the
+48-group outline the same design reaches 60.9% at the clock tree (a2-48),
+above the band before routing adds its hold and repair buffers. It misses.
+The third attempt (two row registers) is not built yet.
 
 r11's route lost 57 ps between the global route (-2.3 ps after repair) and
 the extracted wires (-59.4 ps, TNS -8,300 ps), on the picker's paths from

@@ -37,6 +37,22 @@ proc poe_instance_states {} {
 set before [poe_instance_states]
 
 # Repair on the extracted wires. New and resized cells move, the rest stay.
+# The setup repair can stop on a net whose kept global route it cannot
+# follow (RSZ-0074, at net4293 in run r11 and in t17-e2a; removing no buffers,
+# adding none, or leaving the net untouched did not avoid it). Such nets go
+# into the stage's list, and the next attempt has the incremental router route
+# them again first: a pin taken off and put back marks the net as changed.
+if {[file exists $out/no_route_tree.txt]} {
+    global_route -start_incremental
+    foreach name [lsort -unique [split [string trim [read [open $out/no_route_tree.txt]]] "\n"]] {
+        set net [[ord::get_db_block] findNet $name]
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+        puts "eco: $name routed globally again"
+    }
+    global_route -end_incremental
+}
 global_route -start_incremental
 repair_design
 # No gate's inputs are swapped. A swap leaves the extracted wires naming the
