@@ -15,6 +15,32 @@ proc result {ok name detail} {
     }
 }
 
+# A target that signoff/pending lists (key check_layout/NAME) is a known miss:
+# it still prints, and a listed target that is met fails, since its row must go
+proc target {ok name detail} {
+    global failures
+    set listed 0
+    if {![catch {open signoff/pending} handle]} {
+        foreach line [split [read $handle] "\n"] {
+            if {[lindex $line 0] eq "check_layout/$name"} {
+                set listed 1
+            }
+        }
+        close $handle
+    }
+    if {$ok && !$listed} {
+        puts "PASS $name: $detail"
+    } elseif {!$ok && $listed} {
+        puts "MISS $name: $detail (listed in signoff/pending)"
+    } elseif {$ok} {
+        puts "FAIL $name: $detail, met but listed in signoff/pending"
+        incr failures
+    } else {
+        puts "FAIL $name: $detail"
+        incr failures
+    }
+}
+
 proc stop {message} {
     puts "FAIL check_layout: $message"
     exit 2
@@ -150,6 +176,16 @@ if {$level eq "poe_top"} {
     result [expr {abs($ratio / 1.25 - 1.0) <= 0.005}] outline "$detail, target 1.25 within 0.5%"
 } else {
     puts "INFO outline: $detail"
+}
+
+# Area targets of revision 1.1: a slice at least 12% below release 1.0's
+# 122.688 x 110.160 um, a die of at most 56,500 um2
+set area [expr {$width * $height}]
+if {$level eq "poe_top"} {
+    target [expr {$area <= 56500.0}] die_area [format "%.0f um2, target at most 56500 um2" $area]
+} else {
+    set limit [expr {0.88 * 122.688 * 110.160}]
+    target [expr {$area <= $limit}] slice_area [format "%.0f um2, target at most %.0f um2" $area $limit]
 }
 
 if {$level ne "poe_top"} {
