@@ -286,10 +286,13 @@ module entry_state #(
 
   // Epoch of each admitted write: the lane looks up its initiator's granted
   // epoch and distance and adds them, in place of an adder at every initiator
+  logic [1:0][4:0] lane_distance;
   logic [1:0][3:0] lane_epoch;
 
-  assign lane_epoch[0] = granted[lane_initiator[0]] + distance[lane_initiator[0]][3:0];
-  assign lane_epoch[1] = granted[lane_initiator[1]] + distance[lane_initiator[1]][3:0] + 4'(same_initiator);
+  assign lane_distance[0] = distance[lane_initiator[0]];
+  assign lane_distance[1] = distance[lane_initiator[1]];
+  assign lane_epoch[0]    = granted[lane_initiator[0]] + lane_distance[0][3:0];
+  assign lane_epoch[1]    = granted[lane_initiator[1]] + lane_distance[1][3:0] + 4'(same_initiator);
 
   // Two writes of one cycle are in different banks, so each entry takes its
   // initiator and epoch from its bank's lane, and one decoder a bank selects

@@ -23,14 +23,25 @@ views of release 1.0 were built from it by `make handoff` (run handoff-r1).
 
 Revision 1.1 is in progress on main and is not released: a smaller slice
 and die with the same function, budgets and targets (`doc/plan.rst`,
-Revision 1.1, slice area; `runs/area_recovery.rst`). Its slice RTL is
-restructured for area (5.2% less standard-cell area at synthesis, locked
-bench, coverage and mutants passing), the ECO rounds no longer swap gate
-inputs, and the slice outline is 119.232 x 108.000 um. Main therefore no
+Revision 1.1, slice area; `runs/area_recovery.rst`). Main therefore no
 longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
-`make signoff`. The planned savings do not reach the two area targets (a
-slice 12% smaller and a die of 56,500 um2), and 1.1 has not been closed or
-signed off at either level yet.
+`make signoff`. What stands on main:
+
+- The slice RTL is restructured for area with the same function and cycle
+  behaviour: 5.2% less standard-cell area at synthesis (5,278 um2, 41,199
+  cells). The locked bench, coverage (100%), mutants (29 of 30 and 19 of 20),
+  `make model` and the added bench `tb/poe_tb_area.sv` pass, but for one
+  listed miss of the added bench (`row_drain`, which release 1.0 misses in
+  the same way).
+- The slice is laid out in a 50-group outline, 119.232 x 108.000 um, in a
+  die of 276.372 x 221.080 um (run r11). Its ECO rounds and the top are not
+  closed, and neither level is signed off.
+- The two area targets are open in `signoff/pending`: a slice of 11,893 um2
+  and a die of 56,500 um2 need the 48-group slice, which the first two
+  attempts overfill (58.8% at placement, 60.9% at the clock tree). The third
+  attempt is not built.
+- ECO rounds no longer swap gate inputs, and a round that stops on RSZ-0074
+  routes the net globally again and repairs anew.
 
 Some things stay open outside sign-off. Every figure on a path through a
 register file is an estimate, because the register files have typical-only
