@@ -102,4 +102,6 @@ caught 29 of 30 and 19 of 20 in control logic, with the same two survivors
 under new numbers: 24 is 1.0's slice 27 (``slice_ingress.sv:227``) and 92 is
 slice 95 (``desc_store.sv:70``). Neither line changed, so the reasons above
 stand. Coverage stayed at 100% of lines and branches (run slice-rtl3,
-``--only lock,design,bench,coverage,mutants``).
+``--only lock,design,bench,coverage,mutants``). The RTL of commit a310245,
+changed in text for Icarus, gave the same draw, figures and survivors (run
+slice-rtl4).

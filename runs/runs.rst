@@ -1399,3 +1399,93 @@ macros, taps and port buffers included.
        release-1, 4 threads, 5 minutes: 22 files in ``build/handoff``, the
        four hand-off checks in fresh sta sessions passed, manifest names
        commit 89f6016
+   * - a1-p
+     - poe_slice
+     - placement
+     - -14.4
+     -
+     -
+     -
+     -
+     - 5,878
+     -
+     - revision 1.1 RTL of r6 (commit 4c98707 with the lane releasable
+       lookup) in the 50-group outline, scratch worktree, 6 threads: the
+       lookup put three gate levels on ``lane_releasable`` into the durable
+       output gate's enable; the lookup was taken back (27077b0)
+   * - a2-p
+     - poe_slice
+     - placement, stopped
+     - -191.7
+     -
+     -
+     -
+     -
+     -
+     -
+     - the same RTL mapped by ABC ``amap`` (4,672 um2 at synthesis) in the
+       48-group outline: -245.7 ps on 2,476 endpoints before repair; stopped
+   * - r11
+     - poe_slice
+     - route
+     - -59.4
+     - -8,300
+     - -4.4
+     - 0
+     - 0
+     - 6,362
+     - 46,138
+     - commit 27077b0 in the 50-group outline (119.232 x 108.000 um), 8
+       threads, route 51 min: placement -7.1 ps (53.4%), clock tree -6.2 ps
+       (57.0%), global route -2.3 ps after repair, extracted -59.4 ps on the
+       picker's ``head`` to ``queued`` paths. The first ECO round stopped on
+       RSZ-0074 at net4293; routing that net globally again took its repair
+       to +0.1 ps (2654954), the round's reroute then stopped on DRT-1231
+       and went on to its last attempt (see ``area_recovery.rst``)
+   * - a2c
+     - poe_slice
+     - clock tree
+     - -0.8
+     - -0.8
+     - +0.1
+     -
+     -
+     - 6,296
+     - 45,863
+     - 27077b0 with clock gates split within 32 um, 50 groups, scratch
+       worktree, 6 threads: 488 split copies in place of 631
+   * - a2d
+     - poe_slice
+     - clock tree
+     - -0.2
+     - -0.2
+     - +0.4
+     -
+     -
+     - 6,182
+     - 44,985
+     - as a2c with a 22-place steer queue, 49 groups: 58.8%
+   * - a1-p48
+     - poe_slice
+     - placement
+     - +3.4
+     - 0
+     -
+     -
+     -
+     - 5,937
+     - 43,700
+     - first attempt at the area targets: 27077b0 in the 48-group outline
+       (114.048 x 103.680 um), 4 threads: 58.8% at placement, a miss
+   * - a2-48
+     - poe_slice
+     - clock tree
+     - -0.4
+     - -0.4
+     - +0.4
+     -
+     -
+     - 6,146
+     - 44,618
+     - second attempt: as a2d in the 48-group outline, 4 threads: 57.4% at
+       placement, 60.9% at the clock tree, a miss
