@@ -69,7 +69,7 @@ SYNTH_SETTINGS := DESIGN LIB_FILES DFF_LIB_FILE MACRO_LIB_FILES DONT_USE_CELLS C
 
 synth: $(OUT)/synth/1_synth.v
 
-$(OUT)/synth/inputs.hash: $(RTL_FILES) $(RTL_LIST) flow/common/synth.tcl FORCE
+$(OUT)/synth/inputs.hash: $(RTL_FILES) $(RTL_LIST) flow/common/synth.tcl flow/common/synth_libs.tcl FORCE
 	$(call stamp,synth,$(filter-out FORCE,$^) $(ABC_SCRIPT),$(SYNTH_SETTINGS))
 
 $(OUT)/synth/1_synth.v: $(OUT)/synth/inputs.hash
@@ -277,7 +277,7 @@ clock-report: $(OUT)/final/6_final.spef
 # (outside the flow: no stage reads it)
 area: $(OUT)/area/area.txt
 
-$(OUT)/area/inputs.hash: $(RTL_FILES) $(RTL_LIST) flow/common/area.tcl scripts/area_kinds.py FORCE
+$(OUT)/area/inputs.hash: $(RTL_FILES) $(RTL_LIST) flow/common/area.tcl flow/common/synth_libs.tcl scripts/area_kinds.py FORCE
 	$(call stamp,area,$(filter-out FORCE,$^) $(ABC_SCRIPT),$(SYNTH_SETTINGS))
 
 $(OUT)/area/area.txt: $(OUT)/area/inputs.hash

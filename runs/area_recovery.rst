@@ -418,6 +418,51 @@ With c7 the flat synthesis is 41,199 cells and 5,277.5 um2 of standard cells,
 of lines and branches) and mutants (29 of 30 and 19 of 20, the same two
 survivors as 1.0) pass (commit 4c98707; c7 passed the bench again).
 
+Before and after by unit
+------------------------
+
+``make area-poe_slice`` on release 1.0 (commit 89f6016) and on main
+(commit a310245, the RTL of r11 changed in text for the four-state check):
+
+.. list-table:: Standard cells by unit with the hierarchy kept (um2)
+   :header-rows: 1
+
+   * - unit
+     - 1.0
+     - 1.1
+     - change
+   * - ``entry_state``
+     - 2,880.7
+     - 2,721.9
+     - -158.8
+   * - ``release_picker``
+     - 1,314.2
+     - 1,214.6
+     - -99.6
+   * - ``slice_ingress``
+     - 977.0
+     - 974.1
+     - -2.9
+   * - ``completion``
+     - 455.0
+     - 455.0
+     - 0
+   * - ``dep_matrix``
+     - 156.9
+     - 69.9
+     - -87.0
+   * - ``desc_store`` and the reset register
+     - 70.7
+     - 70.7
+     - 0
+   * - all (cells)
+     - 5,854.4 (48,336)
+     - 5,506.1 (45,350)
+     - -348.3 (-5.9%)
+
+The flow's flat synthesis of a310245 gives 41,164 cells and 5,265.7 um2 of
+standard cells, 5.4% below 1.0's 5,567.2 um2.
+
 Layouts of revision 1.1
 -----------------------
 
