@@ -553,7 +553,7 @@ Changes
 
 The savings are on the synthesis with the hierarchy kept, each on the one
 before. On the flow's flat synthesis the slice goes from 5,567 um2 of
-standard cells (44,165 cells) to 5,278 um2 (41,199 cells), 5.2% less. None of
+standard cells (44,165 cells) to 5,266 um2 (41,164 cells), 5.4% less. None of
 the changes moves a register or adds a cycle, so the durable-to-release
 latency stays at 10 cycles, one release per slice a cycle and two admissions
 a cycle stay as they are, and the picker and ledger pipelines of the

@@ -28,7 +28,7 @@ longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
 `make signoff`. What stands on main:
 
 - The slice RTL is restructured for area with the same function and cycle
-  behaviour: 5.2% less standard-cell area at synthesis (5,278 um2, 41,199
+  behaviour: 5.4% less standard-cell area at synthesis (5,266 um2, 41,164
   cells). The locked bench, coverage (100%), mutants (29 of 30 and 19 of 20),
   `make model` and the added bench `tb/poe_tb_area.sv` pass, but for one
   listed miss of the added bench (`row_drain`, which release 1.0 misses in
