@@ -44,6 +44,10 @@ export PLACE_REPAIR_TNS := 0
 export CTS_BUFFERS := BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER := BUFx16f_ASAP7_75t_L
 export CTS_REPAIR_TNS := 100
+# Clock gates are split within 32 um, not 16: the entries' ten-flop gates then
+# make fewer copies (488 in place of 631, 40 um2 less) and the clock tree
+# closed with better slack (-0.8 ps in place of -6.2 ps, runs a2c and r11)
+export CTS_GATE_SPAN := 32
 # Hold is repaired to the SDC's uncertainty alone, since every hold buffer
 # counts against the cell limit
 export HOLD_MARGIN := 0
