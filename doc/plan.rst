@@ -664,7 +664,9 @@ is no release 1.1 and 1.0 stays the release. If the three attempts leave the
 area targets unmet, the smallest outline that was routed and signed off is
 released, and its figures and what limits them go into the pending list and
 the README. Until then the layout is built in the 50-group outline, the
-smallest that holds the first attempt's cells inside the utilization band.
+smallest that holds the first attempt's cells inside the utilization band,
+with the second attempt's clock gates split within 32 um, which gave fewer
+cells and better slack at the clock tree there too (runs a2c and r11).
 
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
