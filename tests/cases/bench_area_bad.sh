@@ -42,7 +42,7 @@ check_fault count_short slice/release_picker.sv \
     "s/load_count     <= load_count_sum;/load_count     <= load_count_sum == COUNT_BITS'(ENTRIES) ? COUNT_BITS'(ENTRIES - 1) : load_count_sum;/" \
     "+test=count_bound"
 check_fault lane1_step slice/entry_state.sv \
-    "s/^\(  assign lane_epoch\[1\] = .*\) + 4'(same_initiator);/\1;/" \
+    "s/^\(  assign lane_epoch\[1\] *= .*\) + 4'(same_initiator);/\1;/" \
     "+test=grant_race +seed=1"
 
 echo "$caught caught, $missed missed"
