@@ -569,4 +569,58 @@ the extracted wires (-59.4 ps, TNS -8,300 ps), on the picker's paths from
 ``head`` into ``queued``, where the head select's buffer tree has a 141 ps
 stage. 1.0's route gained 4 ps there. Its first ECO round stopped on RSZ-0074
 at net4293 (a 13-load buffer net of that tree) in every attempt: with the net
-and its driver left untouched, and with no buffering in the setup repair.
+and its driver left untouched, with no buffering and with no buffer removal
+in the setup repair, and on Steiner trees with no global route loaded (a
+crash in the global router's pin lookup). Routing net4293 globally again
+before the repair let it run, and the repair reached +0.1 ps on the
+estimated wires (commit 2654954). The round's reroute then stopped on
+DRT-1231 at ``entry_initiator[506]``, and its last attempt routed every net
+again.
+
+.. list-table:: ECO rounds of r11
+   :header-rows: 1
+
+   * - round
+     - cells (um2)
+     - utilization
+     - WNS (ps)
+     - TNS (ps)
+     - hold SS / FF (ps)
+     - nets routed again
+   * - route
+     - 6,362.1
+     - 57.1%
+     - -59.4
+     - -8,300.1
+     - +15.8 / -4.4
+     -
+   * - ECO 1
+     - 6,366.6
+     - 57.2%
+     - -30.6
+     - -786.3
+     - +16.0 / +0.3
+     - 44,422 (all)
+   * - ECO 2
+     - 6,391.2
+     - 57.4%
+     - -57.2
+     - -3,559.3
+     - +27.7 / +7.5
+     - 17,381
+
+Each round's repair reaches zero on global-route estimates, and each reroute
+loses it again on a few heavily loaded buffer nets: after ECO 2 the worst path
+runs from the steer queue's ``read_row[1]`` through a 40-load BUFx5 whose
+output slews at 115 ps into the entry epoch registers::
+
+    Startpoint: u_slice_ingress.read_row[1]$_SDFFE_PN0P_
+    Endpoint: entry_epoch[518]$_DFFE_PP_
+        40   41.8  114.7   70.2  503.5 ^ place4316/Y (BUFx5_ASAP7_75t_L)
+         1    1.7   25.7  120.5  851.4 v _52826_/Y (AO21x1_ASAP7_75t_L)
+         3   16.0  211.7   98.2 1177.4 ^ _53838_/Y (OAI21x1_ASAP7_75t_L)
+                                 -57.2   slack (VIOLATED)
+
+The 1.0 slice at 57.1% in a larger outline did not show this. Comparing each
+such net's routed length with its global route is the next step. The picture
+of r11's final database is ``layout_slice_r11.png``.

@@ -1442,6 +1442,31 @@ macros, taps and port buffers included.
        RSZ-0074 at net4293; routing that net globally again took its repair
        to +0.1 ps (2654954), the round's reroute then stopped on DRT-1231
        and went on to its last attempt (see ``area_recovery.rst``)
+   * - r11-e1
+     - poe_slice
+     - ECO round 1
+     - -30.6
+     - -786
+     - +0.3
+     -
+     - 0
+     - 6,367
+     -
+     - three attempts: RSZ-0074, DRT-1231, then all 44,422 nets routed
+       again; 12 threads
+   * - r11-e2
+     - poe_slice
+     - ECO round 2
+     - -57.2
+     - -3,559
+     - +7.5
+     -
+     - 0
+     - 6,391
+     - 46,494
+     - first attempt, 17,381 nets routed again: repair to +10 ps on
+       estimates, lost again on the reroute; final GDS written, picture
+       ``layout_slice_r11.png``. Not signed off
    * - a2c
      - poe_slice
      - clock tree
