@@ -34,11 +34,14 @@ longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
   listed miss of the added bench (`row_drain`, which release 1.0 misses in
   the same way).
 - The slice of commit 27077b0 was laid out in a 50-group outline,
-  119.232 x 108.000 um, for a die of 276.372 x 221.080 um (run r11): routed
-  at 57.1% with setup -59.4 ps, its first ECO round was still running when
-  this was written. Main's RTL has since changed in text only (for Icarus),
-  which changes the synthesized netlist, so the next `make` lays the slice
-  out again. The top is not laid out, and neither level is signed off.
+  119.232 x 108.000 um, for a die of 276.372 x 221.080 um (run r11). It does
+  not close: setup -59.4 ps after routing and -57.2 ps after the second ECO
+  round at 57.4% utilization, since each reroute loses on a few heavily
+  loaded buffer nets what the repair gained on estimates
+  (`runs/area_recovery.rst`). Main's RTL has since changed in text only (for
+  Icarus), which changes the synthesized netlist, so the next `make` lays
+  the slice out again. The top is not laid out, and neither level is signed
+  off.
 - The two area targets are open in `signoff/pending`: a slice of 11,893 um2
   and a die of 56,500 um2 need the 48-group slice, which the first two
   attempts overfill (58.8% at placement, 60.9% at the clock tree). The third
