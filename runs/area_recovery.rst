@@ -621,6 +621,14 @@ output slews at 115 ps into the entry epoch registers::
          3   16.0  211.7   98.2 1177.4 ^ _53838_/Y (OAI21x1_ASAP7_75t_L)
                                  -57.2   slack (VIOLATED)
 
-The 1.0 slice at 57.1% in a larger outline did not show this. Comparing each
-such net's routed length with its global route is the next step. The picture
+The 1.0 slice at 57.1% in a larger outline did not show this. The picture
 of r11's final database is ``layout_slice_r11.png``.
+
+Run s2 lays out main's RTL (commit a310245, the same function as r11's,
+with a netlist that maps 11.8 um2 smaller) with the clock gates split within
+32 um, in the same outline. It loses nothing in detailed routing: -5.1 ps
+after the global route's repair, -2.2 ps on the extracted wires, and +7.4 ps
+after the first ECO round, which routed 1,013 nets again on its first
+attempt. Hold at FF is -3.9 ps for the second round to mend, at 56.6%
+utilization. Which of the two differences spared s2 the heavily loaded nets
+of r11 was not tried.

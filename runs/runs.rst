@@ -1514,3 +1514,31 @@ macros, taps and port buffers included.
      - 44,618
      - second attempt: as a2d in the 48-group outline, 4 threads: 57.4% at
        placement, 60.9% at the clock tree, a miss
+   * - s2
+     - poe_slice
+     - route
+     - -2.2
+     - -2.2
+     - -4.0
+     - 0
+     - 0
+     - 6,306
+     - 45,804
+     - commit a310245 (main's RTL) with clock gates split within 32 um, in
+       the 50-group outline, 10 threads: clock tree 6,297.5 um2 (56.6%),
+       -1.1 ps; global route -68.4 ps, -5.1 ps after repair; extracted
+       -2.2 ps. The 57 ps that r11 lost in detailed routing are not lost here
+   * - s2-e1
+     - poe_slice
+     - ECO round 1
+     - +7.4
+     - 0
+     - -3.9
+     -
+     - 0
+     - 6,307
+     - 45,811
+     - first attempt, 7 cells added, 1,013 nets routed again; utilization
+       56.6%. The second round (hold to 10 ps) was running at the end of
+       the session
+
