@@ -267,7 +267,7 @@ check-floorplan: $(OUT)/place/3_place.odb
 # Layout targets and clock figures of the routed level
 check-layout: $(OUT)/final/6_final.odb
 	LAYOUT_DB=$< LAYOUT_LEVEL=$(LEVEL) openroad -exit -no_init -no_splash -threads 1 \
-		scripts/check_layout.tcl 2>&1 | grep -E '^(PASS|FAIL|INFO|check_layout)' | tee $(OUT)/final/check_layout.txt
+		scripts/check_layout.tcl 2>&1 | grep -E '^(PASS|FAIL|MISS|INFO|check_layout)' | tee $(OUT)/final/check_layout.txt
 
 clock-report: $(OUT)/final/6_final.spef
 	LAYOUT_DB=$(OUT)/final/6_final.odb LAYOUT_LEVEL=$(LEVEL) SPEF=$< openroad -exit -no_init -no_splash \

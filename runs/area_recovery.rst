@@ -629,6 +629,7 @@ with a netlist that maps 11.8 um2 smaller) with the clock gates split within
 32 um, in the same outline. It loses nothing in detailed routing: -5.1 ps
 after the global route's repair, -2.2 ps on the extracted wires, and +7.4 ps
 after the first ECO round, which routed 1,013 nets again on its first
-attempt. Hold at FF is -3.9 ps for the second round to mend, at 56.6%
-utilization. Which of the two differences spared s2 the heavily loaded nets
-of r11 was not tried.
+attempt. The second round repaired hold and ended at +14.7 ps setup, +27.5
+and +8.3 ps hold at SS and FF, 56.8% utilization, no routing violation (the
+flow's own timing). Which of the two differences spared s2 the heavily
+loaded nets of r11 was not tried.

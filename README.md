@@ -40,9 +40,9 @@ longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
   loaded buffer nets what the repair gained on estimates
   (`runs/area_recovery.rst`). Main's RTL, changed since in text only (for
   Icarus), laid out with clock gates split within 32 um (run s2), routes at
-  -2.2 ps and reaches +7.4 ps setup after the first ECO round at 56.6%, with
-  hold at FF still -3.9 ps for the second round. The top is not laid out,
-  and neither level is signed off.
+  -2.2 ps and ends its second ECO round at +14.7 ps setup and +8.3 ps hold
+  at FF, 56.8% utilization, on the flow's own timing. It has not been
+  through sign-off; the top is not laid out.
 - The two area targets are open in `signoff/pending`: a slice of 11,893 um2
   and a die of 56,500 um2 need the 48-group slice, which the first two
   attempts overfill (58.8% at placement, 60.9% at the clock tree). The third
