@@ -280,9 +280,11 @@ at most one write a cycle to each matrix register file).
      - The 1.1 area targets are checked by no script; the locked limits hold
        1.0's outline.
      - minor
-     - None yet: an own check of the slice outline and the die against the
-       targets is still to be written.
-     - open
+     - ``scripts/check_layout.tcl`` checks the slice outline (at most
+       11,893 um2) and the die (at most 56,500 um2); a listed miss prints as
+       MISS, an unlisted one fails.
+     - own layout check; rows ``check_layout/slice_area`` and
+       ``check_layout/die_area`` in ``signoff/pending``
    * - RV-9
      - The new spine floor of 32.4 um refused 1.0's own 32.396 um spine.
      - minor
