@@ -632,4 +632,14 @@ after the first ECO round, which routed 1,013 nets again on its first
 attempt. The second round repaired hold and ended at +14.7 ps setup, +27.5
 and +8.3 ps hold at SS and FF, 56.8% utilization, no routing violation (the
 flow's own timing). Which of the two differences spared s2 the heavily
-loaded nets of r11 was not tried.
+loaded nets of r11 was not tried. The worst paths of its second round (flow
+report, SS for setup and FF for hold)::
+
+    Startpoint: free_entry[0]$_DFF_P_
+    Endpoint: durable_epoch[3]$_DFFE_PP_
+                                  14.7   slack (MET)
+    Startpoint: u_entry_state.g_entry[174].waiting$_SDFFE_PN0P_
+    Endpoint: entry_epoch[559]$_DFFE_PP_
+                                   8.3   slack (MET)
+
+The picture of s2's final database is ``layout_slice_s2.png``.
