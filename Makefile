@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 
-.PHONY: all check model bench mutants signoff own-checks flat-timing image
+.PHONY: all check model bench mutants signoff own-checks flat-timing flat-runs flat-timing-cts image
 
 all: check
 
@@ -49,17 +49,32 @@ own-checks: final-poe_slice final-poe_top
 # Flat timing of both levels, every slice port path of the four instances
 # against the slice budget, one mode and corner a session
 FLAT_RUNS := func-SS func-TT func-FF shift-SS shift-FF
+FLAT_DIR ?= build/flat
+FLAT_TOP_NETLIST ?= build/poe_top/final/6_final.v
+FLAT_TOP_SPEF ?= build/poe_top/final/6_final.spef
 
 flat-timing: final-poe_slice final-poe_top
-	@mkdir -p build/flat
+	$(MAKE) flat-runs
+
+flat-runs:
+	@mkdir -p $(FLAT_DIR)
 	for run in $(FLAT_RUNS); do \
-		FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_OUT=build/flat \
-		TOP_NETLIST=build/poe_top/final/6_final.v TOP_SPEF=build/poe_top/final/6_final.spef \
+		FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_OUT=$(FLAT_DIR) \
+		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 		SLICE_NETLIST=build/poe_slice/final/6_final.v SLICE_SPEF=build/poe_slice/final/6_final.spef \
-		sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl > build/flat/$$run.log 2>&1 \
-		|| { tail -5 build/flat/$$run.log; exit 1; }; \
-		grep -E '^(over budget|setup WNS|hold WNS)' build/flat/$$run.log | sed "s/^/$$run: /"; \
+		sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 \
+		|| { tail -5 $(FLAT_DIR)/$$run.log; exit 1; }; \
+		grep -E '^(over budget|setup WNS|hold WNS)' $(FLAT_DIR)/$$run.log | sed "s/^/$$run: /"; \
 	done
+
+# The same on the top's clock tree with placement-estimated wires, before its
+# detailed routing, against the final slice
+flat-timing-cts: final-poe_slice cts-poe_top
+	mkdir -p build/flat-cts
+	LEVEL=poe_top EARLY_OUT=build/flat-cts $(MAKE) -s -f flow/stages.mk LEVEL=poe_top --eval='early: ; openroad -exit -no_init -no_splash -threads $$(NUM_CORES) -log build/flat-cts/parasitics.log scripts/cts_parasitics.tcl > /dev/null' early
+	$(MAKE) clock-report-poe_top CLOCK_DB=build/poe_top/cts/4_cts.odb CLOCK_SPEF=build/flat-cts/4_cts.spef \
+		CLOCK_REPORT=build/flat-cts/clock_report.txt
+	$(MAKE) flat-runs FLAT_DIR=build/flat-cts FLAT_TOP_NETLIST=build/flat-cts/4_cts.v FLAT_TOP_SPEF=build/flat-cts/4_cts.spef
 
 # Layout pictures of the final top, with its slices merged, for the README and
 # of the final slice for its run record (both committed, redone by hand after

@@ -264,14 +264,20 @@ check-floorplan: $(OUT)/place/3_place.odb
 	FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=flow/$(LEVEL)/config.mk openroad -exit -no_init -no_splash -threads 1 \
 		scripts/check_floorplan.tcl 2>&1 | grep -E '^(PASS|FAIL|check_floorplan)'
 
-# Layout targets and clock figures of the routed level
+# Layout targets of the routed level
 check-layout: $(OUT)/final/6_final.odb
 	LAYOUT_DB=$< LAYOUT_LEVEL=$(LEVEL) openroad -exit -no_init -no_splash -threads 1 \
 		scripts/check_layout.tcl 2>&1 | grep -E '^(PASS|FAIL|MISS|INFO|check_layout)' | tee $(OUT)/final/check_layout.txt
 
-clock-report: $(OUT)/final/6_final.spef
-	LAYOUT_DB=$(OUT)/final/6_final.odb LAYOUT_LEVEL=$(LEVEL) SPEF=$< openroad -exit -no_init -no_splash \
-		-threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(OUT)/final/clock_report.txt
+# Clock figures of the routed level, or of the top's clock tree with CLOCK_DB,
+# CLOCK_SPEF and CLOCK_REPORT set
+CLOCK_DB ?= $(OUT)/final/6_final.odb
+CLOCK_SPEF ?= $(OUT)/final/6_final.spef
+CLOCK_REPORT ?= $(OUT)/final/clock_report.txt
+
+clock-report: $(CLOCK_SPEF)
+	LAYOUT_DB=$(CLOCK_DB) LAYOUT_LEVEL=$(LEVEL) SPEF=$< openroad -exit -no_init -no_splash \
+		-threads $(NUM_CORES) scripts/clock_report.tcl 2>&1 | grep -v '^\[WARNING STA-1' | tee $(CLOCK_REPORT)
 
 # Synthesis with the hierarchy kept, for the area table by unit and kind
 # (outside the flow: no stage reads it)
