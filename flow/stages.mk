@@ -245,11 +245,19 @@ VIEW_INPUTS_place := $(OUT)/place/3_place.odb
 VIEW_INPUTS_cts := $(OUT)/cts/4_cts.odb
 VIEW_INPUTS_final := $(OUT)/final/6_final.odb $(OUT)/final/6_final.spef
 VIEW_INPUTS := $(VIEW_INPUTS_$(VIEW_STAGE))
+# The top's views carry the slices' abstract and their timing at each corner
+VIEW_BLOCKS := $(BLOCK_LEFS) $(foreach corner,$(VIEW_CORNERS),$(subst _SS.lib,_$(corner).lib,$(BLOCK_LIB_FILES)))
 
 views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib) $(OUT)/views/$(LEVEL).lef
 
-$(OUT)/views/inputs.hash: $(VIEW_INPUTS) $(SDC_FUNC) flow/common/open.tcl flow/common/views.tcl FORCE
-	$(call stamp,views,$(filter-out FORCE,$^),VIEW_STAGE)
+# The stage's database is stamped as it stands and not remade here, so that
+# views can also be made of a database copied without its earlier stages
+# (make final-LEVEL first to bring it up to date).
+$(OUT)/views/inputs.hash: $(SDC_FUNC) flow/common/open.tcl flow/common/views.tcl $(VIEW_BLOCKS) FORCE
+	@for file in $(VIEW_INPUTS); do \
+		test -s $$file || { echo "views: no $$file (make $(VIEW_STAGE)-$(LEVEL))"; exit 1; }; \
+	done
+	$(call stamp,views,$(VIEW_INPUTS) $(filter-out FORCE,$^),VIEW_STAGE)
 
 # The slow corner's session writes the abstract too
 $(OUT)/views/$(LEVEL).lef: $(OUT)/views/$(LEVEL)_SS.lib

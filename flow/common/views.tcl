@@ -10,6 +10,14 @@ set out $::env(STAGE_DIR)
 
 poe_read_kit $corner
 
+# Hardened blocks inside the level, at this session's corner
+foreach lib [poe_block_libs $corner] {
+    if {![string match *_$corner.lib $lib]} {
+        error "views: $lib is not a view at $corner"
+    }
+    puts "views: block timing at $corner from $lib"
+}
+
 # The driving cell is left out of the SDC here, because write_timing_model
 # would count it into every arc.
 set ::poe_block_views 1
