@@ -27,7 +27,11 @@ set fabric_outputs [get_ports {fab_desc_ready fab_ack_valid fab_ack_data* scan_o
 set media_inputs [get_ports {media*_wr_ready media*_cpl_*}]
 set media_outputs [get_ports {media*_wr_valid media*_wr_data*}]
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Left out when the block's timing views are written, because write_timing_model
+# would otherwise count the driver into every arc.
+if {![info exists ::poe_block_views] || !$::poe_block_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 10 $fabric_outputs
 set_load 4 $media_outputs
 

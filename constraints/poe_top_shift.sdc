@@ -22,7 +22,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# Left out when the block's timing views are written, because write_timing_model
+# would otherwise count the driver into every arc.
+if {![info exists ::poe_block_views] || !$::poe_block_views} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 # The tester loads every output alike, media ports included.
 set_load 10 [all_outputs]
 
