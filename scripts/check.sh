@@ -67,6 +67,9 @@ run_step scan_bad bash tests/cases/scan_shift_bad.sh
 # Hand-off SDC check on its own bad inputs
 run_step handoff_bad bash tests/cases/handoff_check_bad.sh
 
+# Hand-off pin check on its own bad abstracts and timing models
+run_step handoff_pins_bad bash tests/cases/handoff_pins_bad.sh
+
 echo
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failed_names[*]}"
