@@ -34,33 +34,43 @@ done
 "$python" -c 'import klayout.db' 2> /dev/null || fail "$python has no klayout module (set PYTHON_EXE)"
 inputs=(
     $slice/views/poe_slice.lef $slice/views/poe_slice_{SS,TT,FF}.lib $slice/views/inputs.hash
-    $slice/final/6_final.odb $slice/final/6_final.v $slice/final/6_final.spef
-    $top/final/6_final.v $top/final/6_final.spef $top/final/6_final.gds
+    $slice/final/6_final.odb $slice/final/6_final.v $slice/final/6_final.spef $slice/final/6_final.def
+    $top/views/poe_top.lef $top/views/poe_top_{SS,TT,FF}.lib $top/views/inputs.hash
+    $top/final/6_final.odb $top/final/6_final.v $top/final/6_final.spef $top/final/6_final.def $top/final/6_final.gds
     constraints/poe_{slice,top}_{func,shift}.sdc
 )
 for file in "${inputs[@]}"; do
     [ -s "$file" ] || fail "missing or empty: $file"
 done
 
-# The views' stamp, recomputed as flow/stages.mk writes it, shows whether they
-# were made from this final database. Views of the clock tree or placement
-# stage, or of an earlier final, fail here; so does a change to the views'
-# inputs in stages.mk until this list follows it.
-stamp=$({ echo VIEW_STAGE=final; sha256sum $slice/final/6_final.odb $slice/final/6_final.spef \
-    constraints/poe_slice_func.sdc flow/common/open.tcl flow/common/views.tcl | cut -c1-64; } | sha256sum)
-[ "$stamp" = "$(cat $slice/views/inputs.hash)" ] \
-    || fail "$slice/views are not from the slice's final database (make views-poe_slice)"
-for file in $slice/views/poe_slice.lef $slice/views/poe_slice_{SS,TT,FF}.lib; do
-    [ "$file" -nt $slice/views/inputs.hash ] || fail "$file predates its stamp (make views-poe_slice)"
-done
+# The stamp of each level's views, recomputed as flow/stages.mk writes it,
+# shows whether they were made from this final database, and for the top also
+# whether they carry the slice views handed off here. Views of the clock tree
+# or placement stage, or of an earlier final, fail here; so does a change to
+# the views' inputs in stages.mk until this test follows it.
+check_stamp() {
+    local level=$1 stamp file
+    shift
+    stamp=$({ echo VIEW_STAGE=final; sha256sum build/$level/final/6_final.odb build/$level/final/6_final.spef \
+        constraints/${level}_func.sdc flow/common/open.tcl flow/common/views.tcl "$@" | cut -c1-64; } | sha256sum)
+    [ "$stamp" = "$(cat build/$level/views/inputs.hash)" ] \
+        || fail "build/$level/views are not from the final database of $level and its block views (make views-$level)"
+    for file in build/$level/views/$level.lef build/$level/views/${level}_{SS,TT,FF}.lib; do
+        [ "$file" -nt build/$level/views/inputs.hash ] || fail "$file predates its stamp (make views-$level)"
+    done
+}
+check_stamp poe_slice
+check_stamp poe_top $slice/views/poe_slice.lef $slice/views/poe_slice_{SS,TT,FF}.lib
 
 rm -rf "$out" "$logs"
 mkdir -p "$out/poe_slice" "$out/poe_top" "$logs"
 
-# Slice views
-cp $slice/views/poe_slice.lef "$out/poe_slice/"
-for corner in SS TT FF; do
-    cp $slice/views/poe_slice_$corner.lib "$out/poe_slice/"
+# Abstracts and timing models
+for level in poe_slice poe_top; do
+    cp build/$level/views/$level.lef "$out/$level/"
+    for corner in SS TT FF; do
+        cp build/$level/views/${level}_$corner.lib "$out/$level/"
+    done
 done
 
 # Netlists, and the one SPEF of each level under every corner's name
@@ -133,6 +143,20 @@ for level in poe_slice poe_top; do
             status=1
         fi
     done
+done
+
+# Pins of the handed-off abstracts and timing models against the final DEFs
+for level in poe_slice poe_top; do
+    report=$out/check_${level}_pins.txt
+    if python3 scripts/handoff_pins.py build/$level/final/6_final.def "$out/$level/$level.lef" \
+        "$out/$level/${level}_"{SS,TT,FF}.lib > "$report" 2>&1; then
+        echo "$level pins: $(tail -1 "$report")"
+    else
+        echo "$level pins: hand-off pin check FAILED"
+        grep -m 20 '^FAIL' "$report" || tail -3 "$report"
+        echo "($(grep -c '^FAIL' "$report") FAIL lines in $report)"
+        status=1
+    fi
 done
 [ $status -eq 0 ] || fail "hand-off checks failed (build/handoff/check_*.txt), no manifest written"
 

@@ -35,6 +35,7 @@ kinds = [
     (r"poe_top/poe_top\.gds", "poe_top layout, poe_slice cell empty with its four instances"),
     (r"poe_top/poe_top_flat\.gds", "poe_top layout with the four slices merged"),
     (r"check_(\w+)_(func|shift)\.txt", "hand-off check of {0}, {1} mode"),
+    (r"check_(\w+)_pins\.txt", "pin check of {0}, its abstract and timing models against its final DEF"),
 ]
 
 
