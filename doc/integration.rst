@@ -20,9 +20,9 @@ because M8 and M9 carry its power grid over the whole die.
 
 Every signal pin other than ``clk`` is synchronous to ``clk``. The pin script
 gives each group a span on one edge, and the pin placer chooses the tracks
-within it. The exact coordinates are therefore taken from the top's final DEF
-(``build/poe_top/final/6_final.def``), since the hand-off holds no abstract of
-the top.
+within it. The exact coordinates are therefore taken from the top's abstract
+in the hand-off (``poe_top/poe_top.lef``), whose pins are checked against the
+top's final DEF.
 
 .. table:: Signal pins of poe_top (700 in all)
 
@@ -296,24 +296,28 @@ Hand-off views
 --------------
 
 ``make handoff HANDOFF_RUN=NAME`` collects both final levels into
-``build/handoff`` and checks them. It stops unless the slice's views were made
-from the slice's final database (``make views-poe_slice`` makes them again),
-and it needs ``openroad``, ``sta``, ``git`` and a Python with the ``klayout``
-module (``PYTHON_EXE``).
+``build/handoff`` and checks them. It stops unless each level's views were
+made from that level's final database, and the top's views also from the
+slice views that go into the same hand-off. ``make views-poe_slice`` and
+``make views-poe_top`` make them again, in that order, from the final
+databases as they stand, without building the levels again. It needs
+``openroad``, ``sta``, ``git``, ``python3``, a Python with the ``klayout``
+module (``PYTHON_EXE``) and the final DEF of each level.
 
 .. table:: Contents of build/handoff
 
    ==============================================================================  =======================================================================
    file                                                                            contents
    ==============================================================================  =======================================================================
-   ``poe_slice/poe_slice.lef``                                                     slice abstract
-   ``poe_slice/poe_slice_{SS,TT,FF}.lib``                                          slice timing models
+   ``poe_slice/poe_slice.lef``, ``poe_top/poe_top.lef``                            abstracts
+   ``poe_slice/poe_slice_{SS,TT,FF}.lib``, ``poe_top/poe_top_{SS,TT,FF}.lib``      timing models
    ``poe_slice/poe_slice.v``, ``poe_top/poe_top.v``                                final netlists
    ``poe_slice/poe_slice_{SS,TT,FF}.spef``, ``poe_top/poe_top_{SS,TT,FF}.spef``    parasitics, one file per level under three names
    ``poe_slice/poe_slice_{func,shift}.sdc``, ``poe_top/poe_top_{func,shift}.sdc``  stand-alone SDCs in ps and fF
    ``poe_top/poe_top.gds``                                                         the top with the ``poe_slice`` cell emptied and its four instances kept
    ``poe_top/poe_top_flat.gds``                                                    the top with the four slices merged
    ``check_{poe_slice,poe_top}_{func,shift}.txt``                                  hand-off checks of each level and mode
+   ``check_{poe_slice,poe_top}_pins.txt``                                          pin checks of each level's abstract and timing models
    ``MANIFEST.txt``                                                                every file with its contents, size, SHA-256, run name and commit
    ==============================================================================  =======================================================================
 
@@ -323,9 +327,32 @@ pins of the port delays are written out by name. Each check runs in a fresh
 sta session on the hand-off files alone and covers the link, the parasitics,
 the SDC, unconstrained endpoints, unclocked registers and ``check_setup``. The
 top is checked with the slice's Liberty views from the same folder. No
-manifest is written if any check fails. The hand-off has no abstract or timing
-model of ``poe_top`` itself and no register-file views, which come from the
-ASAP7 platform.
+manifest is written if any check fails. The hand-off has no register-file
+views, which come from the ASAP7 platform.
+
+The top's abstract and timing models are made in the same way as the slice's,
+by ``make views-poe_top`` from the top's final database and extracted wires.
+Each corner has a session of its own, since with several corners loaded every
+model would get the slow corner's clock-to-output. In each session the four
+slices are timed with the slice model of that same corner. The SDC is read
+without its driving cell, which the timing model would otherwise count into
+every input arc. The abstract draws each routed shape as an obstruction,
+except where a pin's own wire runs on from the pin along its track. Such a wire
+is moved into the pin's port, so a few pins of an abstract are longer than in
+the DEF. The timing models of both levels list ``VDD`` and ``VSS`` as plain
+input pins.
+
+The pin check (``scripts/handoff_pins.py``) reads the handed-off abstract and
+timing models of each level and compares them with the level's final DEF. In
+the abstract, every DEF pin must be present with its direction and use, and
+every pin shape of the DEF, placed and oriented as the DEF places it, must
+appear with its layer and rectangle. The only further shapes allowed in a pin
+are the pin's own wires described above, on the pin's layer and overlapping
+its shape. No pin may be missing or added, and the macro's size must equal the
+DEF's die area. In each timing model, the cell must have exactly the DEF's
+signal pins with the same directions, with each bus expanded into its bits
+from its type. The supply pins are set aside. Anything in the files that the
+check cannot read makes it fail.
 
 Flat timing against version 2
 -----------------------------

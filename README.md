@@ -158,6 +158,7 @@ KLayout. `make model` also needs the Debian package `rumur`.
     make final-poe_slice              # the slice to GDS, stage by stage
     make views-poe_slice              # its abstract and timing views, one corner a session
     make final-poe_top                # the top with the four hardened slices
+    make views-poe_top                # its abstract and timing views for the chip
     make signoff                      # all of the above, sign-off on each level, own checks
     make own-checks                   # layout targets, clock reports, scan shift, four-state, flat timing
     make model                        # Murphi models, a few minutes each
