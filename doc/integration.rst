@@ -347,12 +347,12 @@ timing models of each level and compares them with the level's final DEF. In
 the abstract, every DEF pin must be present with its direction and use, and
 every pin shape of the DEF, placed and oriented as the DEF places it, must
 appear with its layer and rectangle. The only further shapes allowed in a pin
-are the pin's own wires described above, on the pin's layer and overlapping
-its shape. No pin may be missing or added, and the macro's size must equal the
-DEF's die area. In each timing model, the cell must have exactly the DEF's
-signal pins with the same directions, with each bus expanded into its bits
-from its type. The supply pins are set aside. Anything in the files that the
-check cannot read makes it fail.
+are the pin's own wires described above, which lie on the pin's layer, overlap
+its shape and have its width across the track. No pin may be missing or added,
+and the macro's size must equal the DEF's die area. In each timing model, the
+cell must have exactly the DEF's signal pins with the same directions, with
+each bus expanded into its bits from its type. The supply pins are set aside.
+Anything in the files that the check cannot read makes it fail.
 
 Flat timing against version 2
 -----------------------------

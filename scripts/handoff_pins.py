@@ -418,6 +418,21 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+# views.tcl moves a pin's own wire from the obstructions into its port: on the
+# pin's layer, overlapping the pin, with the pin's width across its track
+def own_wire(shape, pin_shapes):
+    layer, wire = shape
+    for pin_layer, pin in pin_shapes:
+        if pin_layer != layer or not overlaps(pin, wire):
+            continue
+        if pin[2] - pin[0] >= pin[3] - pin[1]:
+            if (wire[1], wire[3]) == (pin[1], pin[3]):
+                return True
+        elif (wire[0], wire[2]) == (pin[0], pin[2]):
+            return True
+    return False
+
+
 def compare_lef(design, lef_path):
     label = Path(lef_path).name
     dbu = design["dbu"]
@@ -448,10 +463,8 @@ def compare_lef(design, lef_path):
             fail(f"{label}: pin {pin_name} has no shape in the DEF")
         for shape in sorted(wanted - given):
             fail(f"{label}: pin {pin_name}: the DEF's {show(shape, dbu)} is not in the LEF")
-        # views.tcl moves a pin's own wire from the obstructions into its port: such
-        # a shape lies on the pin's layer and overlaps one of its DEF shapes
         for shape in sorted(given - wanted):
-            if any(layer == shape[0] and overlaps(rect, shape[1]) for layer, rect in wanted):
+            if own_wire(shape, wanted):
                 wires += 1
             else:
                 fail(f"{label}: pin {pin_name}: {show(shape, dbu)} is not a shape of the DEF's pin")

@@ -160,7 +160,8 @@ library (pins_tiny_SS) {
 EOF
 
 # Bad abstracts: a pin left out, a direction turned, a shape one track off, a
-# size off the die, a shape on another layer, a polygon the check cannot read
+# size off the die, a shape on another layer, a pin wire wider than its pin, a
+# polygon the check cannot read
 lef=$scratch/good.lef
 sed '/^  PIN dout$/,/^  END dout$/d' "$lef" > "$scratch/missing.lef"
 sed '/^  PIN din\[1\]$/,/^  END din\[1\]$/s/DIRECTION INPUT/DIRECTION OUTPUT/' "$lef" > "$scratch/direction.lef"
@@ -168,6 +169,7 @@ sed 's/RECT  4.992 0 5.016 0.084 ;/RECT  5.04 0 5.064 0.084 ;/' "$lef" > "$scrat
 sed 's/SIZE 10.044 BY 8.1 ;/SIZE 10.044 BY 8.208 ;/' "$lef" > "$scratch/size.lef"
 sed 's/RECT  0.06 2.004 1.2 2.028 ;/RECT  0.06 2.004 1.2 2.028 ;\n      LAYER M6 ;\n        RECT  0 2.004 0.09 2.028 ;/' \
     "$lef" > "$scratch/layer.lef"
+sed 's/RECT  0.06 2.004 1.2 2.028 ;/RECT  0.06 1.98 1.2 2.052 ;/' "$lef" > "$scratch/wide.lef"
 sed 's/RECT  9.954 2.868 10.044 2.892 ;/POLYGON  9.954 2.868 10.044 2.868 10.044 2.892 9.954 2.892 ;/' "$lef" > "$scratch/polygon.lef"
 
 # Bad timing models: a pin left out, a direction turned, a bus of the wrong width
@@ -176,7 +178,7 @@ sed '/^    pin("dout") {$/,/^    }$/d' "$lib" > "$scratch/missing.lib"
 sed '/^    pin("clk") {$/,/^    }$/s/direction : input;/direction : output;/' "$lib" > "$scratch/direction.lib"
 sed 's/bit_width : 2;/bit_width : 3;/' "$lib" > "$scratch/width.lib"
 
-for bad in missing.lef direction.lef moved.lef size.lef layer.lef polygon.lef missing.lib direction.lib width.lib; do
+for bad in missing.lef direction.lef moved.lef size.lef layer.lef wide.lef polygon.lef missing.lib direction.lib width.lib; do
     if cmp -s "$scratch/$bad" "$scratch/good.${bad#*.}"; then
         echo "$bad is the good file: its edit matched nothing"
         echo "0 passed, 1 failed"
@@ -217,6 +219,7 @@ expect lef_direction fail "$scratch/direction.lef" "$lib" "FAIL direction.lef: p
 expect lef_moved fail "$scratch/moved.lef" "$lib" "FAIL moved.lef: pin clk: the DEF's M5 (4.992 0 5.016 0.084) is not in the LEF"
 expect lef_size fail "$scratch/size.lef" "$lib" "FAIL size.lef: SIZE 10.044 x 8.208"
 expect lef_layer fail "$scratch/layer.lef" "$lib" "FAIL layer.lef: pin din[0]: M6 (0 2.004 0.09 2.028) is not a shape"
+expect lef_wide fail "$scratch/wide.lef" "$lib" "FAIL wide.lef: pin din[0]: M4 (0.06 1.98 1.2 2.052) is not a shape"
 expect lef_polygon fail "$scratch/polygon.lef" "$lib" "FAIL $scratch/polygon.lef line"
 expect lib_missing fail "$lef" "$scratch/missing.lib" "FAIL missing.lib: signal pin dout of the DEF is missing"
 expect lib_direction fail "$lef" "$scratch/direction.lib" "FAIL direction.lib: pin clk is output against the DEF's INPUT"
