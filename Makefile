@@ -89,4 +89,5 @@ image: final-poe_top final-poe_slice
 # and manifest (HANDOFF_RUN names the run)
 .PHONY: handoff
 handoff:
+	$(MAKE) views-poe_slice views-poe_top
 	bash scripts/handoff.sh

@@ -250,14 +250,8 @@ VIEW_BLOCKS := $(BLOCK_LEFS) $(foreach corner,$(VIEW_CORNERS),$(subst _SS.lib,_$
 
 views: $(foreach corner,$(VIEW_CORNERS),$(OUT)/views/$(LEVEL)_$(corner).lib) $(OUT)/views/$(LEVEL).lef
 
-# The stage's database is stamped as it stands and not remade here, so that
-# views can also be made of a database copied without its earlier stages
-# (make final-LEVEL first to bring it up to date).
-$(OUT)/views/inputs.hash: $(SDC_FUNC) flow/common/open.tcl flow/common/views.tcl $(VIEW_BLOCKS) FORCE
-	@for file in $(VIEW_INPUTS); do \
-		test -s $$file || { echo "views: no $$file (make $(VIEW_STAGE)-$(LEVEL))"; exit 1; }; \
-	done
-	$(call stamp,views,$(VIEW_INPUTS) $(filter-out FORCE,$^),VIEW_STAGE)
+$(OUT)/views/inputs.hash: $(VIEW_INPUTS) $(SDC_FUNC) flow/common/open.tcl flow/common/views.tcl $(VIEW_BLOCKS) FORCE
+	$(call stamp,views,$(filter-out FORCE,$^),VIEW_STAGE)
 
 # The slow corner's session writes the abstract too
 $(OUT)/views/$(LEVEL).lef: $(OUT)/views/$(LEVEL)_SS.lib
