@@ -643,3 +643,71 @@ report, SS for setup and FF for hold)::
                                    8.3   slack (MET)
 
 The picture of s2's final database is ``layout_slice_s2.png``.
+
+Sign-off of s2 failed the slew limit. Its 23 worst pins are all loads of
+``net4403``, a BUFx10 that placement repair put in front of 57 AND and AO
+gates spread over 32 x 35 um. Its routed wires reach 4.2 kOhm to the farthest
+load, so the loads see 343.7 ps at SS where the global-route estimate, from
+which repair_design works, gives 108 ps. The net already broke the limit on
+the routed wires (349 ps) and after the first round (339 ps), and neither
+round's repair_design saw it::
+
+    Pin                                    Limit    Slew   Slack
+    _59285_/A2                            320.00  343.72  -23.72 (VIOLATED)
+    _59386_/A2                            320.00  343.58  -23.58 (VIOLATED)
+
+Each ECO round now reads the max-slew violations on the extracted wires and
+gives every such net a buffer per group of up to 24 neighbouring loads
+(BUFx6f at the group's centre, loads grouped along the net's longer side),
+ahead of its repair, and reports the pins still over the limit on its own
+extracted wires. Run r12 is s2 with that change.
+
+Clock arrivals before detailed routing
+--------------------------------------
+
+The plan bounds the slice's insertion delay and the top's clock arrival at
+the slice pins at SS to within 10 ps of 1.0's 248.9 and 205.0 ps, read on the
+top's first clock tree. ``make flat-timing-cts`` reads t21's clock-tree
+database with placement-estimated wires against the final slice, and runs
+the clock report and the flat check of every slice port against version 2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS
+     - 1.0 (routed)
+     - 1.1 (s2 routed slice, t21 top at the clock tree)
+   * - slice insertion delay (own clock report, mean)
+     - 248.9 ps
+     - 251.6 ps
+   * - top's arrival at the slice pins (mean of four)
+     - 205.0 ps
+     - 248.1 ps
+   * - top's flops (mean)
+     - 442.5 ps
+     - 467.1 ps
+   * - worst slice port margin, func setup SS
+     - +22.6 ps
+     - +23.4 ps
+   * - worst slice port margin, func hold SS
+     - +11.4 ps
+     - +18.4 ps
+   * - worst slice port margin, func hold FF
+     - +16.9 ps
+     - +11.9 ps
+
+1.0's margins are those of its flat run on the routed top (flat-t21).
+
+The slice stays inside its bound. The top's arrival at the slice pins is
+43 ps over 1.0's routed figure. At the clock tree the clock port's net still
+runs unbuffered 132 um from the die's south edge to the root buffer, with a
+232 ps slew at the root's input and 111 ps of wire delay. 1.0's routed top
+has a BUFx12f (``wire4373``) half way, added after the tree. Both figures are
+read again on the routed top. Version 2 holds at every port of the four
+instances, with 11.9 ps or more (flat-t21c)::
+
+    side  slice     worst port               margin    slack  timed   over  no path
+    setup u_slice0  media_cpl_tag[3]           28.9    332.0    280      0       10
+    setup u_slice3  media_cpl_tag[3]           23.4    326.7    280      0       10
+    hold  u_slice3  durable_epoch[0]           18.4     96.9    280      0       10
+    hold  u_slice2  steer_data[4]              11.9     37.1    280      0       10   (FF)

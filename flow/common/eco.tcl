@@ -36,6 +36,59 @@ proc poe_instance_states {} {
 }
 set before [poe_instance_states]
 
+# Max-slew violations on the extracted wires
+proc poe_slew_violators {} {
+    tee -quiet -variable text {report_check_types -max_slew -violators}
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    if {[llength $pins] != [regexp -all {\(VIOLATED\)} $text]} {
+        error "eco: slew report lines not read"
+    }
+    return $pins
+}
+
+# A wide net whose loads see the slew limit broken on its routed wires gets a
+# buffer for each group of up to 24 neighbouring loads. Global-route
+# estimates, from which repair_design works, read 108 ps at the far end of
+# such a net (57 loads, run s2) where its routed wires gave 343 ps, so
+# repair_design alone leaves it.
+proc poe_split_slew_nets {cell} {
+    set nets {}
+    foreach pin [poe_slew_violators] {
+        dict set nets [get_full_name [get_nets -of_objects [get_pins $pin]]] 1
+    }
+    set added 0
+    foreach name [lsort [dict keys $nets]] {
+        set loads {}
+        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+            lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+            lappend loads [list $pin [poe_um $x] [poe_um $y]]
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+            >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -real -index $axis $loads]
+        set groups [expr {max(2, int(ceil([llength $loads] / 24.0)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
+            set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
+            insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins [lmap load $group {lindex $load 0}] \
+                -location [list $x $y] -buffer_name eco_slew -net_name eco_slew
+            incr added
+        }
+        puts "eco: $name, [llength $loads] loads over its slew limit, split into $groups groups"
+    }
+    return $added
+}
+puts "eco: [poe_split_slew_nets BUFx6f_ASAP7_75t_L] buffers added on nets over their slew limit"
+
 # Repair on the extracted wires. New and resized cells move, the rest stay.
 # The setup repair can stop on a net whose kept global route it cannot
 # follow (RSZ-0074, at net4293 in run r11 and in t17-e2a; removing no buffers,
@@ -223,5 +276,12 @@ poe_check_legal
 poe_finish $out/5_eco.odb
 
 poe_extract $out/5_eco.spef
+
+# Reports on the round's own wires
+foreach corner {SS FF} {
+    read_spef -corner $corner $out/5_eco.spef
+}
+set slew_pins [llength [poe_slew_violators]]
+puts "eco: $slew_pins pins over their slew limit on the extracted wires"
 poe_write_reports $out/reports.txt
-poe_write_metrics $out/metrics.txt [list "drc $violations" "eco_nets [dict size $touched]"]
+poe_write_metrics $out/metrics.txt [list "drc $violations" "eco_nets [dict size $touched]" "slew_violations $slew_pins"]
