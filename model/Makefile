@@ -5,7 +5,7 @@ RUMUR ?= rumur
 CC ?= cc
 CFLAGS ?= -O2 -mcx16
 THREADS ?= 4
-TIMEOUT ?= 600
+TIMEOUT ?= 1800
 
 RUMUR_FLAGS := --threads $(THREADS)
 MESSAGES_FLAGS := --deadlock-detection stuck
@@ -21,7 +21,8 @@ BROKEN := \
   picker:BUG_NO_READ_OR:durable_report_with_a_write_not_completed \
   picker:BUG_EARLY_REQUEUE:initiator_queued_at_most_once \
   picker:BUG_OR_ANY_EPOCH:release_before_its_epoch_was_granted \
-  picker:BUG_ALLOC_INTO_CLEARED_MACRO:two_writes_to_one_matrix_macro
+  picker:BUG_ALLOC_INTO_CLEARED_MACRO:two_writes_to_one_matrix_macro \
+  picker:BUG_DROPPED_READ_LOST:no_progress_after_the_inputs_stopped
 
 .PHONY: all broken tools clean
 .DELETE_ON_ERROR:

@@ -6,7 +6,8 @@ const
   UNIT_PICKER : 2;
   UNIT : UNIT_LEDGER;
 
-  INITIATORS : 2;
+  -- The picker needs a third initiator to find both row registers held when a read returns
+  INITIATORS : (UNIT = UNIT_PICKER ? 3 : 2);
   SLICES : 2;
   TAGS : 2;
   EPOCHS : 4;
@@ -26,6 +27,7 @@ const
   BUG_EARLY_REQUEUE : false;
   BUG_OR_ANY_EPOCH : false;
   BUG_ALLOC_INTO_CLEARED_MACRO : false;
+  BUG_DROPPED_READ_LOST : false;
 
 type
   initiator_t : 0..INITIATORS-1;
@@ -224,9 +226,9 @@ begin
   return e % MACRO_BITS;
 end;
 
-function queued_anywhere(i : initiator_t) : 0..4;
+function queued_anywhere(i : initiator_t) : 0..INITIATORS+1+ROW_DEPTH;
 var
-  n : 0..4;
+  n : 0..INITIATORS+1+ROW_DEPTH;
 begin
   n := 0;
   for q : 0..INITIATORS-1 do
@@ -714,7 +716,10 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
       initiators[marker].granted_closed := true;
     end;
 
-    -- Row load: masked row registered, with the admissions that the read missed
+    -- Row load: masked row registered, with the admissions that the read missed.
+    -- A row register takes the read only if it is free at the end of this
+    -- clock, which includes the head register that the pick above emptied.
+    -- Otherwise the read is dropped and its initiator waits again.
     if row_read.valid then
       i := row_read.initiator;
       popcount := 0;
@@ -734,8 +739,13 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
         initiators[i].held := initiators[i].held | popcount > 0;
         initiators[i].count_load := false;
       end;
-      if popcount > 0 then
-        assert row_count < ROW_DEPTH "row register overflow";
+      if row_count = ROW_DEPTH then
+        if BUG_DROPPED_READ_LOST then
+          initiators[i].status := IDLE;
+        else
+          enqueue(i);
+        end;
+      elsif popcount > 0 then
         rows[row_count].initiator := i;
         rows[row_count].bits := load;
         row_count := row_count + 1;
@@ -785,10 +795,10 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
       end;
     end;
 
-    -- Row read issue, when a row register will be free for it
+    -- Row read issue, every clock that an initiator waits
     undefine next_read;
     next_read.valid := false;
-    issue := queue_count > 0 & row_count < ROW_DEPTH;
+    issue := queue_count > 0;
     if issue then
       issued := queue[0];
       queue_count := queue_count - 1;
