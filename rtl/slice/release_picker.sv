@@ -1,9 +1,12 @@
 // Release picker. Initiators with releasable writes wait in a round-robin
-// queue, which a fresh grant bypasses. Each row read is masked to the blocked
-// entries of the granted epoch and held as a snapshot in one of three row
-// registers, and the oldest row gives one entry a cycle by find-first-set.
-// A write admitted to an initiator whose row is held sets the row's requeue
-// flag instead of joining it, so a streaming initiator cannot starve others.
+// queue, which a fresh grant bypasses, and a row read is issued every cycle
+// that one of them waits. The read is masked to the blocked entries of the
+// granted epoch and is taken at the end of its read stage by one of two row
+// registers that is free or that the oldest row frees in that cycle, or else
+// dropped while its initiator waits on. The oldest row gives one entry a cycle
+// by find-first-set. A write admitted to an initiator whose row is held sets
+// the row's requeue flag instead of joining it, so a streaming initiator
+// cannot starve others.
 module release_picker #(
   parameter int ENTRIES    = 192,
   // width of a count of writes, up to ENTRIES
@@ -49,14 +52,6 @@ module release_picker #(
 
   import find_first::*;
 
-  localparam logic [1:0] FREE     = 2'd0;
-  localparam logic [1:0] RESERVED = 2'd1;
-  localparam logic [1:0] LOADED   = 2'd2;
-
-  function automatic logic [1:0] next_slot(logic [1:0] slot);
-    return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
-  endfunction
-
   function automatic logic [2:0] encode_eight(logic [7:0] onehot);
     logic [2:0] index;
     index = '0;
@@ -75,64 +70,67 @@ module release_picker #(
     return index;
   endfunction
 
-  // row registers
-  logic [2:0][1:0]   slot_state;
-  logic [2:0][5:0]   slot_initiator;
-  logic [2:0]        slot_requeue;
-  logic [2:0][ENTRIES-1:0] slot_row;
-  logic [1:0]        head;
-  logic [1:0]        tail;
-  logic [2:0]        slot_busy;
-  logic              tail_free;
+  // row registers, the oldest at head
+  logic [1:0]              slot_busy;
+  logic [1:0][5:0]         slot_initiator;
+  logic [1:0]              slot_requeue;
+  logic [1:0][ENTRIES-1:0] slot_row;
+  logic                    head;
+  logic                    tail;
+  logic                    tail_free;
+  logic                    head_done;
 
-  for (genvar s = 0; s < 3; s++) begin : g_busy
-    assign slot_busy[s] = slot_state[s] != FREE;
-  end
-
-  assign tail_free = slot_state[tail] == FREE;
+  assign tail_free = !slot_busy[tail];
 
   // initiator queue
   logic [63:0] queued;
   logic        queue_valid;
   logic [5:0]  queue_initiator;
+  logic        queue_live;
   logic        queue_issue;
 
-  // The next queued initiator is picked a cycle ahead in round-robin order
-  // and stays queued until its row read issues.
-  logic [63:0] pick_search;
+  // The next queued initiator is picked a cycle ahead in round-robin order,
+  // and it stays queued until a row register takes its read. A lone waiting
+  // initiator is therefore read again in the cycle that its first read is
+  // taken, and that second read finds it no longer queued and is dropped.
   logic [63:0] pick_after;
   logic [5:0]  pick_next;
 
-  assign pick_search = queued & ~(queue_valid ? 64'd1 << queue_initiator : 64'd0);
-  assign pick_after  = pick_search & ({64{1'b1}} << (7'(queue_initiator) + 7'd1));
-  assign pick_next   = (|pick_after) ? first_of_64(pick_after) : first_of_64(pick_search);
+  assign queue_live = queue_valid && queued[queue_initiator];
+  assign pick_after = queued & ({64{1'b1}} << (7'(queue_initiator) + 7'd1));
+  assign pick_next  = (|pick_after) ? first_of_64(pick_after) : first_of_64(queued);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid     <= 1'b0;
       queue_initiator <= '0;
-    end else if (queue_issue || !queue_valid) begin
-      queue_valid <= |pick_search;
-      if (|pick_search) begin
+    end else if (queue_issue || !queue_live) begin
+      queue_valid <= |queued;
+      if (|queued) begin
         queue_initiator <= pick_next;
       end
     end
   end
 
   // row read issue, a grant first
-  logic [2:0] grant_slot;
+  logic       read_valid;
+  logic       read_load;
+  logic [5:0] read_initiator;
+  logic [1:0] grant_slot;
+  logic       grant_read;
   logic       grant_load;
   logic       issue_valid;
   logic [5:0] issue_initiator;
   logic       issue_load;
   logic [3:0] issue_epoch;
 
-  for (genvar s = 0; s < 3; s++) begin : g_grant_slot
+  for (genvar s = 0; s < 2; s++) begin : g_grant_slot
     assign grant_slot[s] = granted_valid && slot_busy[s] && slot_initiator[s] == granted_initiator;
   end
 
-  assign grant_load      = granted_valid && !queued[granted_initiator] && !(|grant_slot) && tail_free;
-  assign queue_issue     = !granted_valid && tail_free && queue_valid;
+  assign grant_read      = granted_valid && read_valid && read_load && read_initiator == granted_initiator;
+  assign grant_load      = granted_valid && !queued[granted_initiator] && !(|grant_slot) && !grant_read;
+  assign queue_issue     = !granted_valid && queue_live;
   assign issue_valid     = granted_valid || queue_issue;
   assign issue_initiator = granted_valid ? granted_initiator : queue_initiator;
   assign issue_load      = grant_load || queue_issue;
@@ -142,13 +140,15 @@ module release_picker #(
   assign matrix_read_initiator = issue_initiator;
 
   // read stage: mask to blocked entries of the epoch
-  logic         read_valid;
-  logic         read_grant;
-  logic         read_load;
-  logic [1:0]   read_slot;
-  logic [5:0]   read_initiator;
-  logic [3:0]   read_epoch;
+  logic               read_grant;
+  logic               read_queued;
+  logic               read_requeue;
+  logic [3:0]         read_epoch;
   logic [ENTRIES-1:0] masked_row;
+  logic               read_take;
+  logic               grant_dropped;
+  logic [2:0]         mark_new;
+  logic [2:0]         mark_read;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -158,7 +158,8 @@ module release_picker #(
     end
     read_grant     <= granted_valid;
     read_load      <= issue_load;
-    read_slot      <= tail;
+    read_queued    <= queue_issue;
+    read_requeue   <= |mark_new;
     read_initiator <= issue_initiator;
     read_epoch     <= issue_epoch;
   end
@@ -166,6 +167,14 @@ module release_picker #(
   for (genvar e = 0; e < ENTRIES; e++) begin : g_mask
     assign masked_row[e] = matrix_read_data[e] && entry_blocked[e] && entry_epoch[e] == read_epoch;
   end
+
+  // The tail register takes the read at the end of the cycle if it is free
+  // or if the head row frees it in this cycle. A queued read whose initiator
+  // is no longer queued was taken by the read before it. A grant's read that
+  // is not taken queues its initiator.
+  assign read_take = read_valid && read_load && (queued[read_initiator] || !read_queued)
+                     && (tail_free || head_done);
+  assign grant_dropped = read_valid && read_load && !read_queued && !(tail_free || head_done);
 
   // grant count: popcount in two stages
   logic            count_valid;
@@ -187,7 +196,7 @@ module release_picker #(
       load_valid  <= count_valid;
     end
     count_initiator <= read_initiator;
-    count_loaded    <= read_load;
+    count_loaded    <= read_take;
     for (int j = 0; j < 16; j++) begin
       count_part[j] <= 5'($countones(masked_padded[16 * j +: 16]));
     end
@@ -203,11 +212,10 @@ module release_picker #(
     end
   end
 
-  // releasable writes: requeue the row that holds the initiator, or queue it
+  // releasable writes: requeue the row that holds or reads the initiator, or queue it
   logic [2:0]      mark_valid;
   logic [2:0][5:0] mark_initiator;
-  logic [2:0]      mark_new;
-  logic [2:0][2:0] mark_slot;
+  logic [2:0][1:0] mark_slot;
   logic [63:0]     mark_queue;
 
   assign mark_valid[0]     = lane_releasable[0];
@@ -218,16 +226,17 @@ module release_picker #(
   assign mark_initiator[2] = load_initiator;
 
   for (genvar x = 0; x < 3; x++) begin : g_mark
-    for (genvar s = 0; s < 3; s++) begin : g_slot
+    for (genvar s = 0; s < 2; s++) begin : g_slot
       assign mark_slot[x][s] = mark_valid[x] && slot_busy[s] && slot_initiator[s] == mark_initiator[x];
     end
-    assign mark_new[x] = mark_valid[x] && issue_load && issue_initiator == mark_initiator[x];
+    assign mark_new[x]  = mark_valid[x] && issue_load && issue_initiator == mark_initiator[x];
+    assign mark_read[x] = mark_valid[x] && read_valid && read_load && read_initiator == mark_initiator[x];
   end
 
   always_comb begin
     mark_queue = '0;
     for (int x = 0; x < 3; x++) begin
-      if (mark_valid[x] && !(|mark_slot[x]) && !mark_new[x]) begin
+      if (mark_valid[x] && !(|mark_slot[x]) && !mark_new[x] && !mark_read[x]) begin
         mark_queue = mark_queue | (64'd1 << mark_initiator[x]);
       end
     end
@@ -251,7 +260,7 @@ module release_picker #(
   logic [ENTRIES-1:0] pick_onehot;
   logic [7:0]         pick_index;
 
-  assign head_loaded = slot_state[head] == LOADED;
+  assign head_loaded = slot_busy[head];
   assign row         = slot_row[head];
   assign padded      = 256'(row);
 
@@ -304,7 +313,6 @@ module release_picker #(
   logic [1:0]      skid_count;
   logic [1:0][71:0] skid;
   logic            credit;
-  logic            head_done;
   logic [71:0]     release_word;
   logic            output_free;
   logic            skid_pop;
@@ -357,41 +365,39 @@ module release_picker #(
   // slots and queue
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_state <= {3{FREE}};
-      head       <= '0;
-      tail       <= '0;
-      queued     <= '0;
+      slot_busy <= '0;
+      head      <= 1'b0;
+      tail      <= 1'b0;
+      queued    <= '0;
     end else begin
       logic [63:0] queued_next;
       queued_next = queued | mark_queue;
-      if (queue_issue) begin
-        queued_next[queue_initiator] = 1'b0;
+      if (grant_dropped) begin
+        queued_next[read_initiator] = 1'b1;
       end
 
-      for (int s = 0; s < 3; s++) begin
+      for (int s = 0; s < 2; s++) begin
         if (grant_slot[s] || mark_slot[0][s] || mark_slot[1][s] || mark_slot[2][s]) begin
           slot_requeue[s] <= 1'b1;
         end
       end
 
       if (head_done) begin
-        slot_state[head]   <= FREE;
+        slot_busy[head]    <= 1'b0;
         slot_requeue[head] <= 1'b0;
         if (slot_requeue[head] || grant_slot[head] || mark_slot[0][head] || mark_slot[1][head] || mark_slot[2][head]) begin
           queued_next[slot_initiator[head]] = 1'b1;
         end
-        head <= next_slot(head);
+        head <= !head;
       end
 
-      if (issue_load) begin
-        slot_state[tail]     <= RESERVED;
-        slot_initiator[tail] <= issue_initiator;
-        slot_requeue[tail]   <= |mark_new;
-        tail                 <= next_slot(tail);
-      end
-
-      if (read_valid && read_load) begin
-        slot_state[read_slot] <= LOADED;
+      // after the head, whose register the read may take in the same cycle
+      if (read_take) begin
+        slot_busy[tail]      <= 1'b1;
+        slot_initiator[tail] <= read_initiator;
+        slot_requeue[tail]   <= read_requeue || (|mark_read) || grant_read;
+        queued_next[read_initiator] = 1'b0;
+        tail <= !tail;
       end
 
       queued <= queued_next;
@@ -399,13 +405,14 @@ module release_picker #(
   end
 
   // The head row clears its picked bit from its own register, which holds
-  // the same bits as the head row read above
-  for (genvar s = 0; s < 3; s++) begin : g_row
+  // the same bits as the head row read above. A read taken into the head
+  // register comes first, since the head row is then used up.
+  for (genvar s = 0; s < 2; s++) begin : g_row
     always_ff @(posedge clk) begin
-      if (pick_valid && head == 2'(s)) begin
-        slot_row[s] <= slot_row[s] & ~pick_onehot;
-      end else if (read_valid && read_load && read_slot == 2'(s)) begin
+      if (read_take && tail == 1'(s)) begin
         slot_row[s] <= masked_row;
+      end else if (pick_valid && head == 1'(s)) begin
+        slot_row[s] <= slot_row[s] & ~pick_onehot;
       end
     end
   end
@@ -414,15 +421,11 @@ module release_picker #(
 `ifdef SYNTHESIS
   always @(posedge clk) begin
     if (rst_n) begin
-      for (int s = 0; s < 3; s++) begin
-        for (int t = s + 1; t < 3; t++) begin
-          assert (!(slot_busy[s] && slot_busy[t] && slot_initiator[s] == slot_initiator[t]))
-            else $error("release_picker: initiator %0d held in two rows", slot_initiator[s]);
-        end
-      end
-      for (int s = 0; s < 3; s++) begin
-        assert (!(queue_issue && slot_busy[s] && slot_initiator[s] == queue_initiator))
-          else $error("release_picker: queued initiator %0d already holds a row", queue_initiator);
+      assert (!(slot_busy[0] && slot_busy[1] && slot_initiator[0] == slot_initiator[1]))
+        else $error("release_picker: initiator %0d held in two rows", slot_initiator[0]);
+      for (int s = 0; s < 2; s++) begin
+        assert (!(slot_busy[s] && queued[slot_initiator[s]]))
+          else $error("release_picker: initiator %0d held and queued", slot_initiator[s]);
       end
     end
   end
@@ -434,15 +437,11 @@ module release_picker #(
   always @(posedge clk) begin
     if (!rst_n) reset_seen <= 1'b1;
     if (rst_n && reset_seen) begin
-      for (int s = 0; s < 3; s++) begin
-        for (int t = s + 1; t < 3; t++) begin
-          assert (!(slot_busy[s] && slot_busy[t] && slot_initiator[s] == slot_initiator[t]))
-            else $error("release_picker: initiator %0d held in two rows", slot_initiator[s]);
-        end
-      end
-      for (int s = 0; s < 3; s++) begin
-        assert (!(queue_issue && slot_busy[s] && slot_initiator[s] == queue_initiator))
-          else $error("release_picker: queued initiator %0d already holds a row", queue_initiator);
+      assert (!(slot_busy[0] && slot_busy[1] && slot_initiator[0] == slot_initiator[1]))
+        else $error("release_picker: initiator %0d held in two rows", slot_initiator[0]);
+      for (int s = 0; s < 2; s++) begin
+        assert (!(slot_busy[s] && queued[slot_initiator[s]]))
+          else $error("release_picker: initiator %0d held and queued", slot_initiator[s]);
       end
     end
   end

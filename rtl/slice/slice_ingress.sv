@@ -6,7 +6,7 @@
 // neither lands in the macro that the picker clears.
 module slice_ingress #(
   parameter int ENTRIES = 192,
-  parameter int DEPTH   = 24
+  parameter int DEPTH   = 22
 ) (
   input  logic               clk,
   input  logic               rst_n,
