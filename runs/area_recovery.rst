@@ -562,7 +562,7 @@ of r11's 631 (142.0 um2 in place of 182.1) and 476 tree buffers in place of
 49-group slice holds 6,182.2 um2 at the clock tree, 58.8% (a2d). In the
 48-group outline the same design reaches 60.9% at the clock tree (a2-48),
 above the band before routing adds its hold and repair buffers. It misses.
-The third attempt (two row registers) is not built yet.
+The third attempt has a section of its own below.
 
 r11's route lost 57 ps between the global route (-2.3 ps after repair) and
 the extracted wires (-59.4 ps, TNS -8,300 ps), on the picker's paths from
@@ -643,3 +643,164 @@ report, SS for setup and FF for hold)::
                                    8.3   slack (MET)
 
 The picture of s2's final database is ``layout_slice_s2.png``.
+
+Third attempt
+-------------
+
+Commit dc6f69a builds the picker with two row registers on main's RTL, with
+the 22-place steer queue. A row read is issued every cycle that an initiator
+waits and reserves no register. The tail register takes the masked row at the
+end of the read stage if it is free or if the head row is used up in that
+cycle. A read that finds both registers held is dropped, and its initiator
+stays queued.
+
+The cycle-level model describes this picker first (commit e45960f). Its
+picker check needs three initiators to find both registers held when a read
+returns, and it takes 927 s in place of 15 s. All three units pass, and each
+of the eleven broken variants stops with its own error, among them a new one
+whose dropped read loses its initiator (``model/README.rst``).
+
+The locked bench, unchanged from main, passes at both levels with 2,000
+admissions and 1,000 releases per kcycle and a durable-to-release latency of
+at most 10 cycles, and so does the coverage check. The added bench drains
+rows of one write at one release a cycle, and its listed miss ``row_drain``
+still fails as on main (192 writes of one row in 195 cycles). Its two faulted
+copies are still caught, and the four-state check passes.
+
+.. list-table:: Flat synthesis of the slice
+   :header-rows: 1
+
+   * - run
+     - RTL
+     - cells
+     - area (um2)
+     - flops
+     - clock gates
+   * - main
+     - a310245
+     - 41,164
+     - 5,265.7
+     - 6,540
+     - 229
+   * - a2m-syn
+     - a310245 with the 22-place steer queue
+     - 41,010
+     - 5,234.3
+     - 6,396
+     - 227
+   * - a3-syn
+     - dc6f69a
+     - 41,559
+     - 5,206.2
+     - 6,191
+     - 225
+
+With the hierarchy kept (run a3-area, against main's table above), the slice
+maps to 5,441.8 um2 in 45,502 cells, ``release_picker`` to 1,208.4 um2
+(1,214.6 on main) and ``slice_ingress`` to 913.9 um2 (974.1). The picker
+sheds 205 flops (59.7 um2), and its logic maps 53 um2 larger. Mapped on its
+own, main's picker gives 1,386.4 um2 and this one 1,217.2 um2, so ABC moves
+the picker by more than the change itself, and only the layouts decide.
+
+Attempt 2 was laid out again on main's RTL by the same flow (a2m-48), so that
+the two row registers are the only difference. Both runs use 4 threads in the
+48-group outline.
+
+.. list-table:: Third attempt in the 48-group outline
+   :header-rows: 1
+
+   * - run
+     - design and outline
+     - stage
+     - cells (um2)
+     - utilization
+     - WNS (ps)
+     - hold SS / FF (ps)
+   * - a2m-48
+     - a310245 with the 22-place steer queue, 48 groups
+     - placement
+     - 5,885.3
+     - 58.3%
+     - +6.5
+     - -14.7 (ideal clock)
+   * - a2m-48
+     -
+     - clock tree
+     - 6,259.4
+     - 62.0%
+     - -2.9
+     - +10.2 / +0.1
+   * - a3-48
+     - dc6f69a, 48 groups (third attempt)
+     - placement
+     - 5,861.7
+     - 58.1%
+     - -17.1
+     - -16.0 (ideal clock)
+   * - a3-48
+     -
+     - clock tree
+     - 6,238.9
+     - 61.8%
+     - -7.6
+     - +17.2 / +0.1
+
+.. list-table:: Standard cells at the clock tree by class (um2)
+   :header-rows: 1
+
+   * - class
+     - a2m-48
+     - a3-48
+     - change
+   * - scan flops
+     - 2,331.3
+     - 2,256.6
+     - -74.7
+   * - logic
+     - 3,143.0
+     - 3,209.8
+     - +66.8
+   * - repair buffers
+     - 279.9
+     - 267.4
+     - -12.5
+   * - hold buffers
+     - 75.9
+     - 70.2
+     - -5.7
+   * - clock tree buffers
+     - 111.1
+     - 118.3
+     - +7.2
+   * - clock gates and split copies
+     - 232.1
+     - 230.5
+     - -1.6
+   * - taps and port buffers
+     - 86.1
+     - 86.1
+     - 0
+   * - all
+     - 6,259.4
+     - 6,238.9
+     - -20.5
+
+The worst path at placement runs from ``head`` through the find-first-set of
+the head row to the take select of the 384 row flops, which waits for the
+head row to be used up. The clock tree's repair brings it to -7.6 ps.
+
+At the clock tree the third attempt holds 6,238.9 um2, 61.8%. That is above
+the 58% up to which it would have gone on to routing, and 284 um2 above the
+5,955 um2 that the 48-group slice holds at 59%. It misses, and it was not
+routed. The 192 scan flops of the third register come off, but the logic
+grows by about as much, so the slice lands 20.5 um2 below attempt 2 of the
+same flow, not the 190 um2 estimated. Two layouts of attempt 2 differ by more
+than that: a2m-48 reaches 62.0% where a2-48, built from 27077b0, read 60.9%.
+
+A late take is not what keeps rows of one write free of bubbles. With two
+registers, the one that the head frees in a cycle is there for the read of
+the next cycle, so a register that takes a read only if it is free at the
+start of the read stage gives the same drains. That variant passed the locked
+bench (10 cycles) and the added bench with the same release cycles, and it
+keeps the head row's find-first-set off the row registers' select. It was not
+laid out.

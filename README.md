@@ -46,7 +46,8 @@ longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
 - The two area targets are open in `signoff/pending`: a slice of 11,893 um2
   and a die of 56,500 um2 need the 48-group slice, which the first two
   attempts overfill (58.8% at placement, 60.9% at the clock tree). The third
-  attempt is not built.
+  attempt, two row registers (run a3-48), reaches 61.8% at the clock tree
+  and misses as well.
 - ECO rounds no longer swap gate inputs, and a round that stops on RSZ-0074
   routes the net globally again and repairs anew.
 
