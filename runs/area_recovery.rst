@@ -665,7 +665,12 @@ admissions and 1,000 releases per kcycle and a durable-to-release latency of
 at most 10 cycles, and so does the coverage check. The added bench drains
 rows of one write at one release a cycle, and its listed miss ``row_drain``
 still fails as on main (192 writes of one row in 195 cycles). Its two faulted
-copies are still caught, and the four-state check passes.
+copies are still caught, and the four-state check passes. The top's mutants
+check passes its bars with 26 of 30 caught and 19 of 20 in control logic (29
+of 30 on main). One survivor is in the new logic, ``grant_read`` stuck at 0.
+It guards a grant to an initiator whose read is in its read stage, whose
+requeue the grant count's mark also gives. The other three are in unchanged
+RTL and come with the new draw.
 
 .. list-table:: Flat synthesis of the slice
    :header-rows: 1
