@@ -668,6 +668,14 @@ smallest that holds the first attempt's cells inside the utilization band,
 with the second attempt's clock gates split within 32 um, which gave fewer
 cells and better slack at the clock tree there too (runs a2c and r11).
 
+All three attempts missed in the 48-group outline: 58.8% at placement for
+the first (a1-p48), 60.9% and 61.8% at the clock tree for the second and
+third (a2-48, a3-48). The two row registers saved 20.5 um2 at the clock tree,
+not 190, since the logic that takes a row late grew by about as much as the
+192 scan flops that came off (``runs/area_recovery.rst``, Third attempt).
+Revision 1.1 is therefore laid out in the 50-group outline with main's RTL,
+and the two area targets stay listed as misses.
+
 Clocks and budgets
 ~~~~~~~~~~~~~~~~~~
 

@@ -279,5 +279,49 @@ foreach first $slices {
     }
 }
 
+# Supply feed points of the static-drop check
+# Each point of the feed file must lie on an M9 strap of its own net, which
+# keeps the file from going stale when the die or the grid changes.
+set feed_file [expr {[info exists ::env(FEED_TOML)] ? $::env(FEED_TOML) : "signoff/poe_top.feed.toml"}]
+if {[catch {open $feed_file} handle]} {
+    stop "cannot read $feed_file"
+}
+set feed_text [read $handle]
+close $handle
+foreach name {VDD VSS} {
+    if {![regexp "sources\\.$name = \\\[(.*?)\\n\\\]" $feed_text -> body]} {
+        stop "$feed_file has no sources.$name"
+    }
+    set straps {}
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
+                lappend straps [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            }
+        }
+    }
+    set points 0
+    set off {}
+    foreach line [split [string trim $body] \n] {
+        if {![regexp {^\s*\["M9", ([-0-9.]+), ([-0-9.]+)\],?\s*$} $line -> x y]} {
+            stop "$feed_file: unread line in sources.$name: $line"
+        }
+        incr points
+        set found 0
+        foreach strap $straps {
+            lassign $strap x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set found 1
+                break
+            }
+        }
+        if {!$found} {
+            lappend off "($x, $y)"
+        }
+    }
+    result [expr {$points > 0 && ![llength $off]}] feed_points \
+        "$name: [expr {$points - [llength $off]}] of $points points on its [llength $straps] M9 straps[expr {[llength $off] ? ", off: [lrange $off 0 2]" : ""}]"
+}
+
 puts "check_layout $level: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The layout check must fail on too many SLVT cells, on a sparse slice, on an
-# unrouted net, on a slice moved away from its neighbour and on a square die.
+# unrouted net, on a slice moved away from its neighbour, on a square die and
+# on a supply feed point off the die.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -95,6 +96,17 @@ make_bad square_die die "$top" DIE_RATIO=1.0
 make_bad ratio_die die "$top" DIE_RATIO=1.25
 expect FAIL square_die poe_top "$scratch/square_die.odb" outline
 expect PASS ratio_die poe_top "$scratch/ratio_die.odb" outline
+
+# A VDD feed point 20 um east of the die, as a file left from a wider die
+# would give
+awk 'BEGIN { moved = 0 } /\["M9", / && !moved { sub(/\["M9", [0-9.]+,/, "[\"M9\", 300.000,"); moved = 1 } { print }' \
+    signoff/poe_top.feed.toml > "$scratch/feed_outside.toml"
+if cmp -s signoff/poe_top.feed.toml "$scratch/feed_outside.toml"; then
+    echo "feed_outside: the edit moved no point"
+    failed=$((failed + 1))
+fi
+FEED_TOML=$scratch/feed_outside.toml expect FAIL feed_outside poe_top "$top" feed_points
+expect PASS feed_committed poe_top "$top" feed_points
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
