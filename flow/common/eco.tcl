@@ -51,11 +51,32 @@ proc poe_slew_violators {} {
     return $pins
 }
 
-# A wide net whose loads see the slew limit broken on its routed wires gets a
-# buffer for each group of up to 24 neighbouring loads. Global-route
-# estimates, from which repair_design works, read 108 ps at the far end of
-# such a net (57 loads, run s2) where its routed wires gave 343 ps, so
-# repair_design alone leaves it.
+# A net that breaks the slew limit on its routed wires gets a buffer for each
+# group of up to 24 neighbouring loads. Global-route estimates, from which
+# repair_design works, read 108 ps at the far end of such a net (57 loads,
+# run s2) where its routed wires gave 343 ps, so repair_design alone leaves
+# it. A group that spans more than 60 um is cut at its widest gap, and a
+# group more than 60 um from the driver gets its buffer half way, so that a
+# long net is cut as well (the top's close_tag nets, an INVx1 over 97 um).
+# A group of up to four loads within 20 um of the driver stays on its net.
+proc poe_load_groups {loads axis} {
+    set values [lmap load $loads {lindex $load $axis}]
+    set span [expr {[lindex $values end] - [lindex $values 0]}]
+    if {[llength $loads] < 2 || $span <= 60.0} {
+        return [list $loads]
+    }
+    set cut 1
+    set widest 0.0
+    for {set i 1} {$i < [llength $values]} {incr i} {
+        set gap [expr {[lindex $values $i] - [lindex $values $i-1]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set cut $i
+        }
+    }
+    return [concat [poe_load_groups [lrange $loads 0 $cut-1] $axis] [poe_load_groups [lrange $loads $cut end] $axis]]
+}
+
 proc poe_split_slew_nets {cell} {
     set nets {}
     foreach pin [poe_slew_violators] {
@@ -63,8 +84,17 @@ proc poe_split_slew_nets {cell} {
     }
     set added 0
     foreach name [lsort [dict keys $nets]] {
+        set net [get_nets $name]
+        set drivers [get_pins -of_objects $net -filter "direction == output"]
+        if {[[sta::sta_to_db_net $net] getSigType] ne "SIGNAL" || [llength $drivers] != 1} {
+            puts "eco: $name over its slew limit, not a signal net with one driver pin, left to repair_design"
+            continue
+        }
+        lassign [[sta::sta_to_db_pin [lindex $drivers 0]] getAvgXY] found x y
+        set driver_x [poe_um $x]
+        set driver_y [poe_um $y]
         set loads {}
-        foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
             lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
             lappend loads [list $pin [poe_um $x] [poe_um $y]]
         }
@@ -73,17 +103,30 @@ proc poe_split_slew_nets {cell} {
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
             >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
         set loads [lsort -real -index $axis $loads]
-        set groups [expr {max(2, int(ceil([llength $loads] / 24.0)))}]
-        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        set count [expr {max(2, int(ceil([llength $loads] / 24.0)))}]
+        set size [expr {int(ceil([llength $loads] / double($count)))}]
+        set groups {}
         for {set first 0} {$first < [llength $loads]} {incr first $size} {
-            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            lappend groups {*}[poe_load_groups [lrange $loads $first [expr {$first + $size - 1}]] $axis]
+        }
+        set buffered 0
+        foreach group $groups {
             set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group]}]
             set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group]}]
-            insert_buffer -buffer_cell $cell -net [get_nets $name] -load_pins [lmap load $group {lindex $load 0}] \
+            set distance [expr {hypot($x - $driver_x, $y - $driver_y)}]
+            if {[llength $group] <= 4 && $distance <= 20.0} {
+                continue
+            }
+            if {$distance > 60.0} {
+                set x [expr {($x + $driver_x) / 2}]
+                set y [expr {($y + $driver_y) / 2}]
+            }
+            insert_buffer -buffer_cell $cell -net $net -load_pins [lmap load $group {lindex $load 0}] \
                 -location [list $x $y] -buffer_name eco_slew -net_name eco_slew
             incr added
+            incr buffered
         }
-        puts "eco: $name, [llength $loads] loads over its slew limit, split into $groups groups"
+        puts "eco: $name over its slew limit, [llength $loads] loads in [llength $groups] groups, $buffered buffered"
     }
     return $added
 }
