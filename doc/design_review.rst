@@ -204,10 +204,14 @@ at most one write a cycle to each matrix register file).
      - The slice's insertion delay at SS stays within 10 ps of 1.0's
        248.9 ps and the top's arrival at the slice pins within 10 ps of
        205.0 ps. Both are read by ``scripts/clock_report.tcl`` on the top's
-       first clock tree, before detailed routing, and flat timing against
-       version 2 follows on the first routed top.
-     - not yet run: the top's first clock tree with the clock-tree views of
-       the slice stopped in repair_design (signal 11)
+       first clock tree, before detailed routing, with flat timing of every
+       slice port against version 2 on the same tree
+       (``make flat-timing-cts``), and again on the routed top.
+     - run flat-t21c: slice 251.6 ps, inside its bound; the top's arrival
+       at the slice pins 248.1 ps, 43 ps over 1.0's routed figure, with the
+       clock port's net not yet buffered; no slice port over version 2
+       (11.9 ps or more). The routed figures are in
+       ``runs/area_recovery.rst``
    * - AR-4
      - A three-attempt rule over every target would let 1.1 ship with a hold
        or budget miss.
@@ -231,7 +235,10 @@ at most one write a cycle to each matrix register file).
      - ``signoff/poe_top.feed.toml`` is generated again from the new top
        floorplan by ``scripts/feed_points.tcl``, both rails on one lattice.
      - the file's points lie inside the 276.372 x 221.080 um die (x 4.4 to
-       274.1 um, y 13.0 to 208.0 um); no check holds them to the die yet
+       274.1 um, y 13.0 to 208.0 um). ``scripts/check_layout.tcl`` checks
+       that every point lies on an M9 strap of its own net in the top's
+       database, and fails on a point moved off the die
+       (``tests/cases/check_layout_bad.sh``)
    * - RV-1
      - The first plan judged two of its three attempts in 50 and 49 row
        groups, where neither can meet the targets.
@@ -268,7 +275,7 @@ at most one write a cycle to each matrix register file).
    * - RV-6
      - Nothing held the feed points to the new die.
      - minor
-     - Generated again (AR-6).
+     - Generated again, and checked against the top's straps (AR-6).
      - as AR-6
    * - RV-7
      - The plan did not say that any miss but the two area targets means no

@@ -11,10 +11,10 @@ and the reasons behind the floorplan and the budgets in the design plan.
 Outline and pins
 ----------------
 
-The die is 281.772 x 225.400 um (aspect 1.2501), and the core sits 0.54 um in
+The die is 276.372 x 221.080 um (aspect 1.2501), and the core sits 0.54 um in
 from every edge. The slices stand 2 um in from the west and east edges, the
-spine between the two slice columns is 32.4 um wide, and the two slices of a
-column are 3.53 um apart (layout check of run t14-e2). Signals use M1 to M7,
+spine between the two slice columns is 33.9 um wide, and the two slices of a
+column are 3.53 um apart (top floorplan of revision 1.1, run t22). Signals use M1 to M7,
 the slices only up to M6. Chip wires should not be routed across the block,
 because M8 and M9 carry its power grid over the whole die.
 
@@ -29,13 +29,13 @@ top's final DEF.
    ======================  ======================================================================  ====  =====  ======  ======================
    group                   ports                                                                   pins  edge   layers  span (um)
    ======================  ======================================================================  ====  =====  ======  ======================
-   fabric descriptors      ``fab_desc_valid[1:0]``, ``fab_desc_data[255:0]``, ``fab_desc_ready``   259   north  M5, M7  x = 125.886 to 155.886
-   fabric acknowledgments  ``fab_ack_valid``, ``fab_ack_data[31:0]``, ``fab_ack_ready``            34    north  M5, M7  x = 125.886 to 155.886
-   channel 0               ``media0_*``                                                            83    west   M4, M6  y = 112.7 to 225.4
-   channel 2               ``media2_*``                                                            83    west   M4, M6  y = 0 to 112.7
-   channel 1               ``media1_*``                                                            83    east   M4, M6  y = 112.7 to 225.4
-   channel 3               ``media3_*``                                                            83    east   M4, M6  y = 0 to 112.7
-   clock, reset and scan   ``clk``, ``rst_n``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``  75    south  M5, M7  x = 125.886 to 155.886
+   fabric descriptors      ``fab_desc_valid[1:0]``, ``fab_desc_data[255:0]``, ``fab_desc_ready``   259   north  M5, M7  x = 121.991 to 154.381
+   fabric acknowledgments  ``fab_ack_valid``, ``fab_ack_data[31:0]``, ``fab_ack_ready``            34    north  M5, M7  x = 121.991 to 154.381
+   channel 0               ``media0_*``                                                            83    west   M4, M6  y = 110.54 to 221.08
+   channel 2               ``media2_*``                                                            83    west   M4, M6  y = 0 to 110.54
+   channel 1               ``media1_*``                                                            83    east   M4, M6  y = 110.54 to 221.08
+   channel 3               ``media3_*``                                                            83    east   M4, M6  y = 0 to 110.54
+   clock, reset and scan   ``clk``, ``rst_n``, ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``  75    south  M5, M7  x = 121.991 to 154.381
    ======================  ======================================================================  ====  =====  ======  ======================
 
 The north and south spans are the width of the spine. Each channel takes the
@@ -47,7 +47,7 @@ die edge and the slice's media pins (design plan, section Floorplan).
 Slice instances
 ---------------
 
-The slices are 122.688 x 110.160 um and are placed fixed by the top's
+The slices are 119.232 x 108.000 um and are placed fixed by the top's
 floorplan (``flow/poe_top/macros.tcl``). The origin is the lower-left corner
 of the placed outline.
 
@@ -56,15 +56,15 @@ of the placed outline.
    ============  ==========  ===========  ==================  ============  =========
    instance      quadrant    orientation  origin (um)         channel       scan bits
    ============  ==========  ===========  ==================  ============  =========
-   ``u_slice0``  north-west  R0           (1.998, 114.240)    ``media0_*``  [7:0]
-   ``u_slice1``  north-east  MY           (157.086, 114.240)  ``media1_*``  [15:8]
+   ``u_slice0``  north-west  R0           (1.998, 112.080)    ``media0_*``  [7:0]
+   ``u_slice1``  north-east  MY           (155.142, 112.080)  ``media1_*``  [15:8]
    ``u_slice2``  south-west  MX           (1.998, 0.552)      ``media2_*``  [23:16]
-   ``u_slice3``  south-east  R180         (157.086, 0.552)    ``media3_*``  [31:24]
+   ``u_slice3``  south-east  R180         (155.142, 0.552)    ``media3_*``  [31:24]
    ============  ==========  ===========  ==================  ============  =========
 
 In its own R0 frame the slice has its 83 media pins on the west edge at
-mid-height (y = 49.1 to 61.0 um) and its 207 spine-side pins on the east edge
-in the south half (y = 1.0 to 55.1 um), all on M4. Each orientation turns the
+mid-height (y = 48.0 to 60.0 um) and its 207 spine-side pins on the east edge
+in the south half (y = 1.0 to 53.9 um), all on M4. Each orientation turns the
 spine-side pins toward the die centre and the media pins toward the die edge.
 The top's two ledger register files are stacked at the die centre between the
 slice columns.
@@ -73,11 +73,11 @@ Clock
 -----
 
 ``clk`` enters on the south edge within the spine's span, on M5 or M7. The
-design plan puts it on the spine axis (x = 140.886 um). The pin script only
+design plan puts it on the spine axis (x = 138.186 um). The pin script only
 bounds it to the span, and its track is read from the final DEF. The top's
 tree drives the top's registers, the ledger register files and the four slice
 ``clk`` pins. A slice's ``clk`` pin is at the south end of its spine-side edge
-(y = 1.2 um in R0, on M4), which puts all four near the die centre. Each slice
+(y = 1.4 um in R0, on M4), which puts all four near the die centre. Each slice
 has its own tree behind that pin, and the top's tree is balanced against the
 clock-tree delay in the slice's Liberty views. The top's SDCs drive ``clk``,
 like every other input, from a ``BUFx2_ASAP7_75t_L``.
