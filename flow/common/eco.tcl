@@ -190,12 +190,14 @@ set after [poe_instance_states]
 # Nets on any new, resized or moved cell lose their wires and are routed again
 set touched {}
 set changed {}
+set changed_names {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
         continue
     }
     lappend changed [$inst getBBox]
+    dict set changed_names $name 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
@@ -203,11 +205,29 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# A net that an earlier round split off before its incremental global route,
+# on a buffer that legalization left in place, got no route at all
+# (eco_slew5805 in run t22-e1). The router sees only nets whose cells or pins
+# changed in this session, so such a net has a pin taken off and put back.
+set unrouted 0
 foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
         dict set touched [$net getName] $net
+        set moved 0
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_names [[$iterm getInst] getName]]} {
+                set moved 1
+            }
+        }
+        if {!$moved && ![llength [$net getGuides]] && [llength [$net getITerms]]} {
+            set iterm [lindex [$net getITerms] 0]
+            $iterm disconnect
+            $iterm connect $net
+            incr unrouted
+        }
     }
 }
+puts "eco: $unrouted nets without any route marked for the global router"
 # The nets of every cell within 2 um of a changed one are opened too, so that
 # the router can reach pins whose access a new neighbour changed.
 set reach [poe_dbu 2.0]
