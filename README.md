@@ -181,12 +181,13 @@ final takes: at both levels the second ECO round. Only SIGNOFF PASS from
     make check
 
 It runs sign-off on the RTL of both levels (lock, design, bench, and mutants
-on the top), takes the slice through global placement, runs the early
+on the top), the added bench `tb/poe_tb_area.sv` with its listed miss and its
+failing case, takes the slice through global placement, runs the early
 constraint checks on the placed slice and the synthesized top, and runs the
 project's own checks with their failing cases: the four-state reset
-simulation, the floorplan check and the scan shift simulation of the placed
-slice. It ends with an `N passed, N failed`
-line.
+simulation, the floorplan check, the scan shift simulation of the placed
+slice, and the hand-off's stand-alone SDC and pin checks. It ends with an
+`N passed, N failed` line.
 
 Four failing-input cases need a routed or placed top and are not in
 `make check`; each was run once by hand and failed as it should:
