@@ -207,27 +207,35 @@ foreach inst [$block getInsts] {
 }
 # A net that an earlier round split off before its incremental global route,
 # on a buffer that legalization left in place, got no route at all
-# (eco_slew5805 in run t22-e1). The router sees only nets whose cells or pins
-# changed in this session, so such a net has a pin taken off and put back.
+# (eco_slew5805 in run t22-e1). The incremental router takes up neither a pin
+# put back nor a moved driver on such a net, only a net created in its
+# session, so the net is made again with the same name and pins.
 set unrouted 0
 foreach net [$block getNets] {
     if {[$net getWire] eq "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set touched [$net getName] $net
         set moved 0
         foreach iterm [$net getITerms] {
             if {[dict exists $changed_names [[$iterm getInst] getName]]} {
                 set moved 1
             }
         }
-        if {!$moved && ![llength [$net getGuides]] && [llength [$net getITerms]]} {
-            set iterm [lindex [$net getITerms] 0]
-            $iterm disconnect
-            $iterm connect $net
+        if {!$moved && ![llength [$net getGuides]] && ![llength [$net getBTerms]] && [$net getSigType] eq "SIGNAL"} {
+            set name [$net getName]
+            set iterms [$net getITerms]
+            foreach iterm $iterms {
+                $iterm disconnect
+            }
+            odb::dbNet_destroy $net
+            set net [odb::dbNet_create $block $name]
+            foreach iterm $iterms {
+                $iterm connect $net
+            }
             incr unrouted
         }
+        dict set touched [$net getName] $net
     }
 }
-puts "eco: $unrouted nets without any route marked for the global router"
+puts "eco: $unrouted nets without any route made again for the global router"
 # The nets of every cell within 2 um of a changed one are opened too, so that
 # the router can reach pins whose access a new neighbour changed.
 set reach [poe_dbu 2.0]
