@@ -210,8 +210,9 @@ at most one write a cycle to each matrix register file).
      - run flat-t21c: slice 251.6 ps, inside its bound; the top's arrival
        at the slice pins 248.1 ps, 43 ps over 1.0's routed figure, with the
        clock port's net not yet buffered; no slice port over version 2
-       (11.9 ps or more). The routed figures are in
-       ``runs/area_recovery.rst``
+       (11.9 ps or more). Routed top t22-e2b: slice pins 214.9 ps, inside
+       the bound; flat-t22 on the finals: no port over version 2, 13.8 ps
+       or more (``runs/area_recovery.rst``)
    * - AR-4
      - A three-attempt rule over every target would let 1.1 ship with a hold
        or budget miss.

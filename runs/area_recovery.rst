@@ -698,12 +698,12 @@ the clock report and the flat check of every slice port against version 2.
 
 1.0's margins are those of its flat run on the routed top (flat-t21).
 
-The slice stays inside its bound. The top's arrival at the slice pins is
-43 ps over 1.0's routed figure. At the clock tree the clock port's net still
+The slice stays inside its bound. At the clock tree the top's arrival at the
+slice pins is 43 ps over 1.0's routed figure. At the clock tree the clock port's net still
 runs unbuffered 132 um from the die's south edge to the root buffer, with a
 232 ps slew at the root's input and 111 ps of wire delay. 1.0's routed top
 has a BUFx12f (``wire4373``) half way, added after the tree. Both figures are
-read again on the routed top. Version 2 holds at every port of the four
+read again on the routed top (below). Version 2 holds at every port of the four
 instances, with 11.9 ps or more (flat-t21c)::
 
     side  slice     worst port               margin    slack  timed   over  no path
@@ -711,6 +711,73 @@ instances, with 11.9 ps or more (flat-t21c)::
     setup u_slice3  media_cpl_tag[3]           23.4    326.7    280      0       10
     hold  u_slice3  durable_epoch[0]           18.4     96.9    280      0       10
     hold  u_slice2  steer_data[4]              11.9     37.1    280      0       10   (FF)
+
+On the routed top (t22-e2b) a BUFx12f now stands on the clock port's net,
+and the top's arrival at the slice pins is 214.9 ps at SS, 9.9 ps over 1.0's
+205.0 ps and inside the bound, with the top's flops at 437.4 ps (1.0: 442.5).
+The flat run of the finals (flat-t22) puts the slices' mean arrivals at
+419.1 to 433.6 ps against the top's 437.2 ps, so both levels are balanced
+more closely than in 1.0.
+
+Revision 1.1 against 1.0
+------------------------
+
+Both levels of revision 1.1 were signed off level by level (so-r12 and
+so-t22) and timed flat (flat-t22). The release run is still to be made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1.0 (so9, so-t8, flat-t21)
+     - 1.1 (so-r12, so-t22, flat-t22)
+   * - slice outline
+     - 122.688 x 110.160 um, 13,515 um2
+     - 119.232 x 108.000 um, 12,877 um2 (-4.7%)
+   * - die
+     - 281.772 x 225.400 um, 63,510 um2
+     - 276.372 x 221.080 um, 61,100 um2 (-3.8%)
+   * - slice cells, synthesized / routed
+     - 44,165 / 49,386
+     - 41,164 / 46,118
+   * - slice standard-cell area (sign-off)
+     - 6,645.4 um2
+     - 6,261.7 um2
+   * - slice utilization (own check)
+     - 57.1%
+     - 56.8%
+   * - slice setup SS / hold FF
+     - +20.4 / +5.7 ps
+     - +13.6 / +7.9 ps
+   * - slice clock slew at TT, static drop
+     - 25.9 ps, 0.86% / 0.84%
+     - 53.3 ps, 0.77% / 0.79%
+   * - slice power (TT, workload)
+     - 55.5 mW
+     - 53.6 mW
+   * - top setup SS / hold FF
+     - +4.9 / +1.1 ps
+     - +18.2 / +3.2 ps
+   * - top power, four slices included
+     - 245.3 mW
+     - 237.9 mW
+   * - slice insertion delay at SS
+     - 248.9 ps
+     - 251.6 ps
+   * - top's clock at the slice pins / its flops, SS
+     - 205.0 / 442.5 ps
+     - 214.9 / 437.4 ps
+   * - flat setup WNS SS / hold WNS FF
+     - +4.9 / +1.7 ps
+     - +14.5 / +1.3 ps
+   * - worst slice port margin, setup SS / hold FF
+     - +22.6 / +16.9 ps
+     - +20.3 / +16.9 ps
+
+The slice's clock slew at TT is 53.3 ps against 25.9 ps in 1.0 (limit
+60 ps), at ``entry_initiator[1013]``. Its clock gates are split within 32 um
+in place of 16 um, which leaves longer leaves; whether that alone makes the
+difference was not isolated.
 
 Third attempt
 -------------

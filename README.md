@@ -25,7 +25,8 @@ Revision 1.1 is in progress on main and is not released: a smaller slice
 and die with the same function, budgets and targets (`doc/plan.rst`,
 Revision 1.1, slice area; `runs/area_recovery.rst`). Main therefore no
 longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
-`make signoff`. What stands on main:
+`make signoff`. Its release run, one `make signoff SIGNOFF_ARGS=--release`
+from a clean checkout, has not been made yet. What stands on main:
 
 - The slice RTL is restructured for area with the same function and cycle
   behaviour: 5.4% less standard-cell area at synthesis (5,266 um2, 41,164
@@ -33,23 +34,23 @@ longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
   `make model` and the added bench `tb/poe_tb_area.sv` pass, but for one
   listed miss of the added bench (`row_drain`, which release 1.0 misses in
   the same way).
-- The slice of commit 27077b0 was laid out in a 50-group outline,
-  119.232 x 108.000 um, for a die of 276.372 x 221.080 um (run r11). It does
-  not close: setup -59.4 ps after routing and -57.2 ps after the second ECO
-  round at 57.4% utilization, since each reroute loses on a few heavily
-  loaded buffer nets what the repair gained on estimates
-  (`runs/area_recovery.rst`). Main's RTL, changed since in text only (for
-  Icarus), laid out with clock gates split within 32 um (run s2), routes at
-  -2.2 ps and ends its second ECO round at +14.7 ps setup and +8.3 ps hold
-  at FF, 56.8% utilization, on the flow's own timing. It has not been
-  through sign-off; the top is not laid out.
-- The two area targets are open in `signoff/pending`: a slice of 11,893 um2
-  and a die of 56,500 um2 need the 48-group slice, which the first two
-  attempts overfill (58.8% at placement, 60.9% at the clock tree). The third
-  attempt, two row registers (run a3-48), reaches 61.8% at the clock tree
-  and misses as well.
-- ECO rounds no longer swap gate inputs, and a round that stops on RSZ-0074
-  routes the net globally again and repairs anew.
+- Slice (run r12, signed off as so-r12): 119.232 x 108.000 um, 12,877 um2
+  (4.7% below 1.0), 56.8% utilization. SIGNOFF PASS, 28 checks. Setup
+  +13.6 ps at SS, hold +7.9 ps at FF, shift setup +6.46 ns, clock slew
+  53.3 ps at TT, static drop 0.77% VDD and 0.79% VSS, DRC and LVS clean,
+  53.6 mW (1.0: 55.5 mW).
+- TOP_STATUS
+- The two area targets are missed and listed in `signoff/pending`: a slice
+  of 11,893 um2 and a die of 56,500 um2 need the 48-group slice, which all
+  three attempts overfill (58.8% at placement, then 60.9% and 61.8% at the
+  clock tree against the 53 to 59% band; runs a1-p48, a2-48 and a3-48).
+  Revision 1.1 is laid out in the 50-group outline, the smallest that holds
+  the design inside the band.
+- ECO rounds no longer swap gate inputs, split nets that break the slew
+  limit on their extracted wires, and route again nets that an earlier
+  round left without any route. `make handoff` also hands off the top's
+  abstract and its SS, TT and FF timing models, and checks the pins of
+  both levels' views against their final DEFs.
 
 Some things stay open outside sign-off. Every figure on a path through a
 register file is an estimate, because the register files have typical-only
