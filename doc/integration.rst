@@ -90,24 +90,25 @@ spread from the earliest to the latest register.
    ===================================================================  ===================  ===================
    source                                                               SS insertion / skew  FF insertion / skew
    ===================================================================  ===================  ===================
-   flow clock report, final database of run r6-e2c (signed off as so8)  248.9 / 51.4         150.8 / 35.8
+   flow clock report, final database of run r12-e2 (signed off so-r12)  251.6 / 54.0         150.4 / 33.9
    ===================================================================  ===================  ===================
 
 The top's figures are counted from its ``clk`` pin.
 
-.. table:: Top clock tree, final database of run t20-e2c, extracted wires (ps)
+.. table:: Top clock tree, final database of run t22-e2b, extracted wires (ps)
 
    =======================================  ===========================  ===========================
    sinks                                    SS mean / spread             FF mean / spread
    =======================================  ===========================  ===========================
-   the top's 3,772 flops                    442.5 / 41.6                 271.8 / 32.9
-   the ledger register files' clock pins    466.4 / 8.4                  285.3 / 6.9
-   the four slice ``clk`` pins              205.0 / 6.2                  135.9 / 14.8
+   the top's 3,772 flops                    437.4 / 36.5                 261.1 / 27.0
+   the ledger register files' clock pins    459.7 / 14.2                 273.3 / 13.5
+   the four slice ``clk`` pins              214.9 / 12.9                 138.8 / 11.2
    =======================================  ===========================  ===========================
 
 A slice's flops are clocked a slice insertion delay after its pin, at about
-453.9 ps at SS (205.0 + 248.9) against the top's 442.5 ps, so the two levels
-are balanced to within 12 ps at their means. The figures come from
+466.5 ps at SS (214.9 + 251.6) by the views. Flat timing of the finals
+(run flat-t22) puts the slices' means at 419.1 to 433.6 ps against the top's
+437.2 ps. The figures come from
 ``scripts/clock_report.tcl`` (``make own-checks``).
 
 Port budgets of the top

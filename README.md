@@ -8,7 +8,7 @@ epoch, in epoch order. It is built in ASAP7 at 900 MHz (`clk`, 1.111 ns) as
 four hardened channel slices (`poe_slice`, 192 pending entries each) around
 a spine of top logic (`poe_top`).
 
-![poe_top after routing (final of run t20-e2c), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](doc/layout_top.png)
+![poe_top of revision 1.1 after routing (final of run t22-e2b), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](doc/layout_top.png)
 
 ## Status
 
@@ -39,7 +39,18 @@ from a clean checkout, has not been made yet. What stands on main:
   +13.6 ps at SS, hold +7.9 ps at FF, shift setup +6.46 ns, clock slew
   53.3 ps at TT, static drop 0.77% VDD and 0.79% VSS, DRC and LVS clean,
   53.6 mW (1.0: 55.5 mW).
-- TOP_STATUS
+- Top (run t22, final of its second ECO round t22-e2b, sign-off so-t22):
+  die 276.372 x 221.080 um, 61,100 um2 (3.8% below 1.0), spine 33.9 um,
+  column channels 3.53 um. Sign-off passed 29 checks and failed only the
+  record of the new die and power figures, which a second run with
+  `--record` writes (so-t22r). Setup +18.2 ps at SS, hold +3.2 ps at FF,
+  237.9 mW for the whole block (1.0: 245.3 mW). Clock at SS: the top's
+  flops 437.4 ps, the slice pins 214.9 ps (1.0: 442.5 and 205.0), the
+  slice's own insertion 251.6 ps (248.9).
+- Flat (run flat-t22, `runs/flat_1.1/`): no slice port path of the four
+  instances over budget version 2 in any mode or corner; setup WNS
+  +14.5 ps at SS, hold WNS +1.3 ps at FF (a top path in the ingress queue),
+  worst port margins +20.3 ps setup and +13.8 ps hold.
 - The two area targets are missed and listed in `signoff/pending`: a slice
   of 11,893 um2 and a die of 56,500 um2 need the 48-group slice, which all
   three attempts overfill (58.8% at placement, then 60.9% and 61.8% at the
