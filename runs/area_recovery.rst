@@ -730,7 +730,7 @@ so-t22) and timed flat (flat-t22). The release run is still to be made.
 
    * - figure
      - 1.0 (so9, so-t8, flat-t21)
-     - 1.1 (so-r12, so-t22, flat-t22)
+     - 1.1 (so-r12, so-t22r, flat-t22)
    * - slice outline
      - 122.688 x 110.160 um, 13,515 um2
      - 119.232 x 108.000 um, 12,877 um2 (-4.7%)

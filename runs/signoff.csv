@@ -17,15 +17,15 @@ poe_slice,wire_length_um,304186
 poe_top,bench_admit_per_kcycle,2000
 poe_top,bench_durable_to_release_cycles,10
 poe_top,bench_release_per_kcycle,1000
-poe_top,cell_area_um2,3450.69
-poe_top,core_area_um2,62903.1
-poe_top,die_area_um2,63511.4
+poe_top,cell_area_um2,3461.18
+poe_top,core_area_um2,60503.7
+poe_top,die_area_um2,61100.3
 poe_top,excepted_endpoints,0
 poe_top,exceptions,2
-poe_top,hold_slack_ns,0.001096
+poe_top,hold_slack_ns,0.003188
 poe_top,period_ns,1.111
-poe_top,power_mw,245.29
-poe_top,setup_slack_ns,0.004882
+poe_top,power_mw,237.849
+poe_top,setup_slack_ns,0.018188
 poe_top,synth_cells,23408
 poe_top,timed_endpoints,17818
-poe_top,wire_length_um,206030
+poe_top,wire_length_um,202500

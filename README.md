@@ -39,12 +39,12 @@ from a clean checkout, has not been made yet. What stands on main:
   +13.6 ps at SS, hold +7.9 ps at FF, shift setup +6.46 ns, clock slew
   53.3 ps at TT, static drop 0.77% VDD and 0.79% VSS, DRC and LVS clean,
   53.6 mW (1.0: 55.5 mW).
-- Top (run t22, final of its second ECO round t22-e2b, sign-off so-t22):
+- Top (run t22, final of its second ECO round t22-e2b, sign-off so-t22r):
   die 276.372 x 221.080 um, 61,100 um2 (3.8% below 1.0), spine 33.9 um,
-  column channels 3.53 um. Sign-off passed 29 checks and failed only the
-  record of the new die and power figures, which a second run with
-  `--record` writes (so-t22r). Setup +18.2 ps at SS, hold +3.2 ps at FF,
-  237.9 mW for the whole block (1.0: 245.3 mW). Clock at SS: the top's
+  column channels 3.53 um. SIGNOFF PASS, 29 checks, levels passed on
+  so-r12. Setup +18.2 ps at SS, hold +3.2 ps at FF, shift setup +7.41 ns,
+  clock slew 19.2 ps at TT, static drop 1.69% VDD and 1.61% VSS, DRC and
+  LVS clean, 237.8 mW for the whole block (1.0: 245.3 mW). Clock at SS: the top's
   flops 437.4 ps, the slice pins 214.9 ps (1.0: 442.5 and 205.0), the
   slice's own insertion 251.6 ps (248.9).
 - Flat (run flat-t22, `runs/flat_1.1/`): no slice port path of the four
