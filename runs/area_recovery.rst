@@ -723,7 +723,7 @@ Revision 1.1 against 1.0
 ------------------------
 
 Both levels of revision 1.1 were signed off level by level (so-r12 and
-so-t22) and timed flat (flat-t22). The release run is still to be made.
+so-t22r) and timed flat (flat-t22). The release run is still to be made.
 
 .. list-table::
    :header-rows: 1
