@@ -44,9 +44,9 @@ from a clean checkout, has not been made yet. What stands on main:
   column channels 3.53 um. SIGNOFF PASS, 29 checks, levels passed on
   so-r12. Setup +18.2 ps at SS, hold +3.2 ps at FF, shift setup +7.41 ns,
   clock slew 19.2 ps at TT, static drop 1.69% VDD and 1.61% VSS, DRC and
-  LVS clean, 237.8 mW for the whole block (1.0: 245.3 mW). Clock at SS: the top's
-  flops 437.4 ps, the slice pins 214.9 ps (1.0: 442.5 and 205.0), the
-  slice's own insertion 251.6 ps (248.9).
+  LVS clean, 237.8 mW for the whole block (1.0: 245.3 mW). Clock at SS:
+  the top's flops 437.4 ps, the slice pins 214.9 ps (1.0: 442.5 and
+  205.0), the slice's own insertion 251.6 ps (248.9).
 - Flat (run flat-t22, `runs/flat_1.1/`): no slice port path of the four
   instances over budget version 2 in any mode or corner; setup WNS
   +14.5 ps at SS, hold WNS +1.3 ps at FF (a top path in the ingress queue),
@@ -71,6 +71,8 @@ the reasons in `runs/mutant_survivors.rst`. In release 1.0 the ECO rounds of the
 slice and the top's first round may still swap pins, which leaves the timer
 reading the old pin's wire until the next extraction
 (`runs/flat_closure.rst`).
+
+Release 1.0's figures, which the tables below also give:
 
 - Slice (release-1; so9, final of run r6-e2c): SIGNOFF PASS, 28 checks in
   release-1, lock in a run of its own. Setup +20.4 ps at SS, hold +5.7 ps at
