@@ -63,6 +63,26 @@ from a clean checkout, has not been made yet. What stands on main:
   abstract and its SS, TT and FF timing models, and checks the pins of
   both levels' views against their final DEFs.
 
+Revision 1.1 against its targets (layouts made by the flow of commit
+b7aaf58 on the RTL of a310245; not yet a release):
+
+| target | limit | 1.1 measured | run | state |
+|---|---|---|---|---|
+| slice outline | at most 11,893 um2 (12% below 1.0) | 12,877 um2 (119.232 x 108.000 um) | r12-e2, `scripts/check_layout.tcl` | missed after three attempts, listed in `signoff/pending` |
+| die | at most 56,500 um2, 5:4, channels at most 10 um | 61,100 um2 (276.372 x 221.080 um), 1.2501, 3.53 um | t22-e2b, `scripts/check_layout.tcl` | area missed and listed; shape and channels met |
+| slice utilization after routing | 56% (53 to 59%) | 56.8% | r12-e2, `scripts/check_layout.tcl` | met |
+| slice setup SS, hold SS and FF, both modes | 0 | +13.6 ps; +28.0 and +7.9 ps | so-r12 | met |
+| top setup SS, hold SS and FF, both modes | 0 | +18.2 ps; +17.9 and +3.2 ps | so-t22r | met |
+| clock slew at TT | at most 60 ps | slice 53.3 ps, top 19.2 ps | so-r12, so-t22r | met |
+| static drop | slice 1%, top 2% | 0.77% / 0.79%, 1.69% / 1.61% | so-r12, so-t22r | met |
+| DRC and LVS | no violation | clean at both levels | so-r12, so-t22r | met |
+| SLVT share | at most 32% | 0% at both levels | `scripts/check_layout.tcl` on r12-e2 and t22-e2b | met |
+| bench admission, release, latency | 1,990, 990, 12 cycles | 2,000, 1,000, 10 | so-r12, so-t22r | met |
+| budget version 2, every port of four instances | no port over | none over, 13.8 ps or more | flat-t22 | met |
+| slice and top clock arrival at SS | within 10 ps of 248.9 and 205.0 ps | 251.6 and 214.9 ps | r12-e2 and t22-e2b, `scripts/clock_report.tcl` | met |
+| power, reported | none | 53.6 mW a slice, 237.8 mW in all (1.0: 55.5, 245.3) | so-r12, so-t22r | reported |
+| release from a clean checkout | one `make signoff SIGNOFF_ARGS=--release` | not run | none | open |
+
 Some things stay open outside sign-off. Every figure on a path through a
 register file is an estimate, because the register files have typical-only
 timing and power views (`doc/integration.rst`, Figures on typical-only
