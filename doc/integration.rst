@@ -319,6 +319,7 @@ module (``PYTHON_EXE``) and the final DEF of each level.
    ``poe_top/poe_top_flat.gds``                                                    the top with the four slices merged
    ``check_{poe_slice,poe_top}_{func,shift}.txt``                                  hand-off checks of each level and mode
    ``check_{poe_slice,poe_top}_pins.txt``                                          pin checks of each level's abstract and timing models
+   ``check_poe_top_master.txt``                                                    the slice abstract against the master that the top's final database places
    ``MANIFEST.txt``                                                                every file with its contents, size, SHA-256, run name and commit
    ==============================================================================  =======================================================================
 
@@ -354,6 +355,19 @@ and the macro's size must equal the DEF's die area. In each timing model, the
 cell must have exactly the DEF's signal pins with the same directions, with
 each bus expanded into its bits from its type. The supply pins are set aside.
 Anything in the files that the check cannot read makes it fail.
+
+Two ties to the final databases follow. Each level's final database is
+written again as DEF in a fresh OpenROAD session (``scripts/handoff_tie.tcl``),
+and the final DEF that the pin check read must equal it byte for byte. The
+same session writes the ``poe_slice`` master that the top's final database
+places (``odb::write_macro_lef``), and ``handoff_pins.py --same-macro``
+compares the handed-off slice abstract with it: size, origin, every pin's
+direction, use and shapes, and the obstructions, each shape as often as in the
+master. One difference is allowed and printed as a note: OpenROAD's
+``link_design`` marks the master's ``clk`` pin ``USE CLOCK`` from the timing
+model, where the abstract says ``SIGNAL``. The Liberty side still compares pins
+and directions only, and the hand-off has no check of the supply pins beyond
+setting them aside.
 
 Flat timing against version 2
 -----------------------------

@@ -158,6 +158,34 @@ for level in poe_slice poe_top; do
         status=1
     fi
 done
+# Each final DEF against its final database (written again from it, byte for
+# byte), and the slice abstract handed off against the master that the top's
+# final database places
+for level in poe_slice poe_top; do
+    blocks=""
+    if [ $level = poe_top ]; then
+        blocks=poe_slice
+    fi
+    HANDOFF_DB=build/$level/final/6_final.odb HANDOFF_OUT=$logs/tie_$level HANDOFF_BLOCKS=$blocks \
+        openroad -exit -no_init -no_splash -threads "$threads" scripts/handoff_tie.tcl > $logs/tie_$level.log 2>&1 \
+        && grep -q '^HANDOFF TIE:' $logs/tie_$level.log \
+        || fail "cannot write the final database of $level again: $(grep -m1 'HANDOFF TIE FAIL' $logs/tie_$level.log || tail -1 $logs/tie_$level.log)"
+    if cmp -s $logs/tie_$level/6_final.def build/$level/final/6_final.def; then
+        echo "$level DEF: as its final database writes it"
+    else
+        echo "$level DEF: build/$level/final/6_final.def is not what build/$level/final/6_final.odb writes"
+        status=1
+    fi
+done
+report=$out/check_poe_top_master.txt
+if python3 scripts/handoff_pins.py --same-macro build/poe_top/final/6_final.def $logs/tie_poe_top/poe_slice.lef \
+    "$out/poe_slice/poe_slice.lef" > "$report" 2>&1; then
+    echo "poe_top master: $(grep '^PASS' "$report")"
+else
+    echo "poe_top master: the slice abstract is not the master that the top places"
+    grep -m 20 '^FAIL' "$report" || tail -3 "$report"
+    status=1
+fi
 [ $status -eq 0 ] || fail "hand-off checks failed (build/handoff/check_*.txt), no manifest written"
 
 python3 scripts/handoff_manifest.py "$out" || fail "no manifest"

@@ -36,6 +36,7 @@ kinds = [
     (r"poe_top/poe_top_flat\.gds", "poe_top layout with the four slices merged"),
     (r"check_(\w+)_(func|shift)\.txt", "hand-off check of {0}, {1} mode"),
     (r"check_(\w+)_pins\.txt", "pin check of {0}, its abstract and timing models against its final DEF"),
+    (r"check_poe_top_master\.txt", "the poe_slice abstract against the master that poe_top's final database places"),
 ]
 
 

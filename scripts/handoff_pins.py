@@ -2,6 +2,12 @@
 """Pins of a level's abstract LEF and timing models against its final DEF
 
 Usage: python3 handoff_pins.py DEF LEF LIB...
+       python3 handoff_pins.py --same-macro DEF PLACED_LEF LEF
+
+The second form compares the macro of an abstract LEF with the master of the
+same name that a parent level placed (PLACED_LEF, written from the parent's
+database by odb::write_macro_lef): size, origin, each pin's direction, use and
+shapes, and the obstructions, all exactly. DEF is the parent's, for its units.
 """
 
 import re
@@ -199,7 +205,7 @@ def read_lef(path, dbu):
         elif word == "MACRO":
             name = unescape(peek(1), busbits)
             position += 2
-            macro = {"size": None, "origin": (0, 0), "pins": {}}
+            macro = {"size": None, "origin": (0, 0), "pins": {}, "obs": []}
             while True:
                 word = peek()
                 if word == "END":
@@ -248,8 +254,19 @@ def read_lef(path, dbu):
                     macro["pins"][pin_name] = pin
                 elif word == "OBS":
                     position += 1
+                    layer = None
                     while peek() != "END":
-                        statement()
+                        words = statement()
+                        if words[0] == "LAYER" and len(words) == 2:
+                            layer = words[1]
+                        elif words[0] == "RECT":
+                            values = words[3:] if words[1] == "MASK" else words[1:]
+                            if layer is None or len(values) != 4:
+                                raise Unreadable(f"{where()}: OBS of {name}: unreadable RECT {' '.join(words[1:])}")
+                            x1, y1, x2, y2 = (to_dbu(v) for v in values)
+                            macro["obs"].append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+                        else:
+                            raise Unreadable(f"{where()}: OBS of {name}: '{' '.join(words[:2])}' is not read by this check")
                     position += 1
                 else:
                     words = statement()
@@ -269,6 +286,7 @@ def read_lef(path, dbu):
         ox, oy = macro["origin"]
         for pin in macro["pins"].values():
             pin["shapes"] = [(layer, (x1 + ox, y1 + oy, x2 + ox, y2 + oy)) for layer, (x1, y1, x2, y2) in pin["shapes"]]
+        macro["obs"] = [(layer, (x1 + ox, y1 + oy, x2 + ox, y2 + oy)) for layer, (x1, y1, x2, y2) in macro["obs"]]
     return macros
 
 
@@ -492,9 +510,86 @@ def compare_lib(design, lib_path):
     return f"{label}: {len(listed)} signal pins, {len(set_aside)} supply pins set aside, buses expanded: {buses}"
 
 
+def shape_counts(shapes):
+    counts = {}
+    for shape in shapes:
+        counts[shape] = counts.get(shape, 0) + 1
+    return counts
+
+
+def compare_macro(dbu, placed_path, lef_path):
+    label = Path(lef_path).name
+    given = read_lef(lef_path, dbu)
+    placed = read_lef(placed_path, dbu)
+    if len(given) != 1:
+        fail(f"{label}: {len(given)} macros, not one")
+        return None
+    name, macro = next(iter(given.items()))
+    if name not in placed:
+        fail(f"{label}: the parent has no master {name} (its placed masters: {', '.join(placed) or 'none'})")
+        return None
+    master = placed[name]
+    for key in ("size", "origin"):
+        if macro[key] != master[key]:
+            show_pair = lambda pair: "none" if pair is None else " x ".join(micro(v, dbu) for v in pair)
+            fail(f"{label}: {key.upper()} {show_pair(macro[key])} against the placed master's {show_pair(master[key])}")
+    for pin_name in sorted(set(master["pins"]) - set(macro["pins"])):
+        fail(f"{label}: pin {pin_name} of the placed master is missing")
+    for pin_name in sorted(set(macro["pins"]) - set(master["pins"])):
+        fail(f"{label}: pin {pin_name} is not a pin of the placed master")
+    shapes = 0
+    pairs = [(f"pin {pin_name}", macro["pins"][pin_name], master["pins"][pin_name])
+             for pin_name in sorted(set(macro["pins"]) & set(master["pins"]))]
+    notes = []
+    for what, mine, theirs in pairs:
+        for key in ("direction", "use"):
+            if mine[key] == theirs[key]:
+                continue
+            # OpenROAD's link_design marks a master pin CLOCK where the timing
+            # model says 'clock : true'; the abstract keeps SIGNAL
+            if key == "use" and (mine[key], theirs[key]) == ("SIGNAL", "CLOCK"):
+                notes.append(f"{what} USE CLOCK in the placed master, SIGNAL in the LEF (set at link from the timing model)")
+                continue
+            fail(f"{label}: {what}: {key.upper()} {mine[key]} against the placed master's {theirs[key]}")
+    for note in notes:
+        print(f"note: {label}: {note}")
+    pairs.append(("OBS", {"shapes": macro["obs"]}, {"shapes": master["obs"]}))
+    for what, mine, theirs in pairs:
+        have, want = shape_counts(mine["shapes"]), shape_counts(theirs["shapes"])
+        for shape in sorted(set(have) | set(want)):
+            if have.get(shape, 0) != want.get(shape, 0):
+                fail(f"{label}: {what}: {show(shape, dbu)} {have.get(shape, 0)} times, "
+                     f"in the placed master {want.get(shape, 0)} times")
+        shapes += sum(want.values())
+    return (f"{label}: macro {name} as the placed master: SIZE, ORIGIN, {len(master['pins'])} pins and "
+            f"{shapes} pin and obstruction shapes")
+
+
+def same_macro(def_path, placed_path, lef_path):
+    for path in (def_path, placed_path, lef_path):
+        if not Path(path).is_file() or Path(path).stat().st_size == 0:
+            fail(f"{path}: missing or empty")
+    if failures:
+        print(f"handoff_pins: {len(failures)} failures, nothing compared")
+        return 1
+    try:
+        dbu = read_def(def_path)["dbu"]
+        result = compare_macro(dbu, placed_path, lef_path)
+    except Unreadable as error:
+        fail(str(error))
+        result = None
+    if failures:
+        print(f"handoff_pins: {len(failures)} failures against the placed master in {placed_path}")
+        return 1
+    print(f"PASS {result}")
+    return 0
+
+
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: handoff_pins.py DEF LEF LIB...")
+    if len(sys.argv) == 5 and sys.argv[1] == "--same-macro":
+        return same_macro(*sys.argv[2:])
+    if len(sys.argv) < 4 or sys.argv[1].startswith("-"):
+        sys.exit("usage: handoff_pins.py DEF LEF LIB... | --same-macro DEF PLACED_LEF LEF")
     def_path, lef_path, lib_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
     for path in [def_path, lef_path, *lib_paths]:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:

@@ -226,5 +226,51 @@ expect lib_direction fail "$lef" "$scratch/direction.lib" "FAIL direction.lib: p
 expect lib_width fail "$lef" "$scratch/width.lib" "FAIL width.lib: bus din: type din is 3 bits wide"
 expect lib_absent fail "$lef" "$scratch/absent.lib" "FAIL $scratch/absent.lib: missing or empty"
 
+# The abstract against the master that a parent places: the parent's copy is
+# written by odb::write_macro_lef (other indentation, the clock pin's USE set
+# to CLOCK at link), and each bad abstract above must fail against it, as must
+# one whose obstruction moved and one whose macro the parent does not place
+sed -e 's/^  /    /' -e '/^    PIN clk$/,/^    END clk$/s/USE SIGNAL/USE CLOCK/' "$lef" > "$scratch/placed.lef"
+sed 's/RECT  1.2 1.8 4.8 2.2 ;/RECT  1.2 1.8 4.8 2.416 ;/' "$lef" > "$scratch/obs.lef"
+sed 's/pins_tiny/pins_other/g' "$lef" > "$scratch/other.lef"
+for bad in placed.lef obs.lef other.lef; do
+    if cmp -s "$scratch/$bad" "$lef"; then
+        echo "$bad is the good file: its edit matched nothing"
+        failed=$((failed + 1))
+    fi
+done
+
+expect_macro() {
+    local name=$1 outcome=$2 abstract=$3 line=$4
+    local log=$scratch/$name.log
+    python3 scripts/handoff_pins.py --same-macro "$scratch/pins_tiny.def" "$scratch/placed.lef" "$abstract" > "$log" 2>&1
+    local status=$?
+    local wrong=()
+    if [ "$outcome" = pass ] && { [ "$status" -ne 0 ] || grep -q '^FAIL' "$log"; }; then
+        wrong+=("exit $status, $(grep -c '^FAIL' "$log") FAIL lines")
+    elif [ "$outcome" = fail ] && [ "$status" -eq 0 ]; then
+        wrong+=("exit 0")
+    fi
+    grep -qF "$line" "$log" || wrong+=("no line '$line'")
+    if [ ${#wrong[@]} -eq 0 ]; then
+        echo "$name: ${outcome}ed as expected ($(grep -m1 -F "$line" "$log" | cut -c1-150))"
+        passed=$((passed + 1))
+    else
+        echo "$name: not as expected (${wrong[*]})"
+        tail -5 "$log"
+        failed=$((failed + 1))
+    fi
+}
+
+expect_macro master_good pass "$lef" "PASS good.lef: macro pins_tiny as the placed master: SIZE, ORIGIN, 6 pins and 9 pin"
+expect_macro master_clock_note pass "$lef" "note: good.lef: pin clk USE CLOCK in the placed master"
+expect_macro master_missing fail "$scratch/missing.lef" "FAIL missing.lef: pin dout of the placed master is missing"
+expect_macro master_direction fail "$scratch/direction.lef" "FAIL direction.lef: pin din[1]: DIRECTION OUTPUT against the placed master's INPUT"
+expect_macro master_moved fail "$scratch/moved.lef" "FAIL moved.lef: pin clk: M5 (4.992 0 5.016 0.084) 0 times, in the placed master 1 times"
+expect_macro master_size fail "$scratch/size.lef" "FAIL size.lef: SIZE 10.044 x 8.208 against the placed master's 10.044 x 8.1"
+expect_macro master_layer fail "$scratch/layer.lef" "FAIL layer.lef: pin din[0]: M6 (0 2.004 0.09 2.028) 1 times, in the placed master 0 times"
+expect_macro master_obs fail "$scratch/obs.lef" "FAIL obs.lef: OBS: M4 (1.2 1.8 4.8 2.2) 0 times"
+expect_macro master_other fail "$scratch/other.lef" "FAIL other.lef: the parent has no master pins_other"
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

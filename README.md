@@ -220,7 +220,7 @@ failing case, takes the slice through global placement, runs the early
 constraint checks on the placed slice and the synthesized top, and runs the
 project's own checks with their failing cases: the four-state reset
 simulation, the floorplan check, the scan shift simulation of the placed
-slice, and the hand-off's stand-alone SDC and pin checks. It ends with an
+slice, and the hand-off's stand-alone SDC, pin and placed-master checks. It ends with an
 `N passed, N failed` line.
 
 Four failing-input cases need a routed or placed top and are not in
