@@ -178,12 +178,13 @@ two levels add, the limit is shared between them.
    =================================  ===============  ==============================
    level                              share of the 3%  measured
    =================================  ===============  ==============================
-   ``poe_slice``, inside the slice    1%               0.86% VDD, 0.84% VSS (run so8)
-   ``poe_top``, from the feed points  2%               1.58% VDD, 1.56% VSS (run so-t7)
+   ``poe_slice``, inside the slice    1%               0.77% VDD, 0.79% VSS (run so-r12)
+   ``poe_top``, from the feed points  2%               1.69% VDD, 1.61% VSS (run so-t22r)
    =================================  ===============  ==============================
 
-The slice drew 55.5 mW at TT in run so8. Each register file is counted at the
-specification's 2 mW at full load.
+The slice drew 53.6 mW and the whole block 237.8 mW at TT in runs so-r12 and
+so-t22r. Each register file is counted at the specification's 2 mW at full
+load.
 
 Reset
 -----
@@ -217,12 +218,12 @@ to the top's scan ports, and the top adds four chains of its own.
    ==========================  ==========================================================  ===============
    chains                      ports                                                       flops per chain
    ==========================  ==========================================================  ===============
-   8 in each slice, 32 in all  ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` for slice s  825 or 826
+   8 in each slice, 32 in all  ``scan_in[8s+7:8s]`` and ``scan_out[8s+7:8s]`` for slice s  817 or 818
    4 in the top                ``scan_in[35:32]`` and ``scan_out[35:32]``                  943
    ==========================  ==========================================================  ===============
 
-These are the lengths in the slice of run so8 (6,605 scan flops) and in the
-top of run t20 (3,772). The chains are stitched at placement and again by
+These are the lengths in the slice of run r12 (6,540 scan flops) and in the
+top of run t22 (3,772). The chains are stitched at placement and again by
 clock leaf once the tree is built, which keeps their lengths. The ASAP7 scan
 flop has only an inverted output, so every stage inverts. Each chain ends in a
 buffer or an inverter, chosen so that the chain from ``scan_in`` to
@@ -379,7 +380,7 @@ measured outside delay for setup, and the outside delay less the budget for
 hold. A negative margin is over budget. The table gives the worst margin
 of each instance and port group.
 
-.. list-table:: Worst margin against version 2, run flat-t21 (ps): setup at SS / hold at FF, func mode
+.. list-table:: Worst margin against version 2, run flat-t22 (ps): setup at SS / hold at FF, func mode
    :header-rows: 1
 
    * - port group
@@ -388,73 +389,77 @@ of each instance and port group.
      - u_slice2 (MX)
      - u_slice3 (R180)
    * - spine inputs
-     - +229.0 / +29.6
-     - +226.9 / +37.6
-     - +359.9 / +27.6
-     - +354.3 / +43.8
+     - +302.7 / +20.3
+     - +296.3 / +21.6
+     - +416.1 / +16.9
+     - +345.1 / +26.9
    * - reset
-     - +302.5 / +204.1
-     - +277.6 / +229.4
-     - +329.0 / +180.5
-     - +237.8 / +215.9
+     - +366.9 / +162.4
+     - +350.3 / +172.4
+     - +383.2 / +147.2
+     - +465.9 / +107.5
    * - scan input
-     - +77.8 / +32.4
-     - +77.6 / +44.3
-     - +78.1 / +29.7
-     - +60.0 / +43.8
+     - +59.4 / +34.3
+     - +59.5 / +33.7
+     - +94.7 / +25.5
+     - +63.3 / +37.5
    * - media inputs
-     - +31.5 / +21.0
-     - +26.7 / +30.9
-     - +36.0 / +16.9
-     - +22.6 / +34.2
+     - +30.6 / +23.0
+     - +25.4 / +25.6
+     - +36.0 / +17.7
+     - +21.1 / +29.5
    * - spine outputs
-     - +463.6 / +49.8
-     - +409.0 / +42.2
-     - +530.9 / +53.5
-     - +540.0 / +43.4
+     - +473.9 / +56.8
+     - +472.1 / +57.1
+     - +508.5 / +56.4
+     - +531.6 / +50.5
    * - scan output
-     - +72.6 / +96.1
-     - +40.9 / +83.4
-     - +160.9 / +58.9
-     - +162.7 / +46.4
+     - +20.3 / +100.0
+     - +50.5 / +108.3
+     - +146.3 / +58.1
+     - +169.9 / +46.5
    * - media outputs
-     - +32.5 / +39.2
-     - +38.5 / +29.3
-     - +29.5 / +43.3
-     - +42.3 / +25.9
+     - +32.1 / +37.5
+     - +38.5 / +34.5
+     - +28.1 / +42.3
+     - +42.2 / +30.6
    * - ``scan_en``, shift setup at SS
-     - +847.9
-     - +841.7
-     - +852.7
-     - +838.3
+     - +857.7
+     - +851.6
+     - +863.4
+     - +847.7
 
 The slices' spine outputs reach the spine with less wire from the south slices
 than from the north ones, which is why u_slice2 and u_slice3 have the most
 margin there. The media ports face the die edge in every orientation and
-differ by about 10 ps. Every slice port path of the four instances meets
+differ by about 15 ps. Every slice port path of the four instances meets
 version 2 in both modes, and ``scan_en`` reaches every slice with at least
-838 ps to spare in shift mode. ``runs/flat/`` holds every port path of the
-four instances.
+847 ps to spare in shift mode. ``runs/flat_1.1/`` gives the worst margin of
+each budget group and instance in every mode and corner, and
+``make flat-timing`` writes every port path of the four instances to
+``build/flat``.
 
 Open items
 ----------
 
-Release 1.0 is signed off. One ``make signoff`` from a clean checkout
-(run release-1) rebuilt both levels and gave SIGNOFF PASS on each with the
+Release 1.1 is signed off. One ``make signoff`` from a clean checkout (run
+release-1.1) rebuilt both levels and gave SIGNOFF PASS on each with the
 release bars, and the flat timing in the same run meets version 2 on every
 slice port path of the four instances. Its databases are byte-identical to
-those of runs so9, so-t8 and flat-t21, whose figures this document quotes.
-The hand-off views in ``build/handoff`` come from that run (run handoff-r1),
-and the manifest names the commit.
+those of runs so-r12 and so-t22r, and its flat reports to those of
+flat-t22, whose figures this document quotes. The hand-off views in
+``build/handoff`` come from that run (run handoff-r1.1), and the manifest
+names the commit.
 
-Nothing fails, but a few points are worth knowing. The ECO rounds of the
-slice and the top's first round may swap the inputs of a gate. Until the
-next extraction the timer then reads the wire of the old pin, so a round's
-own estimate can be off by a wire. The sign-off extraction is made from the
-routed layout and is not affected. Four top mutants and two slice mutants
-survive the testbench (``runs/mutant_survivors.rst``). Three of them
-change no port in any cycle, and three change a port only where the
-interface specification leaves the outcome free.
+Two area targets of release 1.1 are missed after three attempts: the slice
+is 12,877 um2 against at most 11,893, and the die 61,100 um2 against at
+most 56,500. The outline above is the one released.
+
+Nothing else fails, but a few points are worth knowing. Four top mutants and
+two slice mutants survive the testbench (``runs/mutant_survivors.rst``).
+Three of them change no port in any cycle, and three change a port only
+where the interface specification leaves the outcome free. The slice's worst
+data slew is 317.3 ps at SS against the limit of 320 ps.
 
 Every figure that rests on the register files' typical-only views is an
 estimate, as said above.

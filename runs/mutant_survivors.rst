@@ -105,3 +105,11 @@ stand. Coverage stayed at 100% of lines and branches (run slice-rtl3,
 ``--only lock,design,bench,coverage,mutants``). The RTL of commit a310245,
 changed in text for Icarus, gave the same draw, figures and survivors (run
 slice-rtl4).
+
+At the top, the sign-off mutants check on the revision 1.1 RTL (runs
+so-t22r and release-1.1, the same draw) caught 27 of 30 and 19 of 20 and
+left four survivors: 8 (``desc_store.sv:70``), 11
+(``rotating_priority.sv:77``), 17 (``rf_128x64.sv:13``) and 93
+(``desc_store.sv:81``, bank 1's read enable of u_slice3 stuck at 1). They
+are the four top survivors of the table above, 93 being 94 under a new
+number with the same line, instance and fault, so the reasons above stand.

@@ -12,21 +12,33 @@ a spine of top logic (`poe_top`).
 
 ## Status
 
+Two releases stand; main builds release 1.1.
+
+Release 1.1 is the design at commit fba8394: the same function, budgets and
+targets as 1.0 in a smaller slice and die (`doc/plan.rst`, Revision 1.1,
+slice area; `runs/area_recovery.rst`). One `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of that commit (run
+release-1.1, 2 h 44 min, `runs/release.rst`) rebuilt both levels to GDS and
+gave SIGNOFF PASS on the slice and on the top with the release bars, and the
+project's own checks passed, flat timing against budget version 2 among
+them. Two targets are missed after three attempts and listed in
+`signoff/pending`: the slice outline and the die area. Every database of
+that run is byte-identical to the one that runs so-r12 and so-t22r signed
+off, so the figures below, which name those runs, are the release's. Its
+hand-off views were built in the same checkout by `make handoff` at commit
+e28b015, which changes only the hand-off scripts, documents and records (run
+handoff-r1.1, 29 files).
+
 Release 1.0 is the design at commit 89f6016. One `make signoff` from a
 clean checkout of that commit (run release-1, 3 h 48 min, `runs/release.rst`)
 rebuilt both levels to GDS and gave SIGNOFF PASS on the slice and on the top
-with the release bars, and the project's own checks passed, flat timing
-against budget version 2 among them. Nothing is pending. Every database of
-that run is byte-identical to the one that runs so9 and so-t8 signed off, so
-the figures below, which name those runs, are the release's. The hand-off
-views of release 1.0 were built from it by `make handoff` (run handoff-r1).
+with the release bars, and the project's own checks passed. Every database
+of that run is byte-identical to the one that runs so9 and so-t8 signed
+off. Its hand-off views were built from it by `make handoff` (run
+handoff-r1). Main no longer builds release 1.0's layout; it rebuilds from
+commit 89f6016 with `make signoff`.
 
-Revision 1.1 is in progress on main and is not released: a smaller slice
-and die with the same function, budgets and targets (`doc/plan.rst`,
-Revision 1.1, slice area; `runs/area_recovery.rst`). Main therefore no
-longer builds release 1.0's layout; 1.0 rebuilds from commit 89f6016 with
-`make signoff`. Its release run, one `make signoff SIGNOFF_ARGS=--release`
-from a clean checkout, has not been made yet. What stands on main:
+Release 1.1 against release 1.0:
 
 - The slice RTL is restructured for area with the same function and cycle
   behaviour: 5.4% less standard-cell area at synthesis (5,266 um2, 41,164
@@ -60,11 +72,13 @@ from a clean checkout, has not been made yet. What stands on main:
 - ECO rounds no longer swap gate inputs, split nets that break the slew
   limit on their extracted wires, and route again nets that an earlier
   round left without any route. `make handoff` also hands off the top's
-  abstract and its SS, TT and FF timing models, and checks the pins of
-  both levels' views against their final DEFs.
+  abstract and its SS, TT and FF timing models, checks the pins of both
+  levels' views against their final DEFs, each final DEF against its final
+  database, and the slice abstract against the master that the top places.
 
-Revision 1.1 against its targets (layouts made by the flow of commit
-b7aaf58 on the RTL of a310245; not yet a release):
+Release 1.1 against its targets (layouts made by the flow of commit
+b7aaf58 on the RTL of a310245, whose databases release-1.1 rebuilt byte
+for byte at fba8394):
 
 | target | limit | 1.1 measured | run | state |
 |---|---|---|---|---|
@@ -81,7 +95,7 @@ b7aaf58 on the RTL of a310245; not yet a release):
 | budget version 2, every port of four instances | no port over | none over, 13.8 ps or more | flat-t22 | met |
 | slice and top clock arrival at SS | within 10 ps of 248.9 and 205.0 ps | 251.6 and 214.9 ps | r12-e2 and t22-e2b, `scripts/clock_report.tcl` | met |
 | power, reported | none | 53.6 mW a slice, 237.8 mW in all (1.0: 55.5, 245.3) | so-r12, so-t22r | reported |
-| release from a clean checkout | one `make signoff SIGNOFF_ARGS=--release` | not run | none | open |
+| release from a clean checkout | one `make signoff SIGNOFF_ARGS=--release`, SIGNOFF PASS at both levels, own checks passing | SIGNOFF PASS (28 and 29 checks), own checks passed with the two listed area misses | release-1.1 | met |
 
 Some things stay open outside sign-off. Every figure on a path through a
 register file is an estimate, because the register files have typical-only
@@ -165,7 +179,7 @@ typical-only views; sign-off extracts and times every level afresh.
 | `doc/integration.rst` | for chip integration: outline, pins, clock, power, reset, scan, budgets, hand-off views |
 | `model/README.rst` | the Murphi models of the protocol and pipelines |
 | `runs/runs.rst` | every decisive run with its figures |
-| `runs/release.rst` | the release run of 1.0: verdicts, own checks, stage times |
+| `runs/release.rst` | the release runs of 1.1 and 1.0: verdicts, own checks, stage times, hand-off |
 
 ## Layout of the repository
 
