@@ -188,6 +188,27 @@ def read_lef(path, dbu):
             raise Unreadable(f"{where()}: {value} is off the {dbu} per um grid")
         return round(exact)
 
+    # LAYER and RECT statements up to the block's END, which is consumed;
+    # statements in 'ignored' are skipped and any other fails
+    def shapes_until_end(what, ignored):
+        nonlocal position
+        shapes = []
+        layer = None
+        while peek() != "END":
+            words = statement()
+            if words[0] == "LAYER" and len(words) == 2:
+                layer = words[1]
+            elif words[0] == "RECT":
+                values = words[3:] if len(words) > 1 and words[1] == "MASK" else words[1:]
+                if layer is None or len(values) != 4:
+                    raise Unreadable(f"{where()}: {what}: unreadable RECT {' '.join(words[1:])}")
+                x1, y1, x2, y2 = (to_dbu(v) for v in values)
+                shapes.append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
+            elif words[0] not in ignored:
+                raise Unreadable(f"{where()}: {what}: '{' '.join(words[:2])}' is not read by this check")
+        position += 1
+        return shapes
+
     macros = {}
     while position < len(tokens):
         word = tokens[position][1]
@@ -226,20 +247,7 @@ def read_lef(path, dbu):
                             break
                         if word == "PORT":
                             position += 1
-                            layer = None
-                            while peek() != "END":
-                                words = statement()
-                                if words[0] == "LAYER":
-                                    layer = words[1]
-                                elif words[0] == "RECT":
-                                    values = words[3:] if words[1] == "MASK" else words[1:]
-                                    if layer is None or len(values) != 4:
-                                        raise Unreadable(f"{where()}: PIN {pin_name}: unreadable RECT {' '.join(words[1:])}")
-                                    x1, y1, x2, y2 = (to_dbu(v) for v in values)
-                                    pin["shapes"].append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
-                                elif words[0] != "CLASS":
-                                    raise Unreadable(f"{where()}: PIN {pin_name}: '{words[0]}' in a PORT is not read by this check")
-                            position += 1
+                            pin["shapes"] += shapes_until_end(f"PIN {pin_name}: PORT", ("CLASS",))
                             continue
                         words = statement()
                         if words[0] == "DIRECTION":
@@ -254,20 +262,7 @@ def read_lef(path, dbu):
                     macro["pins"][pin_name] = pin
                 elif word == "OBS":
                     position += 1
-                    layer = None
-                    while peek() != "END":
-                        words = statement()
-                        if words[0] == "LAYER" and len(words) == 2:
-                            layer = words[1]
-                        elif words[0] == "RECT":
-                            values = words[3:] if words[1] == "MASK" else words[1:]
-                            if layer is None or len(values) != 4:
-                                raise Unreadable(f"{where()}: OBS of {name}: unreadable RECT {' '.join(words[1:])}")
-                            x1, y1, x2, y2 = (to_dbu(v) for v in values)
-                            macro["obs"].append((layer, (min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2))))
-                        else:
-                            raise Unreadable(f"{where()}: OBS of {name}: '{' '.join(words[:2])}' is not read by this check")
-                    position += 1
+                    macro["obs"] += shapes_until_end(f"OBS of {name}", ())
                 else:
                     words = statement()
                     if words[0] == "SIZE":
@@ -565,12 +560,19 @@ def compare_macro(dbu, placed_path, lef_path):
             f"{shapes} pin and obstruction shapes")
 
 
-def same_macro(def_path, placed_path, lef_path):
-    for path in (def_path, placed_path, lef_path):
+# Fails each missing or empty file, and says so if any
+def all_present(paths):
+    for path in paths:
         if not Path(path).is_file() or Path(path).stat().st_size == 0:
             fail(f"{path}: missing or empty")
     if failures:
         print(f"handoff_pins: {len(failures)} failures, nothing compared")
+        return False
+    return True
+
+
+def same_macro(def_path, placed_path, lef_path):
+    if not all_present((def_path, placed_path, lef_path)):
         return 1
     try:
         dbu = read_def(def_path)["dbu"]
@@ -591,11 +593,7 @@ def main():
     if len(sys.argv) < 4 or sys.argv[1].startswith("-"):
         sys.exit("usage: handoff_pins.py DEF LEF LIB... | --same-macro DEF PLACED_LEF LEF")
     def_path, lef_path, lib_paths = sys.argv[1], sys.argv[2], sys.argv[3:]
-    for path in [def_path, lef_path, *lib_paths]:
-        if not Path(path).is_file() or Path(path).stat().st_size == 0:
-            fail(f"{path}: missing or empty")
-    if failures:
-        print(f"handoff_pins: {len(failures)} failures, nothing compared")
+    if not all_present([def_path, lef_path, *lib_paths]):
         return 1
     try:
         design = read_def(def_path)

@@ -189,12 +189,12 @@ done
 passed=0
 failed=0
 
-# name, pass or fail, the LEF and Liberty files, then the start of a line
-# expected in the output
-expect() {
-    local name=$1 outcome=$2 lef=$3 lib=$4 line=$5
+# name, pass or fail, a line expected in the output, then the command
+judge() {
+    local name=$1 outcome=$2 line=$3
+    shift 3
     local log=$scratch/$name.log
-    python3 scripts/handoff_pins.py "$scratch/pins_tiny.def" "$lef" "$lib" > "$log" 2>&1
+    "$@" > "$log" 2>&1
     local status=$?
     local wrong=()
     if [ "$outcome" = pass ] && { [ "$status" -ne 0 ] || grep -q '^FAIL' "$log"; }; then
@@ -211,6 +211,12 @@ expect() {
         tail -5 "$log"
         failed=$((failed + 1))
     fi
+}
+
+# name, pass or fail, the LEF and Liberty files, then the start of a line
+# expected in the output
+expect() {
+    judge "$1" "$2" "$5" python3 scripts/handoff_pins.py "$scratch/pins_tiny.def" "$3" "$4"
 }
 
 expect good pass "$lef" "$lib" "handoff_pins: pins_tiny: 6 DEF pins"
@@ -240,26 +246,9 @@ for bad in placed.lef obs.lef other.lef; do
     fi
 done
 
+# name, pass or fail, the abstract, then a line expected in the output
 expect_macro() {
-    local name=$1 outcome=$2 abstract=$3 line=$4
-    local log=$scratch/$name.log
-    python3 scripts/handoff_pins.py --same-macro "$scratch/pins_tiny.def" "$scratch/placed.lef" "$abstract" > "$log" 2>&1
-    local status=$?
-    local wrong=()
-    if [ "$outcome" = pass ] && { [ "$status" -ne 0 ] || grep -q '^FAIL' "$log"; }; then
-        wrong+=("exit $status, $(grep -c '^FAIL' "$log") FAIL lines")
-    elif [ "$outcome" = fail ] && [ "$status" -eq 0 ]; then
-        wrong+=("exit 0")
-    fi
-    grep -qF "$line" "$log" || wrong+=("no line '$line'")
-    if [ ${#wrong[@]} -eq 0 ]; then
-        echo "$name: ${outcome}ed as expected ($(grep -m1 -F "$line" "$log" | cut -c1-150))"
-        passed=$((passed + 1))
-    else
-        echo "$name: not as expected (${wrong[*]})"
-        tail -5 "$log"
-        failed=$((failed + 1))
-    fi
+    judge "$1" "$2" "$4" python3 scripts/handoff_pins.py --same-macro "$scratch/pins_tiny.def" "$scratch/placed.lef" "$3"
 }
 
 expect_macro master_good pass "$lef" "PASS good.lef: macro pins_tiny as the placed master: SIZE, ORIGIN, 6 pins and 9 pin"
