@@ -723,7 +723,9 @@ Revision 1.1 against 1.0
 ------------------------
 
 Both levels of revision 1.1 were signed off level by level (so-r12 and
-so-t22r) and timed flat (flat-t22). The release run is still to be made.
+so-t22r) and timed flat (flat-t22). The release run release-1.1 rebuilt
+every database of both from a clean checkout byte for byte and passed
+(``release.rst``), so the figures below are release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -760,7 +762,7 @@ so-t22r) and timed flat (flat-t22). The release run is still to be made.
      - +18.2 / +3.2 ps
    * - top power, four slices included
      - 245.3 mW
-     - 237.9 mW
+     - 237.8 mW
    * - slice insertion delay at SS
      - 248.9 ps
      - 251.6 ps
