@@ -26,6 +26,13 @@ use_level() {
     done
 }
 
+# The hardened blocks that a level places
+blocks_of() {
+    if [ "$1" = poe_top ]; then
+        echo poe_slice
+    fi
+}
+
 # Inputs and tools
 [ -n "${HANDOFF_RUN:-}" ] || fail "HANDOFF_RUN is not set (the run name for the manifest)"
 for tool in openroad sta git; do
@@ -128,10 +135,7 @@ cat $logs/gds.log
 status=0
 for level in poe_slice poe_top; do
     use_level $level
-    blocks=""
-    if [ $level = poe_top ]; then
-        blocks=poe_slice
-    fi
+    blocks=$(blocks_of $level)
     for mode in func shift; do
         report=$out/check_${level}_$mode.txt
         if HANDOFF_DIR=$out HANDOFF_LEVEL=$level HANDOFF_MODE=$mode HANDOFF_BLOCKS=$blocks \
@@ -162,10 +166,7 @@ done
 # byte), and the slice abstract handed off against the master that the top's
 # final database places
 for level in poe_slice poe_top; do
-    blocks=""
-    if [ $level = poe_top ]; then
-        blocks=poe_slice
-    fi
+    blocks=$(blocks_of $level)
     HANDOFF_DB=build/$level/final/6_final.odb HANDOFF_OUT=$logs/tie_$level HANDOFF_BLOCKS=$blocks \
         openroad -exit -no_init -no_splash -threads "$threads" scripts/handoff_tie.tcl > $logs/tie_$level.log 2>&1 \
         && grep -q '^HANDOFF TIE:' $logs/tie_$level.log \

@@ -12,6 +12,7 @@ shapes, and the obstructions, all exactly. DEF is the parent's, for its units.
 
 import re
 import sys
+from collections import Counter
 from pathlib import Path
 
 failures = []
@@ -505,13 +506,6 @@ def compare_lib(design, lib_path):
     return f"{label}: {len(listed)} signal pins, {len(set_aside)} supply pins set aside, buses expanded: {buses}"
 
 
-def shape_counts(shapes):
-    counts = {}
-    for shape in shapes:
-        counts[shape] = counts.get(shape, 0) + 1
-    return counts
-
-
 def compare_macro(dbu, placed_path, lef_path):
     label = Path(lef_path).name
     given = read_lef(lef_path, dbu)
@@ -524,9 +518,12 @@ def compare_macro(dbu, placed_path, lef_path):
         fail(f"{label}: the parent has no master {name} (its placed masters: {', '.join(placed) or 'none'})")
         return None
     master = placed[name]
+
+    def show_pair(pair):
+        return "none" if pair is None else " x ".join(micro(v, dbu) for v in pair)
+
     for key in ("size", "origin"):
         if macro[key] != master[key]:
-            show_pair = lambda pair: "none" if pair is None else " x ".join(micro(v, dbu) for v in pair)
             fail(f"{label}: {key.upper()} {show_pair(macro[key])} against the placed master's {show_pair(master[key])}")
     for pin_name in sorted(set(master["pins"]) - set(macro["pins"])):
         fail(f"{label}: pin {pin_name} of the placed master is missing")
@@ -550,11 +547,11 @@ def compare_macro(dbu, placed_path, lef_path):
         print(f"note: {label}: {note}")
     pairs.append(("OBS", {"shapes": macro["obs"]}, {"shapes": master["obs"]}))
     for what, mine, theirs in pairs:
-        have, want = shape_counts(mine["shapes"]), shape_counts(theirs["shapes"])
+        have, want = Counter(mine["shapes"]), Counter(theirs["shapes"])
         for shape in sorted(set(have) | set(want)):
-            if have.get(shape, 0) != want.get(shape, 0):
-                fail(f"{label}: {what}: {show(shape, dbu)} {have.get(shape, 0)} times, "
-                     f"in the placed master {want.get(shape, 0)} times")
+            if have[shape] != want[shape]:
+                fail(f"{label}: {what}: {show(shape, dbu)} {have[shape]} times, "
+                     f"in the placed master {want[shape]} times")
         shapes += sum(want.values())
     return (f"{label}: macro {name} as the placed master: SIZE, ORIGIN, {len(master['pins'])} pins and "
             f"{shapes} pin and obstruction shapes")

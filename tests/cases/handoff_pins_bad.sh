@@ -178,7 +178,16 @@ sed '/^    pin("dout") {$/,/^    }$/d' "$lib" > "$scratch/missing.lib"
 sed '/^    pin("clk") {$/,/^    }$/s/direction : input;/direction : output;/' "$lib" > "$scratch/direction.lib"
 sed 's/bit_width : 2;/bit_width : 3;/' "$lib" > "$scratch/width.lib"
 
-for bad in missing.lef direction.lef moved.lef size.lef layer.lef wide.lef polygon.lef missing.lib direction.lib width.lib; do
+# For the abstract against the master that a parent places: the parent's copy
+# as odb::write_macro_lef writes it (other indentation, the clock pin's USE set
+# to CLOCK at link), an abstract whose obstruction moved and one whose macro
+# the parent does not place; each bad abstract above must fail against it too
+sed -e 's/^  /    /' -e '/^    PIN clk$/,/^    END clk$/s/USE SIGNAL/USE CLOCK/' "$lef" > "$scratch/placed.lef"
+sed 's/RECT  1.2 1.8 4.8 2.2 ;/RECT  1.2 1.8 4.8 2.416 ;/' "$lef" > "$scratch/obs.lef"
+sed 's/pins_tiny/pins_other/g' "$lef" > "$scratch/other.lef"
+
+for bad in missing.lef direction.lef moved.lef size.lef layer.lef wide.lef polygon.lef placed.lef obs.lef other.lef \
+    missing.lib direction.lib width.lib; do
     if cmp -s "$scratch/$bad" "$scratch/good.${bad#*.}"; then
         echo "$bad is the good file: its edit matched nothing"
         echo "0 passed, 1 failed"
@@ -231,20 +240,6 @@ expect lib_missing fail "$lef" "$scratch/missing.lib" "FAIL missing.lib: signal 
 expect lib_direction fail "$lef" "$scratch/direction.lib" "FAIL direction.lib: pin clk is output against the DEF's INPUT"
 expect lib_width fail "$lef" "$scratch/width.lib" "FAIL width.lib: bus din: type din is 3 bits wide"
 expect lib_absent fail "$lef" "$scratch/absent.lib" "FAIL $scratch/absent.lib: missing or empty"
-
-# The abstract against the master that a parent places: the parent's copy is
-# written by odb::write_macro_lef (other indentation, the clock pin's USE set
-# to CLOCK at link), and each bad abstract above must fail against it, as must
-# one whose obstruction moved and one whose macro the parent does not place
-sed -e 's/^  /    /' -e '/^    PIN clk$/,/^    END clk$/s/USE SIGNAL/USE CLOCK/' "$lef" > "$scratch/placed.lef"
-sed 's/RECT  1.2 1.8 4.8 2.2 ;/RECT  1.2 1.8 4.8 2.416 ;/' "$lef" > "$scratch/obs.lef"
-sed 's/pins_tiny/pins_other/g' "$lef" > "$scratch/other.lef"
-for bad in placed.lef obs.lef other.lef; do
-    if cmp -s "$scratch/$bad" "$lef"; then
-        echo "$bad is the good file: its edit matched nothing"
-        failed=$((failed + 1))
-    fi
-done
 
 # name, pass or fail, the abstract, then a line expected in the output
 expect_macro() {
