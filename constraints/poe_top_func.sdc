@@ -2,8 +2,15 @@
 
 source /opt/signoff/sdc.tcl
 
+# Speed grade, from SPEED_GRADE in the environment: 900 (MHz, the default) or
+# 1000. The clock and the scan ports' bound follow it; the rest is the same.
+set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 900}]
+if {$grade ni {900 1000}} {
+    error "SPEED_GRADE is $grade, not 900 or 1000"
+}
+
 # Clock
-create_clock -name clk -period 1111 [get_ports clk]
+create_clock -name clk -period [dict get {900 1111 1000 1000} $grade] [get_ports clk]
 set_clock_uncertainty -setup 33 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
@@ -22,8 +29,10 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_*]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_*]
 
 # Port drivers and loads
-set fabric_inputs [get_ports {rst_n fab_desc_valid* fab_desc_data* fab_ack_ready scan_en scan_in*}]
-set fabric_outputs [get_ports {fab_desc_ready fab_ack_valid fab_ack_data* scan_out*}]
+set fabric_inputs [get_ports {rst_n fab_desc_valid* fab_desc_data* fab_ack_ready}]
+set fabric_outputs [get_ports {fab_desc_ready fab_ack_valid fab_ack_data*}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set scan_outputs [get_ports {scan_out*}]
 set media_inputs [get_ports {media*_wr_ready media*_cpl_*}]
 set media_outputs [get_ports {media*_wr_valid media*_wr_data*}]
 
@@ -33,6 +42,7 @@ if {![info exists ::poe_block_views] || !$::poe_block_views} {
     set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 }
 set_load 10 $fabric_outputs
+set_load 10 $scan_outputs
 set_load 4 $media_outputs
 
 # Transaction layer, across the die
@@ -41,6 +51,14 @@ set_input_delay {*}$outside -max 610 $fabric_inputs
 set_input_delay {*}$outside -min 0 $fabric_inputs
 set_output_delay {*}$outside -max 610 $fabric_outputs
 set_output_delay {*}$outside -min 0 $fabric_outputs
+
+# Scan ports, which carry nothing while scan_en is held at 0: at 900 MHz timed
+# as the transaction layer's, at 1,000 MHz bounded as the channel controllers'
+set scan_max [dict get {900 610 1000 445} $grade]
+set_input_delay {*}$outside -max $scan_max $scan_inputs
+set_input_delay {*}$outside -min 0 $scan_inputs
+set_output_delay {*}$outside -max $scan_max $scan_outputs
+set_output_delay {*}$outside -min 0 $scan_outputs
 
 # Channel controllers, abutting the west and east edges
 set_input_delay {*}$outside -max 445 $media_inputs

@@ -712,3 +712,258 @@ Changes after freeze, each with its reason:
   in ``COUNT_BITS`` bits, the lane epoch by lookup, the head row cleared from
   its own register, one matrix mask decoder a register file and one
   allocation decoder a store bank (Revision 1.1, slice area).
+
+Speed grade 1,000 MHz
+---------------------
+
+The expander's next product runs DDR5-8000 channels, whose quarter rate is
+1,000 MHz. The 1,000 MHz grade is the same block as release 1.1: the same
+function, ports and register files, the same slice outline (119.232 x
+108.000 um), die (276.372 x 221.080 um), top pins and supply feed points, so
+that it drops into the chip floorplan in 1.1's place. One set of final
+databases is closed at 1.000 ns and signed off at both 1.000 and 1.111 ns, by
+four configurations: ``poe_slice`` and ``poe_top`` with the 900 MHz limits and
+slice budget version 2, and ``poe_slice_1000`` and ``poe_top_1000`` with the
+1,000 MHz limits and the grade's own slice budget. The 1,000 MHz limits are
+the 900 MHz ones with these changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 900 MHz
+     - 1,000 MHz
+   * - ``clk`` in ``func``
+     - 1.111 ns
+     - 1.000 ns
+   * - top ports ``scan_*`` in ``func``
+     - 610 ps, as the fabric's
+     - 445 ps
+   * - register-file power at full load
+     - 2 mW
+     - 2.22 mW
+
+Shift stays at 10 ns, the uncertainty at 33 ps setup and 8 ps hold, and the
+fabric and media port delays at 610 and 445 ps, since those come from wire
+across the die and from the abutting channel controllers. The constraint
+files are shared by both grades: ``SPEED_GRADE`` (900 or 1000, read from the
+environment) picks the period, the top's scan-port bound and the slice's
+port budget, and the 1,000 MHz configurations set it for every mode.
+
+Where release 1.1 fails at 1.000 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 1.000 ns on their own wires, 1.1's finals miss setup at SS by
+97.4 ps in the slice (2,209 failing endpoints, TNS -94.1 ns) and 92.8 ps at the
+top (965 endpoints, -54.0 ns), and by 96.5 ps flat. Hold, TT and FF setup and
+shift are not the problem. The worst paths are deep logic: 24 to 31 stages
+and 850 to 915 ps of cell delay, 20 to 160 ps of wire, and no register-file
+access among the ten worst at either level. On most of them the launching
+register is clocked 30 to 75 ps after the capturing one. At the top, every
+one of the ten worst runs from a ``lane_select`` register of the ingress,
+behind a clock gate and launched at 475 ps, to the epoch tracker's
+``open_epoch`` registers, captured at 407 ps. In the slice, the worst run from
+``free_entry`` and the ingress ``read_row`` into the entry state and its clock
+gates. The figures, tables and paths are in ``runs/speed_grade.rst`` (runs
+sg1-slice, sg1-top and sg1-flat).
+
+A trial in the same STA session made every LVT combinational cell and buffer
+on the worst path to each failing endpoint SLVT, three rounds, with the wires
+as routed and no sizing. It left the slice at -45.7 ps with 8.8% of its cells
+SLVT and the top at -26.7 ps with 13.8%. What is left is mostly not logic
+depth. In the slice it is port paths (``durable_ready`` into the completion
+unit, ``scan_in`` through its hold buffers), which the 1,000 MHz budget below
+decides, one clock-gate enable at -45.7 ps and ten register paths within
+7.6 ps. At the top it is ``media_wr_ready`` into the slices, whose own path
+inside was closed for 1.111 ns, and 14 paths into ``open_epoch`` within
+7.2 ps. After the swaps, hold at FF was still +2.0 ps in the slice and +2.5 ps
+at the top before any repair.
+
+Vt plan
+~~~~~~~
+
+Synthesis still maps to LVT alone, now against the 1.000 ns clock. Every
+stage that sizes or repairs (placement, clock tree, routing and the ECO
+rounds) reads both the LVT and the SLVT libraries, so that setup repair can
+move a combinational cell or buffer to its SLVT twin as well as size it or
+buffer its net. Flops, clock gates and latches stay LVT (their SLVT cells are
+``dont_use`` at every stage), the clock trees are built from the LVT buffers
+named in the flow settings, and hold repair runs with every SLVT cell barred,
+so hold buffers stay LVT and slow. The own layout check counts cells by Vt at
+each level and fails above 32% SLVT. The trial needed 8.8% in the slice and
+13.8% at the top, so sizing and buffering have room before the share matters.
+No leakage recovery is planned, because SLVT leakage is small against the
+power budget below.
+
+RTL
+~~~
+
+No RTL change is planned. After the trial the worst register-to-register
+paths are within 8 ps at both levels with no sizing at all, and the rest are
+port paths and one clock-gate enable. An RTL change follows only from a path
+report of a 1,000 MHz placement that Vt swap and sizing cannot close, and its
+commit names the report. No pipeline stage is added, so the durable-to-release
+latency stays at 10 cycles (at most 12), and the cycle-level model is
+unchanged.
+
+Slice port budget of the 1,000 MHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The delay outside a slice pin does not depend on the period, and one layout
+must meet both budgets. A 1,000 MHz maximum above version 2's would fail the
+900 MHz flat check for good, and one more than 111 ps below version 2's would
+hand the slice more time inside than version 2 gives it at 1.111 ns. Each
+group's maximum therefore lies between version 2's less 111 ps and version
+2's, and each minimum is version 2's, which rests on 1.1's clock bounds (slice
+insertion and the top's arrival at the slice pins). Within that range the
+maximum is the worst outside delay of the four instances in flat timing at SS
+plus 20 ps, rounded up to 5 ps:
+
+    max = min(v2, max(v2 - 111, ceil5(worst outside at SS + 20)))
+
+The working budget applies this rule to 1.1's finals timed flat at 1.000 ns
+(run sg1-flat, with the top's scan ports at 445 ps). The grade's budget is set
+once by the same rule from flat timing of the first routed 1,000 MHz top, by
+port group with reasons, in ``signoff/poe_slice_1000.toml``, and is not
+changed again.
+
+.. list-table:: Working budget, functional mode (ps)
+   :header-rows: 1
+
+   * - group
+     - v2 max
+     - allowed
+     - worst outside, sg1-flat
+     - working max
+     - inside at 1.000 ns
+   * - spine inputs
+     - 667
+     - 556 to 667
+     - 370.7 (``grant_initiator[3]``, u_slice1)
+     - 556
+     - 411
+   * - spine outputs
+     - 667
+     - 556 to 667
+     - 194.9 (``durable_valid``, u_slice1)
+     - 556
+     - 411
+   * - reset
+     - 760
+     - 649 to 760
+     - 409.7 (u_slice1)
+     - 649
+     - 318
+   * - scan enable
+     - 667
+     - 556 to 667
+     - (constant)
+     - 556
+     - 411
+   * - scan input
+     - 820
+     - 709 to 820
+     - 595.6 (u_slice0)
+     - 709
+     - 258
+   * - scan output
+     - 820
+     - 709 to 820
+     - 634.7 (u_slice0)
+     - 709
+     - 258
+   * - media inputs
+     - 535
+     - 424 to 535
+     - 513.9 (``media_cpl_tag[3]``, u_slice3)
+     - 535
+     - 432
+   * - media outputs
+     - 480
+     - 369 to 480
+     - 451.9 (``media_wr_data[31]``, u_slice2)
+     - 475
+     - 492
+
+"Inside" is what the slice keeps at 1.000 ns, the period less the setup
+uncertainty and the maximum. Every group but the media ports keeps the same
+inside time as version 2 at 1.111 ns. The media ports take the whole 111 ps
+inside the slice, since the top's 445 ps and its port buffer already fill
+their outside share. The slice's ``media_wr_ready`` path spent 501.8 ps inside
+in sg1-flat against the 432 ps it now has, which the slice's own closure must
+take out. Shift mode keeps version 2's 3,000 ps.
+
+Clocks
+~~~~~~
+
+The trees are built as in 1.1, from LVT buffers (BUFx12, with a BUFx16f
+root), and keep 1.1's bounds at SS: the slice's insertion within 10 ps of
+248.9 ps and the top's arrival at the slice pins within 10 ps of 205.0 ps,
+read by ``scripts/clock_report.tcl`` on the first tree and on the final.
+The clock's entry at the top belongs to the clock stage. The ``clk`` pin is
+fixed at 1.1's place on the south edge (M5, x = 125.388 um), and in 1.1 its
+net ran unbuffered to the tree's root, 78.7 ps at SS with a 145 ps slew at
+the root's input. The clock stage places the root buffer next to the pin
+before the tree is built, so that no later repair adds one. The builder's
+balancing then sets the arrival at the slice pins, which is checked against
+its bound at the tree stage. The skew on the worst paths (launch 30 to 75 ps
+after capture) is read on the first 1,000 MHz tree, and a branch is only
+delayed or advanced by hand where a path report shows that sizing cannot
+close the path.
+
+Hold
+~~~~
+
+SLVT cells go only on setup-critical paths, which have hold slack to spare,
+and hold is repaired with LVT buffers at the margins of 1.1 (10 ps in the
+slice's and 6 ps in the top's second ECO round, at FF). The trial's swaps
+took hold at FF from +7.9 to +2.0 ps in the slice and from +3.2 to +2.5 ps at
+the top before any repair, so the ECO rounds are expected to add a few hold
+buffers, not a new class of fix.
+
+Power budget
+~~~~~~~~~~~~
+
+The top's static drop limits the grade's power. On 1.1's grid and feed points
+the top dropped 1.69% at 237.8 mW (TT, sign-off workload, 900 MHz), and the
+slice 0.79% at 53.6 mW. Leakage was 3.6 mW of the whole block (0.83 mW a
+slice, most of it the register files'), so at 1,000 MHz the same netlists
+draw about 3.6 + 234.2 x 1.111 = 263.8 mW, and the top drops about
+1.69 x 263.8 / 237.8 = 1.875%, taking the drop as proportional to the
+block's power on a fixed grid. The 2% limit is reached at about 281.4 mW,
+which leaves 17.6 mW at TT for everything the faster grade adds. The slice's
+1% is reached at about 67.8 mW a slice, so the top's limit binds first.
+
+.. list-table:: Budget at TT, 1,000 MHz, whole block (mW)
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - 1.1's netlists at 1,000 MHz
+     - 263.8
+   * - SLVT leakage and internal power
+     - 5.0
+   * - sizing, buffering and hold buffers
+     - 8.0
+   * - reserve
+     - 4.6
+   * - limit (2% drop on 1.1's grid)
+     - 281.4
+
+The SLVT trial added 0.036 mW of leakage at TT to a slice and 0.032 mW to the
+top; SLVT cells leak about ten times what their LVT twins do, but the
+standard cells' leakage was only about 0.06 mW a slice. Sign-off power and
+drop of 1.1's finals at 1.000 ns and the trial's estimate are in
+``runs/speed_grade.rst`` (run sg1-power). The feed-point map stays 1.1's; a
+denser map for this grade alone would be a listed drop-in miss.
+
+Pins and floorplan
+~~~~~~~~~~~~~~~~~~
+
+The top's pins are placed from a committed table of release 1.1's top pins
+(``flow/poe_top/pins_1.1.tsv``: name, direction, layer and rectangle),
+written by ``scripts/pin_table.py`` from 1.1's top abstract, as fixed pins.
+``place_pins`` is no longer used at the top, since inside its regions it moved
+the pins on every run. The own layout check compares the final top's pins
+with the table exactly. The slice's pins face only the top and may move with
+its floorplan. Outlines, macro places, the grid and the feed points are 1.1's.
