@@ -298,3 +298,143 @@ at most one write a cycle to each matrix register file).
      - minor
      - The floor is 32.39 um.
      - top floorplan
+
+Speed grade 1,000 MHz
+---------------------
+
+The work order for the 1,000 MHz grade was reviewed before it was issued
+(SG-1 to SG-5). The plan (Speed grade 1,000 MHz) was then read once against
+the specification, the plan and the work order, with the step-one figures of
+``runs/speed_grade.rst`` to hand, before any flow change (SG-6 to SG-16). The
+plan section was revised for every finding below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - SG-1
+     - The release rule stopped 2.0 on any miss but the clock, while the
+       added bench's ``row_drain`` and 1.1's two area rows stay listed, and the
+       drop-in outline fails 1.1's area check by construction. The fallback
+       outline was given as rounded areas.
+     - serious
+     - The rows listed at 1.1 stay listed and do not hold up 2.0. The fallback
+       is 1.0's 122.688 x 110.160 and 281.772 x 225.400 um.
+     - ``signoff/pending``; own layout check
+   * - SG-2
+     - The top's drop of 1.69% at 900 MHz scales to about 1.88% from the clock
+       alone, which leaves little for SLVT, sizing and hold buffers on a grid
+       already at the deck's widest straps.
+     - serious
+     - A power budget at TT from the 2% drop on 1.1's grid and feed points,
+       first estimated on 1.1's top at 1.000 ns with the SLVT trial. The feed
+       map stays 1.1's.
+     - plan (Power budget); run sg1-power; sign-off ``ir`` of
+       ``poe_top_1000``
+   * - SG-3
+     - A 1,000 MHz budget group above version 2's maximum, or with a minimum
+       below version 2's, fails the 900 MHz flat check for good, and 1.1's
+       clock bounds were dropped.
+     - serious
+     - Each maximum lies between version 2's less 111 ps and version 2's, each
+       minimum is version 2's, and 1.1's bounds stay.
+     - plan (Slice port budget of the 1,000 MHz grade);
+       ``signoff/poe_slice_1000.toml``; flat runs of both grades
+   * - SG-4
+     - The top's func entry ``"*"`` held the scan ports to 610 ps, which at
+       1.000 ns leaves ``u_slice0``'s last flop about 170 ps to ``scan_out``
+       after 190 ps of spine wire, against some 225 ps measured.
+     - serious
+     - ``poe_top_1000.limits.toml`` bounds ``scan_*`` at 445 ps in func; the
+       top's SDC binds them so at 1,000 MHz.
+     - ``constraints/poe_top_func.sdc``; sign-off ``sdc`` of
+       ``poe_top_1000``
+   * - SG-5
+     - Release 1.1's pin positions could be neither kept nor measured:
+       ``place_pins`` moved them on every run, and no file recorded them.
+     - serious
+     - A committed table of 1.1's top pins, from its abstract, placed as fixed
+       pins, and an exact check of the final top's pins against it.
+     - ``flow/poe_top/pins_1.1.tsv``; own layout check ``top_pins`` (and
+       its bad input ``moved_pin``)
+   * - SG-6
+     - Buffering the clock's entry at the pin moves every arrival by tens of
+       ps, and the top's arrival at the slice pins was 214.9 ps against a band
+       of 195 to 215 ps. The tree builder balances skew, not latency, so the
+       band would be met by chance.
+     - serious
+     - The entry stays as 1.1 built it (the port's net drives the root and the
+       register branch's delay chain), and the tree stage marks the port's net
+       ``dont_touch`` so that no later repair buffers it. The clock report
+       judges both 1.1 bounds on the first tree and the final.
+     - plan (Clocks); ``scripts/clock_report.tcl``
+   * - SG-7
+     - The top's drop is set at each slice's terminal by that slice's power,
+       not by the block's total: 17.6 mW spread over the slices alone would
+       put ``u_slice0`` at 63.8 mW and 2.01%.
+     - minor
+     - A budget of 63.4 mW a slice at TT and a separate one for the spine.
+     - plan (Power budget); sign-off ``power`` of ``poe_slice_1000``
+   * - SG-8
+     - The scan ports' outside delay depends on the grade (610 against
+       445 ps at the top's ports), so the 900 MHz check binds them.
+     - minor
+     - Stated; the scan margin that counts is the one against version 2.
+     - plan (Slice port budget); flat runs at 900 MHz
+   * - SG-9
+     - Setup repair's Vt swap can turn an earlier hold buffer SLVT (the trial
+       did so on ``scan_in[1]``), a ``dont_use`` set late in a session may not
+       reach hold repair, and only the final check held the share.
+     - minor
+     - The layout check reports hold buffers by flavour; an action is named
+       for a share over 25% early or 32% at the end.
+     - plan (Vt plan); own layout check ``slvt_share`` and its hold-buffer
+       line
+   * - SG-10
+     - The trial's swaps alone took the slice's hold at FF from +7.9 to
+       +2.0 ps, so SLVT paths do not all have hold to spare.
+     - minor
+     - The measured loss is the reason for keeping the second ECO round's
+       margins; hold repair follows the last setup repair in every stage;
+       flat hold at FF is watched.
+     - plan (Hold); flat runs at FF
+   * - SG-11
+     - The Vt plan gave leakage but not the drop, while SLVT costs mostly
+       internal power.
+     - minor
+     - Internal power and drop of the trial stated (about 0.26 mW and 0.008%
+       a slice).
+     - plan (Vt plan)
+   * - SG-12
+     - The failure summary left out the slice's TT and ``scan_out`` misses
+       and two of the ten worst path shapes.
+     - minor
+     - Corrected, with the budget in force named.
+     - plan (Where release 1.1 fails); ``runs/speed_grade.rst``
+   * - SG-13
+     - The utilization and cell headroom for sizing and hold buffers were not
+       stated.
+     - minor
+     - About 245 um2 and 4,193 cells in the slice, 2,984 cells at the top.
+     - plan (Pins and floorplan); own layout check ``utilization``
+   * - SG-14
+     - The media outputs lose 106 ps inside, not 111.
+     - note
+     - Corrected.
+     - plan (Slice port budget)
+   * - SG-15
+     - The first RTL candidates were not named.
+     - note
+     - The clock-gate enable from ``free_entry`` and ``media_wr_ready``.
+     - plan (RTL)
+   * - SG-16
+     - Flow changes stood in the working tree while the plan was being read.
+     - note
+     - None was committed or run before the review; the entry buffer that
+       SG-6 rejects was taken out before the first run.
+     - this table

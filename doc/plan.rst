@@ -755,11 +755,16 @@ Where release 1.1 fails at 1.000 ns
 
 Timed at 1.000 ns on their own wires, 1.1's finals miss setup at SS by
 97.4 ps in the slice (2,209 failing endpoints, TNS -94.1 ns) and 92.8 ps at the
-top (965 endpoints, -54.0 ns), and by 96.5 ps flat. Hold, TT and FF setup and
-shift are not the problem. The worst paths are deep logic: 24 to 31 stages
-and 850 to 915 ps of cell delay, 20 to 160 ps of wire, and no register-file
-access among the ten worst at either level. On most of them the launching
-register is clocked 30 to 75 ps after the capturing one. At the top, every
+top (965 endpoints, -54.0 ns), and by 96.5 ps flat. Hold and shift pass. The
+slice also misses at TT by 11.3 ps (``scan_in[7]`` into a scan input) and its
+``scan_out`` outputs at SS by 18.1 ps, both port paths timed with version 2's
+maximums, which the working budget below relaxes by 111 ps. The top's ten
+worst paths are deep logic: 24 to 31 stages, 849 to 915 ps of cell delay and
+53 to 106 ps of wire. Eight of the slice's ten are alike (23 to 30 stages,
+836 to 904 ps), and two are ``durable_ready`` into the completion unit
+(8 stages, 270 ps, behind the 667 ps input delay). No register-file access is
+among the ten worst at either level. On all twenty the launching register is
+clocked 31 to 72 ps after the capturing one. At the top, every
 one of the ten worst runs from a ``lane_select`` register of the ingress,
 behind a clock gate and launched at 475 ps, to the epoch tracker's
 ``open_epoch`` registers, captured at 407 ps. In the slice, the worst run from
@@ -786,14 +791,28 @@ Synthesis still maps to LVT alone, now against the 1.000 ns clock. Every
 stage that sizes or repairs (placement, clock tree, routing and the ECO
 rounds) reads both the LVT and the SLVT libraries, so that setup repair can
 move a combinational cell or buffer to its SLVT twin as well as size it or
-buffer its net. Flops, clock gates and latches stay LVT (their SLVT cells are
-``dont_use`` at every stage), the clock trees are built from the LVT buffers
-named in the flow settings, and hold repair runs with every SLVT cell barred,
-so hold buffers stay LVT and slow. The own layout check counts cells by Vt at
-each level and fails above 32% SLVT. The trial needed 8.8% in the slice and
-13.8% at the top, so sizing and buffering have room before the share matters.
-No leakage recovery is planned, because SLVT leakage is small against the
-power budget below.
+buffer its net. Flops and clock gates stay LVT, since every scan flop and
+clock gate is ``dont_use`` to the resizer at every stage, and the clock trees
+are built from the LVT buffers named in the flow settings. Hold repair runs
+with every SLVT cell barred, and in every stage it comes after the last setup
+repair, so that the hold buffers it adds are LVT. A later stage's setup
+repair may still swap a hold buffer that lies on a failing setup path, so the
+own layout check reports hold buffers by flavour. It also counts cells by Vt
+at each level and fails above 32% SLVT.
+
+The trial needed 8.8% in the slice and 13.8% at the top, so sizing and
+buffering have room before the share matters. If a level passes 25% at
+placement or the tree, its later stages bar SLVT buffers and repair by sizing
+and gates alone. If the final share is over 32%, an ECO round runs
+``repair_timing -recover_power`` to hand slack back as LVT.
+
+The cost of SLVT is mostly internal power, not leakage. The trial added
+0.036 mW of leakage at TT to a slice (the standard cells' leakage was only
+about 0.06 mW), but 1.1 mW of internal power at the tool's default activity.
+On the sign-off workload the standard cells are about 13 mW of a slice's
+59.4 mW at 1.000 ns, so the trial's swaps add about 0.26 mW a slice, some
+0.06 mV or 0.008% of drop at the slice's terminal at the top. No leakage
+recovery is planned.
 
 RTL
 ~~~
@@ -802,7 +821,10 @@ No RTL change is planned. After the trial the worst register-to-register
 paths are within 8 ps at both levels with no sizing at all, and the rest are
 port paths and one clock-gate enable. An RTL change follows only from a path
 report of a 1,000 MHz placement that Vt swap and sizing cannot close, and its
-commit names the report. No pipeline stage is added, so the durable-to-release
+commit names the report. The first candidates are the slice's clock-gate
+enable from ``free_entry`` (``_74913_``, -45.7 ps after the trial and captured
+56 ps before its launch) and its ``media_wr_ready`` path, which must lose
+70 ps inside the slice (below). No pipeline stage is added, so the durable-to-release
 latency stays at 10 cycles (at most 12), and the cycle-level model is
 unchanged.
 
@@ -887,75 +909,97 @@ changed again.
 
 "Inside" is what the slice keeps at 1.000 ns, the period less the setup
 uncertainty and the maximum. Every group but the media ports keeps the same
-inside time as version 2 at 1.111 ns. The media ports take the whole 111 ps
-inside the slice, since the top's 445 ps and its port buffer already fill
-their outside share. The slice's ``media_wr_ready`` path spent 501.8 ps inside
-in sg1-flat against the 432 ps it now has, which the slice's own closure must
-take out. Shift mode keeps version 2's 3,000 ps.
+inside time as version 2 at 1.111 ns. The media inputs take the whole 111 ps
+inside the slice and the media outputs 106 ps, since the top's 445 ps and its
+port buffer already fill their outside share. The slice's ``media_wr_ready``
+path spent 501.8 ps inside in sg1-flat against the 432 ps it now has, which
+the slice's own closure must take out. Shift mode keeps version 2's 3,000 ps.
+
+The scan ports are the exception to a period-free outside delay, because the
+top's bound on its scan ports is 610 ps at 900 MHz and 445 ps at 1,000 MHz.
+``u_slice0``'s ``scan_out`` has 799.7 ps outside at 900 MHz (flat-t22, 20.3 ps
+under version 2's 820) and 634.7 ps at 1,000 MHz. The 900 MHz check binds
+there: 820 ps at 610 is 655 ps at 445, below the 709 ps that the range allows,
+so the scan margin that counts is the one against version 2, and the
+1,000 MHz scan budget protects nothing beyond it.
 
 Clocks
 ~~~~~~
 
 The trees are built as in 1.1, from LVT buffers (BUFx12, with a BUFx16f
 root), and keep 1.1's bounds at SS: the slice's insertion within 10 ps of
-248.9 ps and the top's arrival at the slice pins within 10 ps of 205.0 ps,
-read by ``scripts/clock_report.tcl`` on the first tree and on the final.
-The clock's entry at the top belongs to the clock stage. The ``clk`` pin is
-fixed at 1.1's place on the south edge (M5, x = 125.388 um), and in 1.1 its
-net ran unbuffered to the tree's root, 78.7 ps at SS with a 145 ps slew at
-the root's input. The clock stage places the root buffer next to the pin
-before the tree is built, so that no later repair adds one. The builder's
-balancing then sets the arrival at the slice pins, which is checked against
-its bound at the tree stage. The skew on the worst paths (launch 30 to 75 ps
-after capture) is read on the first 1,000 MHz tree, and a branch is only
-delayed or advanced by hand where a path report shows that sizing cannot
-close the path.
+248.9 ps (251.6 ps in 1.1) and the top's arrival at the slice pins within
+10 ps of 205.0 ps (214.9 ps in 1.1, 0.1 ps inside the band). The clock report
+(``scripts/clock_report.tcl``) judges both on the first tree and on the final,
+and a miss stops the level there.
+
+The clock's entry at the top belongs to the clock stage, and it stays as 1.1
+built it. The ``clk`` pin is fixed at 1.1's place on the south edge (M5,
+x = 125.388 um). Its net drives the tree's root (``clkbuf_0_clk``, 148 um away
+at the die's centre) and the head of the delay chain that feeds the top's own
+registers (``delaybuf_39_clk``, beside the pin). In 1.1 the entry cost 78.7 ps
+at SS with the port's driver, and the root's slow input slew another 20 ps.
+That time is part of the 214.9 ps arrival that the bound rests on. A buffer
+at the pin would move every arrival by tens of ps (a faster entry below
+195 ps, a slower one above 215 ps), and the tree builder balances skew, not
+absolute latency, so it would not bring the arrival back. The tree stage
+therefore marks the port's net ``dont_touch`` once the tree is built, so that
+no later repair puts a buffer on it, as one did at run t21. The skew on the
+worst paths (launch 31 to 72 ps after capture) is read on the first
+1,000 MHz tree, and a branch is only delayed or advanced by hand where a path
+report shows that sizing cannot close the path.
 
 Hold
 ~~~~
 
-SLVT cells go only on setup-critical paths, which have hold slack to spare,
-and hold is repaired with LVT buffers at the margins of 1.1 (10 ps in the
-slice's and 6 ps in the top's second ECO round, at FF). The trial's swaps
-took hold at FF from +7.9 to +2.0 ps in the slice and from +3.2 to +2.5 ps at
-the top before any repair, so the ECO rounds are expected to add a few hold
-buffers, not a new class of fix.
+SLVT cells go on setup-critical paths, and some of those are hold-buffered
+port paths. The trial's swaps alone took hold at FF from +7.9 to +2.0 ps in
+the slice, 5.9 ps of the second ECO round's 10 ps margin, and from +3.2 to
++2.5 ps at the top. Hold is therefore repaired with LVT buffers at 1.1's
+margins, 10 ps in the slice's and 6 ps in the top's second ECO round at FF,
+after the last setup repair of each stage. Flat hold at FF, +1.3 ps in 1.1
+(``u_ingress.queue_packet``), is watched on each routed top.
 
 Power budget
 ~~~~~~~~~~~~
 
-The top's static drop limits the grade's power. On 1.1's grid and feed points
-the top dropped 1.69% at 237.8 mW (TT, sign-off workload, 900 MHz), and the
-slice 0.79% at 53.6 mW. Leakage was 3.6 mW of the whole block (0.83 mW a
-slice, most of it the register files'), so at 1,000 MHz the same netlists
-draw about 3.6 + 234.2 x 1.111 = 263.8 mW, and the top drops about
-1.69 x 263.8 / 237.8 = 1.875%, taking the drop as proportional to the
-block's power on a fixed grid. The 2% limit is reached at about 281.4 mW,
-which leaves 17.6 mW at TT for everything the faster grade adds. The slice's
-1% is reached at about 67.8 mW a slice, so the top's limit binds first.
+The top's static drop limits the grade's power, and it is set by each
+slice's own power. On 1.1's grid and feed points the top's worst node is
+``u_slice0``'s supply terminal, 11.84 mV (1.69%) below VDD at 53.6 mW a slice
+(TT, sign-off workload, 900 MHz). The spine's own worst node, at the ledger's
+register files, dropped 0.81%. Static drop adds linearly, so the slice
+terminal's drop scales with that slice's power alone: the 2% limit (14.0 mV)
+is reached at 53.6 x 14.0 / 11.84 = 63.4 mW a slice. At 1.000 ns 1.1's slice
+draws 59.44 mW (run sg1-power), which drops about 1.87% there and leaves
+3.95 mW a slice for what the faster grade adds. The slice's own 1% is reached
+at about 67.7 mW (0.878% at 59.44 mW), so the top's limit binds first.
 
-.. list-table:: Budget at TT, 1,000 MHz, whole block (mW)
+.. list-table:: Budget at TT, 1,000 MHz (mW)
    :header-rows: 1
 
    * - item
-     - budget
-   * - 1.1's netlists at 1,000 MHz
-     - 263.8
-   * - SLVT leakage and internal power
-     - 5.0
+     - a slice
+     - the spine and ledger
+   * - 1.1's netlists at 1,000 MHz (sg1-power)
+     - 59.44
+     - 26.03
+   * - SLVT internal power and leakage
+     - 0.5
+     - 0.3
    * - sizing, buffering and hold buffers
-     - 8.0
+     - 2.5
+     - 3.0
    * - reserve
-     - 4.6
-   * - limit (2% drop on 1.1's grid)
-     - 281.4
+     - 0.95
+     -
+   * - limit
+     - 63.4 (2% at the slice terminal)
+     - 2% at its worst node (0.90% at 26.03 mW, sg1-power)
 
-The SLVT trial added 0.036 mW of leakage at TT to a slice and 0.032 mW to the
-top; SLVT cells leak about ten times what their LVT twins do, but the
-standard cells' leakage was only about 0.06 mW a slice. Sign-off power and
-drop of 1.1's finals at 1.000 ns and the trial's estimate are in
-``runs/speed_grade.rst`` (run sg1-power). The feed-point map stays 1.1's; a
-denser map for this grade alone would be a listed drop-in miss.
+The slice's closure is held to 63.4 mW at TT on the 1,000 MHz workload, and
+the block's total (about 264 mW now) follows from the two columns. The
+feed-point map stays 1.1's. A denser map for this grade alone would be a
+listed drop-in miss.
 
 Pins and floorplan
 ~~~~~~~~~~~~~~~~~~
@@ -967,3 +1011,9 @@ written by ``scripts/pin_table.py`` from 1.1's top abstract, as fixed pins.
 the pins on every run. The own layout check compares the final top's pins
 with the table exactly. The slice's pins face only the top and may move with
 its floorplan. Outlines, macro places, the grid and the feed points are 1.1's.
+
+The outline leaves little room to grow. The slice routed at 56.8% in 1.1
+against the 53 to 59% band, which leaves about 245 um2 (3.9% of its 6,329 um2
+of cells) for sizing and hold buffers, and SLVT swaps are area-neutral. The
+cell limits leave 4,193 cells in the slice (43,807 of 48,000) and 2,984 at the
+top (27,016 of 30,000).
