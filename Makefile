@@ -30,11 +30,17 @@ check:
 # SIGNOFF_ARGS=--release adds the sign-off command's release bars.
 SIGNOFF_ARGS ?=
 
+# The same databases are signed off at 900 MHz (poe_slice, poe_top) and at
+# 1,000 MHz (poe_slice_1000, poe_top_1000), each top after its slice. The
+# 1,000 MHz configurations set SPEED_GRADE for their constraints themselves.
+SIGNOFF_CONFIGS := poe_slice poe_top poe_slice_1000 poe_top_1000
+
 signoff: final-poe_slice
 	$(MAKE) views-poe_slice final-poe_top
 	status=0; \
-	$(SIGNOFF) run signoff/poe_slice.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run signoff/poe_top.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+		env -u SPEED_GRADE $(SIGNOFF) run signoff/$$config.toml -j $(NUM_CORES) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
@@ -47,19 +53,22 @@ own-checks: final-poe_slice final-poe_top
 	$(MAKE) flat-timing
 
 # Flat timing of both levels, every slice port path of the four instances
-# against the slice budget, one mode and corner a session
+# against the slice budget of the grade, one mode and corner a session:
+# version 2 at 900 MHz in build/flat, the 1,000 MHz budget in build/flat_1000
 FLAT_RUNS := func-SS func-TT func-FF shift-SS shift-FF
+SPEED_GRADE ?= 900
 FLAT_DIR ?= build/flat
 FLAT_TOP_NETLIST ?= build/poe_top/final/6_final.v
 FLAT_TOP_SPEF ?= build/poe_top/final/6_final.spef
 
 flat-timing: final-poe_slice final-poe_top
-	$(MAKE) flat-runs
+	$(MAKE) flat-runs SPEED_GRADE=900 FLAT_DIR=build/flat
+	$(MAKE) flat-runs SPEED_GRADE=1000 FLAT_DIR=build/flat_1000
 
 flat-runs:
 	@mkdir -p $(FLAT_DIR)
 	for run in $(FLAT_RUNS); do \
-		FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_OUT=$(FLAT_DIR) \
+		SPEED_GRADE=$(SPEED_GRADE) FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_OUT=$(FLAT_DIR) \
 		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 		SLICE_NETLIST=build/poe_slice/final/6_final.v SLICE_SPEF=build/poe_slice/final/6_final.spef \
 		sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 \

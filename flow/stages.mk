@@ -16,19 +16,23 @@ export LEVEL
 export DESIGN := $(LEVEL)
 OUT := build/$(LEVEL)
 
-# Kit
+# Speed grade: the layout closes at 1,000 MHz and signs off at 1,000 and 900
+override export SPEED_GRADE := 1000
+
+# Kit: synthesis maps to LVT, and every stage that sizes or repairs may also
+# take SLVT twins
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 export TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef
-corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_LVT_$(1)_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_INVBUF_LVT_$(1)_nldm_220122.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_OA_LVT_$(1)_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_$(1)_nldm_211120.lib.gz \
-	$(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
-export SS_LIB_FILES := $(call corner_libs,SS)
-export TT_LIB_FILES := $(call corner_libs,TT)
-export FF_LIB_FILES := $(call corner_libs,FF)
+export SC_LEF := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+corner_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(2)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_INVBUF_$(2)_$(1)_nldm_220122.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_OA_$(2)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SIMPLE_$(2)_$(1)_nldm_211120.lib.gz \
+	$(LIB_DIR)/asap7sc7p5t_SEQ_$(2)_$(1)_nldm_220123.lib
+export SS_LIB_FILES := $(call corner_libs,SS,LVT) $(call corner_libs,SS,SLVT)
+export TT_LIB_FILES := $(call corner_libs,TT,LVT) $(call corner_libs,TT,SLVT)
+export FF_LIB_FILES := $(call corner_libs,FF,LVT) $(call corner_libs,FF,SLVT)
 export DFF_LIB_FILE := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export TAP_CELL := TAPCELL_ASAP7_75t_L
 export SITE := asap7sc7p5t
@@ -42,17 +46,18 @@ export BLOCK_LIB_FILES
 RTL_FILES := $(shell grep -v -e '^\s*\(//\|#\|$$\)' $(RTL_LIST) | sed 's/\s*\/\/.*//')
 export RTL_FILES
 
-# Stamp of a stage: $(1) name, $(2) input files, $(3) settings
+# Stamp of a stage: $(1) name, $(2) input files, $(3) settings (the speed grade
+# too, since the constraint files read it)
 define stamp
 	@mkdir -p $(@D)
-	@{ printf '%s\n' $(foreach var,$(3),'$(var)=$($(var))'); sha256sum $(2) | cut -c1-64; } | sha256sum > $@.new
+	@{ printf '%s\n' $(foreach var,SPEED_GRADE $(3),'$(var)=$($(var))'); sha256sum $(2) | cut -c1-64; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
 .PHONY: synth floorplan place cts route eco eco2 final views check-floorplan check-layout clock-report FORCE
 
 # Synthesis
-export LIB_FILES := $(SS_LIB_FILES)
+export LIB_FILES := $(call corner_libs,SS,LVT)
 export DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_L DFFLQx4_ASAP7_75t_L
 export CLOCK_GATE_CELL := ICGx1_ASAP7_75t_L
 export CLOCK_GATE_MIN_FLOPS ?= 4
@@ -62,7 +67,7 @@ export ABC_LOAD_IN_FF := 3.898
 export TIEHI_CELL_AND_PORT := TIEHIx1_ASAP7_75t_L H
 export TIELO_CELL_AND_PORT := TIELOx1_ASAP7_75t_L L
 export MIN_BUF_CELL_AND_PORTS := BUFx2_ASAP7_75t_L A Y
-export CLOCK_PERIOD_PS := 1111
+export CLOCK_PERIOD_PS := $(if $(filter 1000,$(SPEED_GRADE)),1000,1111)
 SYNTH_SETTINGS := DESIGN LIB_FILES DFF_LIB_FILE MACRO_LIB_FILES DONT_USE_CELLS CLOCK_GATE_CELL CLOCK_GATE_MIN_FLOPS \
 	ABC_SCRIPT ABC_DRIVER_CELL ABC_LOAD_IN_FF TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS \
 	CLOCK_PERIOD_PS SYNTH_BLACKBOXES BLOCK_PARAMETERS RTL_FILES
@@ -80,7 +85,7 @@ $(OUT)/synth/1_synth.v: $(OUT)/synth/inputs.hash
 export SDC_FUNC := constraints/$(LEVEL)_func.sdc
 FLOORPLAN_SETTINGS := SC_LEF MACRO_LEFS UTILIZATION ASPECT CORE_MARGIN MACRO_HALO SCAN_CHAINS \
 	MAX_ROUTING_LAYER $(LEVEL_FLOORPLAN_SETTINGS)
-FLOORPLAN_SCRIPTS := flow/common/open.tcl flow/common/scan.tcl $(wildcard flow/$(LEVEL)/*.tcl)
+FLOORPLAN_SCRIPTS := flow/common/open.tcl flow/common/scan.tcl $(wildcard flow/$(LEVEL)/*.tcl) $(wildcard flow/$(LEVEL)/*.tsv)
 
 floorplan: $(OUT)/floorplan/2_floorplan.odb
 
@@ -93,7 +98,8 @@ $(OUT)/floorplan/2_floorplan.odb: $(OUT)/floorplan/inputs.hash
 
 # Placement, scan stitching and the placement checks
 PLACE_SETTINGS := PLACE_DENSITY MAX_ROUTING_LAYER SCAN_CHAINS HOLD_BUFFER_STRIP PLACE_REPAIR_TNS
-PLACE_SCRIPTS := flow/common/open.tcl flow/common/scan.tcl flow/common/place.tcl flow/common/checks.tcl
+PLACE_SCRIPTS := flow/common/open.tcl flow/common/scan.tcl flow/common/place.tcl flow/common/checks.tcl flow/$(LEVEL)/pins.tcl \
+	$(wildcard flow/$(LEVEL)/*.tsv)
 
 place: $(OUT)/place/3_place.odb
 
@@ -200,7 +206,7 @@ $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private HOLD_MARGIN := $(ECO2_HOL
 # of their own, so the merge takes their cells empty.
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 export GDS_ALLOW_EMPTY := fakeregfile.*
-GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(BLOCK_GDS)
+GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS)
 # FINAL_SOURCE: route (the routed database without an ECO), eco (one round)
 # or eco2 (two rounds)
 export FINAL_SOURCE ?= eco

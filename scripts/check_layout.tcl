@@ -83,6 +83,7 @@ set slices {}
 set logic {}
 set cell_area 0.0
 set flavours {L 0 R 0 SL 0}
+set hold_flavours {L 0 R 0 SL 0}
 set unnamed {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -104,6 +105,9 @@ foreach inst [$block getInsts] {
     lappend logic $inst
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> flavour]} {
         dict incr flavours $flavour
+        if {[string match hold* [$inst getName]]} {
+            dict incr hold_flavours $flavour
+        }
     } else {
         lappend unnamed $name
     }
@@ -137,6 +141,10 @@ set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
 result [expr {$cells > 0 && $share <= 32.0}] slvt_share \
     [format "%.1f%% (%d SLVT, %d RVT, %d LVT of %d cells, taps, fill and decap left out), limit 32%%" \
         $share $slvt [dict get $flavours R] [dict get $flavours L] $cells]
+# Hold repair adds LVT buffers; a later setup repair may swap one that lies
+# on a failing setup path
+puts [format "INFO hold_buffers: %d SLVT, %d RVT, %d LVT" \
+    [dict get $hold_flavours SL] [dict get $hold_flavours R] [dict get $hold_flavours L]]
 set detail "[llength $unnamed] cells of no ASAP7 threshold flavour"
 if {[llength $unnamed]} {
     append detail " ([lrange [lsort -unique $unnamed] 0 4])"
@@ -323,5 +331,59 @@ foreach name {VDD VSS} {
         "$name: [expr {$points - [llength $off]}] of $points points on its [llength $straps] M9 straps[expr {[llength $off] ? ", off: [lrange $off 0 2]" : ""}]"
 }
 
+
+# Pins against release 1.1's table: the same signal ports, each with exactly
+# one shape, on the same layer and rectangle, and the same direction
+set pin_file [expr {[info exists ::env(PIN_TABLE)] ? $::env(PIN_TABLE) : "flow/poe_top/pins_1.1.tsv"}]
+if {[catch {open $pin_file} handle]} {
+    stop "cannot read $pin_file"
+}
+set table {}
+foreach line [split [read $handle] \n] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 7} {
+        stop "$pin_file: unread line: $line"
+    }
+    lassign $fields name direction layer x0 y0 x1 y1
+    dict set table $name [list $direction $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]]
+}
+close $handle
+if {![dict size $table]} {
+    stop "$pin_file lists no pins"
+}
+set differ {}
+set same 0
+set seen {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$bterm getName]
+    dict set seen $name 1
+    set shapes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+    }
+    if {![dict exists $table $name]} {
+        lappend differ "$name (not in the table)"
+    } elseif {[llength $shapes] != 1 || [lindex $shapes 0] ne [lrange [dict get $table $name] 1 end]
+              || [$bterm getIoType] ne [lindex [dict get $table $name] 0]} {
+        lappend differ "$name ([$bterm getIoType] $shapes)"
+    } else {
+        incr same
+    }
+}
+foreach name [dict keys $table] {
+    if {![dict exists $seen $name]} {
+        lappend differ "$name (no such port)"
+    }
+}
+result [expr {$same > 0 && ![llength $differ]}] top_pins \
+    "$same of [dict size $table] pins as in $pin_file[expr {[llength $differ] ? ", [llength $differ] differ: [lrange $differ 0 2]" : ""}]"
 puts "check_layout $level: $failures failed"
 exit [expr {$failures ? 1 : 0}]

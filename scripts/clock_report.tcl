@@ -299,6 +299,7 @@ proc spread_line {clock corner group entries} {
 
 puts "clock_report $level: $parasitics, arrival midway between early and late paths"
 set summary {}
+set means {}
 foreach clock [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
     foreach corner $corners {
         set registers {}
@@ -308,6 +309,7 @@ foreach clock [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
                 continue
             }
             puts [spread_line $clock $corner $group $entries]
+            dict set means $clock $corner $group [lindex [spread $entries] 2]
             # A hardened block's pin is not where its registers are clocked
             if {$group ne "poe_slice"} {
                 lappend registers {*}$entries
@@ -318,6 +320,7 @@ foreach clock [lsort -unique [lmap key [dict keys $groups] {lindex $key 0}]] {
         }
         puts [spread_line $clock $corner registers $registers]
         lassign [spread $registers] count low mean high
+        dict set means $clock $corner registers $mean
         lappend summary [format "%s %s insertion delay %.1f ps, skew %.1f ps" $clock $corner $mean [expr {$high - $low}]]
     }
 }
@@ -343,5 +346,22 @@ foreach corner $corners {
 
 puts ""
 foreach line $summary {
-    puts "clock_report $level: $line (report only, no bound is set)"
+    puts "clock_report $level: $line"
+}
+
+# Bounds of revision 1.1 at SS, on which the slice budget's minimums rest: the
+# slice's insertion, and the top's arrival at the slice pins
+set bound [dict get {poe_slice {registers 248.9 "slice insertion"} poe_top {poe_slice 205.0 "arrival at the slice pins"}} $level]
+lassign $bound group target what
+if {![dict exists $means clk SS $group]} {
+    stop "no $group arrival of clk at SS for the bound on the $what"
+}
+set mean [dict get $means clk SS $group]
+set detail [format "%s %.1f ps at SS, bound %.1f to %.1f ps (1.1's %.1f within 10)" \
+    $what $mean [expr {$target - 10}] [expr {$target + 10}] $target]
+if {abs($mean - $target) <= 10.0} {
+    puts "PASS clock_report: $detail"
+} else {
+    puts "FAIL clock_report: $detail"
+    exit 1
 }

@@ -54,12 +54,14 @@ file mkdir $out
 # Libraries of the corner
 set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
 set libs {}
-foreach group {AO INVBUF OA SIMPLE SEQ} {
-    set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_LVT_${corner}_nldm_*.lib*]
-    if {[llength $found] != 1} {
-        fail "expected one $group library for $corner, found [llength $found]"
+foreach vt {LVT SLVT} {
+    foreach group {AO INVBUF OA SIMPLE SEQ} {
+        set found [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]
+        if {[llength $found] != 1} {
+            fail "expected one $group $vt library for $corner, found [llength $found]"
+        }
+        lappend libs [lindex $found 0]
     }
-    lappend libs [lindex $found 0]
 }
 # The register files have a typical view only, which serves every corner.
 set macros {fakeregfile_64x64 fakeregfile_128x64}
@@ -295,21 +297,45 @@ proc worst_path {pins min_max} {
     return $worst
 }
 
-# Slice port budget, version 2: the outside delay a slice allows for at
-# setup (most) and at hold (least), as in its SDC
+# Slice port budget of the speed grade: the outside delay a slice allows for
+# at setup (most) and at hold (least). The functional maximums are read from
+# the slice's SDC, which holds them for both grades.
+set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 900}]
+set slice_sdc [file join [file dirname $sdc] poe_slice_func.sdc]
+if {[catch {open $slice_sdc} handle]} {
+    fail "cannot read $slice_sdc"
+}
+set slice_text [read $handle]
+close $handle
+if {![regexp {set max_delay \[dict get \{(.*?)\} \$grade\]} $slice_text -> grades] || ![dict exists $grades $grade]} {
+    fail "no port budget of grade $grade in $slice_sdc"
+}
+set max_budget [dict get $grades $grade]
+foreach key {spine_in spine_out rst_n scan_en scan_in scan_out media_in media_out} {
+    if {![dict exists $max_budget $key]} {
+        fail "$slice_sdc: grade $grade has no $key maximum"
+    }
+}
+puts "slice port budget of grade $grade: $max_budget"
+
 proc port_budget {mode name direction side} {
     set media [string match media* $name]
+    set budget $::max_budget
     if {$side eq "setup"} {
         if {$mode eq "shift"} {
             return 3000.0
         } elseif {$media} {
-            return [expr {$direction eq "input" ? 535.0 : 480.0}]
+            return [dict get $budget [expr {$direction eq "input" ? "media_in" : "media_out"}]]
         } elseif {$name eq "rst_n"} {
-            return 760.0
-        } elseif {[string match scan_in* $name] || [string match scan_out* $name]} {
-            return 820.0
+            return [dict get $budget rst_n]
+        } elseif {$name eq "scan_en"} {
+            return [dict get $budget scan_en]
+        } elseif {[string match scan_in* $name]} {
+            return [dict get $budget scan_in]
+        } elseif {[string match scan_out* $name]} {
+            return [dict get $budget scan_out]
         }
-        return 667.0
+        return [dict get $budget [expr {$direction eq "input" ? "spine_in" : "spine_out"}]]
     }
     if {$direction eq "input"} {
         return [expr {$media ? -35.0 : -20.0}]
@@ -479,7 +505,7 @@ set shown [llength $lines]
 
 lappend lines ""
 lappend lines "Outside and inside add up to the period less the setup uncertainty and the slack, and for hold"
-lappend lines "to the slack plus the hold uncertainty. A negative margin is over the version 2 budget."
+lappend lines "to the slack plus the hold uncertainty. A negative margin is over the slice budget of grade $grade (version 2 at 900)."
 set header [format "%-9s %-22s %-3s %9s %9s %8s %8s %7s %8s %8s  %s" \
     slice port dir arrival mean outside inside budget margin slack note]
 foreach side $sides {

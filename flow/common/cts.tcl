@@ -53,6 +53,11 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) -dont_use_dummy_load {*}$tree_nets
 
+# The clock port's net stays as the tree left it. Repair after the tree once
+# put a buffer on it (top, run t21), which moved every arrival, and the top's
+# arrival at the slice pins is bound to 1.1's within 10 ps.
+[[$block findBTerm clk] getNet] setDoNotTouch 1
+
 # Leaves of the free-running tree: buffers that drive register clock pins and
 # are reached from the clock port through buffers alone, so never behind a
 # clock gate
@@ -202,6 +207,8 @@ puts [format "before repair: setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps, ce
 # Repair, then hold on the functional paths and on the scan chains
 repair_design
 repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS)
+# Hold buffers stay LVT, the slow flavour
+set_dont_use *_ASAP7_75t_SL
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 poe_free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)

@@ -156,6 +156,8 @@ repair_design
 # one swap read 47.4 ps through its gate, and 133.5 ps once routed). Sizing
 # and buffering keep the pins and read true on the same wires.
 repair_timing -setup -repair_tns 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+# Hold buffers stay LVT, the slow flavour
+set_dont_use *_ASAP7_75t_SL
 poe_free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 poe_hold_scan_enable

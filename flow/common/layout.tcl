@@ -4,7 +4,9 @@
 proc poe_read_corners {} {
     define_corners SS FF
     read_lef $::env(TECH_LEF)
-    read_lef $::env(SC_LEF)
+    foreach lef $::env(SC_LEF) {
+        read_lef $lef
+    }
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }

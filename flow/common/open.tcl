@@ -2,7 +2,9 @@
 
 proc poe_read_kit {corner} {
     read_lef $::env(TECH_LEF)
-    read_lef $::env(SC_LEF)
+    foreach lef $::env(SC_LEF) {
+        read_lef $lef
+    }
     foreach lef $::env(MACRO_LEFS) {
         read_lef $lef
     }

@@ -31,6 +31,8 @@ puts [format "global route: setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps" \
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+# Hold buffers stay LVT, the slow flavour
+set_dont_use *_ASAP7_75t_SL
 poe_free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 poe_hold_scan_enable

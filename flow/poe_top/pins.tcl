@@ -1,32 +1,51 @@
-# Pins: fabric on the north edge within the spine, media beside their slices
-# on the west and east edges, scan, clock and reset on the south edge within
-# the spine
+# Pins at release 1.1's places, fixed (FIRM), from its table. place_pins inside
+# regions moved them on every run, and the chip floorplan holds them where 1.1
+# put them.
 
-set die [[ord::get_db_block] getDieArea]
-set width [poe_um [$die xMax]]
-set height [poe_um [$die yMax]]
-set spine_west [expr {$width / 2 - $::env(TOP_SPINE_WIDTH) / 2}]
-set spine_east [expr {$width / 2 + $::env(TOP_SPINE_WIDTH) / 2}]
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set die [$block getDieArea]
+set table_file flow/poe_top/pins_1.1.tsv
+set handle [open $table_file]
+set lines [split [read $handle] \n]
+close $handle
 
-set groups {fabric {} media0 {} media1 {} media2 {} media3 {} south {}}
-foreach bterm [[ord::get_db_block] getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
-        continue
-    }
-    set name [$bterm getName]
-    if {[string match fab_* $name]} {
-        dict lappend groups fabric $name
-    } elseif {[regexp {^(media[0-3])_} $name -> channel]} {
-        dict lappend groups $channel $name
-    } else {
-        dict lappend groups south $name
-    }
+if {![regexp {\((\S+) x (\S+) um\)} [lindex $lines 0] -> table_width table_height]} {
+    error "$table_file: no outline in its first line"
+}
+if {[poe_dbu $table_width] != [$die dx] || [poe_dbu $table_height] != [$die dy]} {
+    error "$table_file is for a $table_width x $table_height um die, not [poe_um [$die dx]] x [poe_um [$die dy]]"
 }
 
-set_io_pin_constraint -pin_names [dict get $groups fabric] -region top:$spine_west-$spine_east
-set_io_pin_constraint -pin_names [dict get $groups south] -region bottom:$spine_west-$spine_east
-set_io_pin_constraint -pin_names [dict get $groups media0] -region left:[expr {$height / 2}]-$height
-set_io_pin_constraint -pin_names [dict get $groups media2] -region left:0-[expr {$height / 2}]
-set_io_pin_constraint -pin_names [dict get $groups media1] -region right:[expr {$height / 2}]-$height
-set_io_pin_constraint -pin_names [dict get $groups media3] -region right:0-[expr {$height / 2}]
-place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers $::env(FABRIC_PIN_LAYERS) -corner_avoidance 1
+set placed {}
+foreach line $lines {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    lassign [split $line \t] name direction layer_name x0 y0 x1 y1
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "$table_file: $name is no port of [$block getName]"
+    }
+    if {[$bterm getIoType] ne $direction} {
+        error "$table_file: $name is [$bterm getIoType], not $direction"
+    }
+    set layer [$tech findLayer $layer_name]
+    if {$layer eq "NULL"} {
+        error "$table_file: no layer $layer_name"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $layer [poe_dbu $x0] [poe_dbu $y0] [poe_dbu $x1] [poe_dbu $y1]
+    $bpin setPlacementStatus FIRM
+    dict set placed $name 1
+}
+
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+        error "$table_file has no place for [$bterm getName]"
+    }
+}
+puts "pins: [dict size $placed] fixed from $table_file"

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The layout check must fail on too many SLVT cells, on a sparse slice, on an
 # unrouted net, on a slice moved away from its neighbour, on a square die and
-# on a supply feed point off the die.
+# on a supply feed point off the die and on a top pin away from release 1.1's
+# place.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -107,6 +108,11 @@ if cmp -s signoff/poe_top.feed.toml "$scratch/feed_outside.toml"; then
 fi
 FEED_TOML=$scratch/feed_outside.toml expect FAIL feed_outside poe_top "$top" feed_points
 expect PASS feed_committed poe_top "$top" feed_points
+
+# The fabric's first valid pin one M5 track east, and the table unchanged
+make_bad moved_pin move_pin "$top" PIN='fab_desc_valid[0]' SHIFT_UM=0.096
+expect FAIL moved_pin poe_top "$scratch/moved_pin.odb" top_pins
+expect PASS table_pins poe_top "$top" top_pins
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

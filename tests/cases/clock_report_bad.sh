@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # The clock report must fail without the FF sequential view, on a missing or
-# clockless SPEF, and on a register whose clock pin is left open.
+# clockless SPEF, on a register whose clock pin is left open, and on a slice
+# insertion delay outside 1.1's bound.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -71,6 +72,10 @@ expect_fail bare_clock "clock nets without parasitics" LAYOUT_DB="$slice" SPEF="
 # A scan flop with its clock pin open
 make_bad unclocked unclocked BAD_DB="$scratch/unclocked.odb"
 expect_fail unclocked "without a propagated arrival" LAYOUT_DB="$scratch/unclocked.odb"
+
+# The tree's root at the smallest buffer, which delays every register
+make_bad slow_root slow_root BAD_DB="$scratch/slow_root.odb"
+expect_fail slow_root "slice insertion .* bound" LAYOUT_DB="$scratch/slow_root.odb"
 
 rm -f "$scratch/bare_clock.spef"
 echo "$passed passed, $failed failed"

@@ -52,6 +52,22 @@ switch $::env(BAD_KIND) {
         $inst setPlacementStatus $status
         puts "$::env(SLICE) moved $::env(SHIFT_UM) um north"
     }
+    move_pin {
+        # One pin a track along its edge
+        set bterm [$block findBTerm $::env(PIN)]
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set layer [$box getTechLayer]
+                lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+            }
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        set step [expr {round($::env(SHIFT_UM) * $dbu)}]
+        odb::dbBox_create $bpin $layer [expr {$x0 + $step}] $y0 [expr {$x1 + $step}] $y1
+        $bpin setPlacementStatus FIRM
+        puts "$::env(PIN) moved $::env(SHIFT_UM) um east"
+    }
     die {
         set die [$block getDieArea]
         set width [expr {round($::env(DIE_RATIO) * [$die dy])}]
@@ -67,6 +83,12 @@ switch $::env(BAD_KIND) {
                 break
             }
         }
+    }
+    slow_root {
+        # The tree's root buffer at the smallest size
+        set root [$block findInst clkbuf_0_clk]
+        $root swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+        puts "clkbuf_0_clk is BUFx2"
     }
     unclocked {
         foreach inst [logic_cells] {
