@@ -491,8 +491,11 @@ def compare_lib(design, lib_path):
     pins, supplies, buses = lib_pins(lib_path, design["design"])
     signals = {pin: data["direction"] for pin, data in design["pins"].items() if data["use"] not in ("POWER", "GROUND")}
     rails = set(design["pins"]) - set(signals)
-    # write_timing_model writes the supply nets as plain input pins
-    set_aside = (set(pins) | supplies) & rails
+    # The views drop the plain input pins that write_timing_model gives the
+    # supply nets: a supply is a pg_pin or absent
+    for pin in sorted(set(pins) & rails):
+        fail(f"{label}: supply {pin} is a plain pin, not a pg_pin")
+    set_aside = supplies & rails
     for pin in sorted(supplies - rails):
         fail(f"{label}: supply pin {pin} is not a supply pin of the DEF")
     listed = {pin: direction for pin, direction in pins.items() if pin not in rails}
@@ -503,7 +506,7 @@ def compare_lib(design, lib_path):
     for pin in sorted(set(signals) & set(listed)):
         if (listed[pin] or "none").lower() != (signals[pin] or "none").lower():
             fail(f"{label}: pin {pin} is {listed[pin] or 'without direction'} against the DEF's {signals[pin]}")
-    return f"{label}: {len(listed)} signal pins, {len(set_aside)} supply pins set aside, buses expanded: {buses}"
+    return f"{label}: {len(listed)} signal pins, {len(set_aside)} pg_pins, buses expanded: {buses}"
 
 
 def compare_macro(dbu, placed_path, lef_path):

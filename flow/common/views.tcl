@@ -159,3 +159,17 @@ if {$corner eq "SS"} {
     puts "views: [poe_pin_wires $out/$level.lef] pin wires moved out of the obstructions"
 }
 write_timing_model -library_name ${level}_$corner -cell_name $level $out/${level}_$corner.lib
+
+# write_timing_model gives the supply nets plain input pins, which a reader
+# takes for signals; the view leaves them out.
+set path $out/${level}_$corner.lib
+set handle [open $path]
+set text [read $handle]
+close $handle
+set dropped [regsub -all {\n    pin\("(?:VDD|VSS)"\) \{\n      direction : input;\n      capacitance : [0-9.]+;\n    \}} $text {} text]
+if {$dropped != 2} {
+    error "views: $dropped supply pins found in $path, not VDD and VSS"
+}
+set handle [open $path w]
+puts -nonewline $handle $text
+close $handle

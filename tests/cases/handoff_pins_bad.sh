@@ -117,7 +117,8 @@ END pins_tiny
 END LIBRARY
 EOF
 
-# Good timing model, as write_timing_model gives it (area without its ';')
+# Good timing model, as the views keep it from write_timing_model (area
+# without its ';', the supplies' plain input pins dropped)
 cat > "$scratch/good.lib" << 'EOF'
 library (pins_tiny_SS) {
   time_unit : "1ps";
@@ -149,12 +150,6 @@ library (pins_tiny_SS) {
     pin("dout") {
       direction : output;
     }
-    pin("VSS") {
-      direction : input;
-    }
-    pin("VDD") {
-      direction : input;
-    }
   }
 }
 EOF
@@ -172,11 +167,13 @@ sed 's/RECT  0.06 2.004 1.2 2.028 ;/RECT  0.06 2.004 1.2 2.028 ;\n      LAYER M6
 sed 's/RECT  0.06 2.004 1.2 2.028 ;/RECT  0.06 1.98 1.2 2.052 ;/' "$lef" > "$scratch/wide.lef"
 sed 's/RECT  9.954 2.868 10.044 2.892 ;/POLYGON  9.954 2.868 10.044 2.868 10.044 2.892 9.954 2.892 ;/' "$lef" > "$scratch/polygon.lef"
 
-# Bad timing models: a pin left out, a direction turned, a bus of the wrong width
+# Bad timing models: a pin left out, a direction turned, a bus of the wrong
+# width, a supply as a plain input pin
 lib=$scratch/good.lib
 sed '/^    pin("dout") {$/,/^    }$/d' "$lib" > "$scratch/missing.lib"
 sed '/^    pin("clk") {$/,/^    }$/s/direction : input;/direction : output;/' "$lib" > "$scratch/direction.lib"
 sed 's/bit_width : 2;/bit_width : 3;/' "$lib" > "$scratch/width.lib"
+sed 's/^    pin("dout") {$/    pin("VDD") {\n      direction : input;\n    }\n    pin("dout") {/' "$lib" > "$scratch/supply.lib"
 
 # For the abstract against the master that a parent places: the parent's copy
 # as odb::write_macro_lef writes it (other indentation, the clock pin's USE set
@@ -187,7 +184,7 @@ sed 's/RECT  1.2 1.8 4.8 2.2 ;/RECT  1.2 1.8 4.8 2.416 ;/' "$lef" > "$scratch/ob
 sed 's/pins_tiny/pins_other/g' "$lef" > "$scratch/other.lef"
 
 for bad in missing.lef direction.lef moved.lef size.lef layer.lef wide.lef polygon.lef placed.lef obs.lef other.lef \
-    missing.lib direction.lib width.lib; do
+    missing.lib direction.lib width.lib supply.lib; do
     if cmp -s "$scratch/$bad" "$scratch/good.${bad#*.}"; then
         echo "$bad is the good file: its edit matched nothing"
         echo "0 passed, 1 failed"
@@ -239,6 +236,7 @@ expect lef_polygon fail "$scratch/polygon.lef" "$lib" "FAIL $scratch/polygon.lef
 expect lib_missing fail "$lef" "$scratch/missing.lib" "FAIL missing.lib: signal pin dout of the DEF is missing"
 expect lib_direction fail "$lef" "$scratch/direction.lib" "FAIL direction.lib: pin clk is output against the DEF's INPUT"
 expect lib_width fail "$lef" "$scratch/width.lib" "FAIL width.lib: bus din: type din is 3 bits wide"
+expect lib_supply fail "$lef" "$scratch/supply.lib" "FAIL supply.lib: supply VDD is a plain pin, not a pg_pin"
 expect lib_absent fail "$lef" "$scratch/absent.lib" "FAIL $scratch/absent.lib: missing or empty"
 
 # name, pass or fail, the abstract, then a line expected in the output
