@@ -12,7 +12,14 @@ a spine of top logic (`poe_top`).
 
 ## Status
 
-Two releases stand; main builds release 1.1.
+Two releases stand, and release 1.1 (commit fba8394) is the release. Main is
+building the 1,000 MHz speed grade, release 2.0 to be: the same slice, die,
+top pins and feed points closed at 1.000 ns and signed off at both 1.000 and
+1.111 ns on the same databases (`doc/plan.rst`, Speed grade 1,000 MHz;
+`runs/speed_grade.rst`). Main's flow closes to the 1,000 MHz constraints,
+so main no longer rebuilds release 1.1's layout; that rebuilds from commit
+fba8394 with `make signoff`. The figures below are release 1.1's unless a
+line names the 1,000 MHz grade.
 
 Release 1.1 is the design at commit fba8394: the same function, budgets and
 targets as 1.0 in a smaller slice and die (`doc/plan.rst`, Revision 1.1,
@@ -208,7 +215,7 @@ KLayout. `make model` also needs the Debian package `rumur`.
     make views-poe_slice              # its abstract and timing views, one corner a session
     make final-poe_top                # the top with the four hardened slices
     make views-poe_top                # its abstract and timing views for the chip
-    make signoff                      # all of the above, sign-off on each level, own checks
+    make signoff                      # all of the above, sign-off of both levels at 900 and 1,000 MHz, own checks
     make own-checks                   # layout targets, clock reports, scan shift, four-state, flat timing
     make model                        # Murphi models, a few minutes each
     make bench                        # testbench through the sign-off command
@@ -244,5 +251,6 @@ Four failing-input cases need a routed or placed top and are not in
 (a top without rows in an edge strip, and a media port buffer outside it).
 Where the sign-off command is the judge, the project writes no check of its
 own; the own checks cover what it does not measure (utilization band,
-outline, channels, SLVT share, clock figures, scan shift, four-state reset,
-flat port timing against the budget).
+outline, channels, SLVT share, the top's pins against release 1.1's table,
+1.1's clock bounds, scan shift, four-state reset, flat port timing against
+the budget of each grade).
