@@ -204,7 +204,7 @@ $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private HOLD_MARGIN := $(ECO2_HOL
 
 # Fill, final database and the merged GDS. The register files have no layout
 # of their own, so the merge takes their cells empty.
-export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY := fakeregfile.*
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS)
 # FINAL_SOURCE: route (the routed database without an ECO), eco (one round)
