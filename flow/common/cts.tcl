@@ -53,11 +53,6 @@ repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets -buf_list $::env(CTS_BUFFERS) \
     -root_buf $::env(CTS_ROOT_BUFFER) -dont_use_dummy_load {*}$tree_nets
 
-# The clock port's net stays as the tree left it. Repair after the tree once
-# put a buffer on it (top, run t21), which moved every arrival, and the top's
-# arrival at the slice pins is bound to 1.1's within 10 ps.
-[[$block findBTerm clk] getNet] setDoNotTouch 1
-
 # Leaves of the free-running tree: buffers that drive register clock pins and
 # are reached from the clock port through buffers alone, so never behind a
 # clock gate
@@ -204,6 +199,21 @@ report_clock_skew
 puts [format "before repair: setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps, cells %d" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [poe_slack min SS] [poe_slack min FF] [poe_cells]]
 
+# The clock port's net must stay as the tree left it. Repair after the tree
+# once put a buffer on it (top, run t21), which moved every arrival, and the
+# top's arrival at the slice pins is bound to 1.1's within 10 ps. Marked
+# dont_touch, the net stopped repair_design with a segmentation fault (top,
+# run t23), so the stage checks it after repair instead.
+proc poe_clock_entry {} {
+    set loads {}
+    foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
+        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    return [lsort $loads]
+}
+set clock_entry [poe_clock_entry]
+puts "clock entry: [join $clock_entry {, }]"
+
 # Repair, then hold on the functional paths and on the scan chains
 repair_design
 repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS)
@@ -214,6 +224,9 @@ poe_free_scan_enable
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 poe_hold_scan_enable
 global_connect
+if {[poe_clock_entry] ne $clock_entry} {
+    error "cts: repair changed the clock port's loads from $clock_entry to [poe_clock_entry]"
+}
 
 detailed_placement
 optimize_mirroring
