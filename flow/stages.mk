@@ -118,18 +118,23 @@ export CTS_GATE_SPAN ?= 16
 # A free-running register leaf whose registers span more than CTS_LEAF_SPAN um
 # (half perimeter) is split in two; empty leaves the builder's leaves as they are
 export CTS_LEAF_SPAN ?=
+# fresh: the stage's repair runs in a session of its own on the tree's database
+export CTS_REPAIR_SESSION ?=
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_REPAIR_TNS HOLD_MARGIN MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FIRST_BIT \
-	CTS_GATE_SINKS CTS_GATE_SPAN MACRO_HALO CTS_LEAF_SPAN
+	CTS_GATE_SINKS CTS_GATE_SPAN MACRO_HALO CTS_LEAF_SPAN CTS_REPAIR_SESSION
 LAYOUT_SCRIPTS := flow/common/open.tcl flow/common/checks.tcl flow/common/layout.tcl
 
 cts: $(OUT)/cts/4_cts.odb
 
-$(OUT)/cts/inputs.hash: $(OUT)/place/3_place.odb $(SDC_FUNC) $(BLOCK_VIEWS) $(LAYOUT_SCRIPTS) flow/common/cts.tcl flow/common/clock_gates.tcl flow/common/restitch.tcl flow/common/scan.tcl FORCE
+$(OUT)/cts/inputs.hash: $(OUT)/place/3_place.odb $(SDC_FUNC) $(BLOCK_VIEWS) $(LAYOUT_SCRIPTS) flow/common/cts.tcl flow/common/cts_repair.tcl \
+		flow/common/clock_gates.tcl flow/common/restitch.tcl flow/common/scan.tcl FORCE
 	$(call stamp,cts,$(filter-out FORCE,$^),$(CTS_SETTINGS))
 
 $(OUT)/cts/4_cts.odb: $(OUT)/cts/inputs.hash
 	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
 		-log $(@D)/cts.log flow/common/cts.tcl > /dev/null
+	$(if $(filter fresh,$(CTS_REPAIR_SESSION)),STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		-log $(@D)/cts_repair.log flow/common/cts_repair.tcl > /dev/null)
 
 # Global and detailed routing
 ROUTE_SETTINGS := MAX_ROUTING_LAYER HOLD_MARGIN ROUTE_LAYER_ADJUSTMENT

@@ -255,3 +255,70 @@ Records
   TT and FF.
 - ``runs/speed_grade/sg1_*_shapes.txt``: the ten worst paths before and after
   the trial.
+
+The slice at 1,000 MHz (run r13)
+--------------------------------
+
+The slice was built again from synthesis with the 1,000 MHz flow (commit
+5b872d5: synthesis at 1.000 ns in LVT, every later stage with LVT and SLVT,
+hold repair with SLVT barred) in 1.1's outline, and signed off with both
+configurations on the same final database (runs so-r13 and so-r13g).
+
+.. list-table:: poe_slice, func, worst slack (ps)
+   :header-rows: 1
+
+   * - corner
+     - setup, 1.000 ns (so-r13g)
+     - setup, 1.111 ns (so-r13)
+     - hold (both)
+   * - SS
+     - +0.2
+     - +19.5
+     - +24.6
+   * - TT
+     - +97.7
+     - +97.7
+     - +15.8
+   * - FF
+     - +134.9
+     - +134.9
+     - +7.3
+
+Shift setup is +6,546 ps at SS. TT and FF setup are port paths at both grades,
+since their outside delays do not shrink with the corner. Both runs passed
+every check but ``record``, which has no row yet for the new layout (900 MHz:
+wire length 311,060 um against 304,190 recorded; 1,000 MHz: no row).
+
+.. list-table:: poe_slice, 1.1 (so-r12) against r13
+   :header-rows: 1
+
+   * - figure
+     - 1.1
+     - r13
+   * - SLVT cells (own layout check)
+     - 0
+     - 1,013 of 44,775 (2.3%)
+   * - hold buffers
+     - not counted
+     - 1,365, all LVT
+   * - utilization after routing
+     - 56.8%
+     - 57.6%
+   * - insertion at SS (bound 238.9 to 258.9 ps)
+     - 251.6 ps
+     - 248.6 ps
+   * - clock slew at TT (limit 60 ps)
+     - 53.3 ps
+     - 56.6 ps
+   * - power at TT, 900 / 1,000 MHz workload
+     - 53.6 mW / 59.4 mW
+     - 53.65 mW / 59.50 mW (budget 63.4)
+   * - leakage at TT
+     - 0.834 mW
+     - 0.848 mW
+   * - static drop, 900 / 1,000 MHz (limit 1%)
+     - 0.79% / 0.878%
+     - 0.841% / 0.934%
+
+The repair needed far less SLVT than the trial, because it also sized and
+buffered: 633 SLVT cells after the tree, 1,013 at the end.

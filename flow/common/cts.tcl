@@ -199,47 +199,12 @@ report_clock_skew
 puts [format "before repair: setup %.1f ps, hold SS %.1f ps, hold FF %.1f ps, cells %d" \
     [sta::time_sta_ui [sta::worst_slack_cmd max]] [poe_slack min SS] [poe_slack min FF] [poe_cells]]
 
-# The clock port's net must stay as the tree left it. Repair after the tree
-# once put a buffer on it (top, run t21), which moved every arrival, and the
-# top's arrival at the slice pins is bound to 1.1's within 10 ps. Marked
-# dont_touch, the net stopped repair_design with a segmentation fault (top,
-# run t23), so the stage checks it after repair instead.
-proc poe_clock_entry {} {
-    set loads {}
-    foreach iterm [[[[ord::get_db_block] findBTerm clk] getNet] getITerms] {
-        lappend loads [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    return [lsort $loads]
+# Repair here, or in a session of its own where the level asks for it
+# (CTS_REPAIR_SESSION = fresh): in the session that built the top's tree,
+# repair_design stopped with a segmentation fault in findFlatDbNet (run t23),
+# and on the same database read afresh it ran through.
+if {$::env(CTS_REPAIR_SESSION) eq "fresh"} {
+    poe_finish $out/4_tree.odb
+} else {
+    source flow/common/cts_repair.tcl
 }
-set clock_entry [poe_clock_entry]
-puts "clock entry: [join $clock_entry {, }]"
-
-# Repair, then hold on the functional paths and on the scan chains
-repair_design
-repair_timing -setup -repair_tns $::env(CTS_REPAIR_TNS)
-# Hold buffers stay LVT, the slow flavour
-set_dont_use *_ASAP7_75t_SL
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-poe_free_scan_enable
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-poe_hold_scan_enable
-global_connect
-if {[poe_clock_entry] ne $clock_entry} {
-    error "cts: repair changed the clock port's loads from $clock_entry to [poe_clock_entry]"
-}
-
-detailed_placement
-optimize_mirroring
-detailed_placement
-estimate_parasitics -placement
-
-# Checks
-poe_check_constrained
-poe_check_supplies
-poe_check_legal
-
-# Reports
-poe_write_reports $out/reports.txt
-poe_write_metrics $out/metrics.txt {}
-
-poe_finish $out/4_cts.odb

@@ -50,6 +50,9 @@ export CTS_GATE_SINKS := 0
 # 25 um, and the far end of such a leaf broke the clock slew limit at TT
 # (69.7 ps on a leaf of 78.8 um, so-t5).
 export CTS_LEAF_SPAN := 50
+# In the session that built the top's tree, repair_design stopped with a
+# segmentation fault (run t23); on the tree's database read afresh it ran
+export CTS_REPAIR_SESSION := fresh
 # Hold is repaired to the SDC's uncertainty alone, since every hold buffer
 # counts against the cell limit
 export HOLD_MARGIN := 0
