@@ -370,9 +370,8 @@ plan section was revised for every finding below.
      - serious
      - The entry stays as 1.1 built it (the port's net drives the root and the
        register branch's delay chain), and the tree stage fails if its repair
-       changes the port's loads (``dont_touch`` on the net crashed
-       ``repair_design``). The clock report judges both 1.1 bounds on the
-       first tree and the final.
+       changes the port's loads. The clock report judges both 1.1 bounds on
+       the first tree and the final.
      - plan (Clocks); ``scripts/clock_report.tcl``
    * - SG-7
      - The top's drop is set at each slice's terminal by that slice's power,

@@ -944,9 +944,10 @@ at the pin would move every arrival by tens of ps (a faster entry below
 195 ps, a slower one above 215 ps), and the tree builder balances skew, not
 absolute latency, so it would not bring the arrival back. The tree stage
 therefore records the port's loads once the tree is built and fails if its
-repair changes them, as a repair did at run t21. (Marking the net
-``dont_touch`` instead stopped ``repair_design`` with a segmentation fault at
-the top, run t23.) The skew on the
+repair changes them, as a repair did at run t21. At the top that repair runs
+in a session of its own on the tree's database, since in the session that
+built the top's tree ``repair_design`` stopped with a segmentation fault
+(run t23). The skew on the
 worst paths (launch 31 to 72 ps after capture) is read on the first
 1,000 MHz tree, and a branch is only delayed or advanced by hand where a path
 report shows that sizing cannot close the path.
