@@ -322,3 +322,27 @@ wire length 311,060 um against 304,190 recorded; 1,000 MHz: no row).
 
 The repair needed far less SLVT than the trial, because it also sized and
 buffered: 633 SLVT cells after the tree, 1,013 at the end.
+
+The top at 1,000 MHz (run t23)
+------------------------------
+
+The top was synthesized at 1.000 ns (23,414 cells, 3,257 um2) and placed on
+r13's views with its 700 pins fixed from 1.1's table: -4.8 ps at placement
+(40.0%). Its tree stage then stopped five times in the repair that follows
+the tree, with a segmentation fault in OpenROAD's
+``dbNetwork::findFlatDbNet`` under ``RepairDesign::repairDriver``:
+
+- with the clock port's net marked ``dont_touch`` after the tree, and
+  without the mark;
+- with 1.1's slice views (VDD and VSS still plain pins) in place of r13's;
+- with the SDC read again just before the repair;
+- with the LVT libraries alone, and with every SLVT cell barred.
+
+``repair_design`` on the placed database in a session of its own ran through,
+and so did ``repair_design`` on the database that the tree session wrote just
+before its repair, read afresh. The fault is therefore in what the tree
+session's own edits (the tree, the split leaf, the register files' clock
+buffers and the chains stitched again by leaf) leave in the timer, not in the
+database. The top's repair now runs in a session of its own
+(``CTS_REPAIR_SESSION = fresh``, ``flow/common/cts_repair.tcl``); the slice
+keeps one session, with the same commands as before.
