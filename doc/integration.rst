@@ -8,6 +8,24 @@ quadrants around the spine. The chip places ``poe_top`` only. Its ports,
 packet formats and ordering rules are given in the interface specification,
 and the reasons behind the floorplan and the budgets in the design plan.
 
+Speed grade 1,000 MHz
+---------------------
+
+A faster grade at 1,000 MHz (``clk`` 1.000 ns, the quarter rate of
+DDR5-8000) is being built on main as a drop-in for this block: the same die,
+the same top pins (placed from a table of release 1.1's, checked exactly),
+the same feed points and the same slice outline, signed off at both 1.000
+and 1.111 ns on one set of databases. It is not released, and everything
+below describes release 1.1 unless it names the 1,000 MHz grade. At
+1,000 MHz the top's scan ports are bounded at 445 ps in ``func`` and each
+register file counts 2.22 mW; the other port delays are unchanged. The
+slice budget of the grade keeps version 2's minimums and, in ``func``,
+these maximums (ps), set from flat timing as the design plan's Speed grade
+1,000 MHz describes: spine inputs and outputs 556, ``rst_n`` 649,
+``scan_in`` and ``scan_out`` 709, media inputs 535, media outputs 475. So far
+the slice of that grade is built and passes sign-off at both periods; the
+top is not finished (``runs/speed_grade.rst``).
+
 Outline and pins
 ----------------
 
