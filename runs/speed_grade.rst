@@ -346,3 +346,18 @@ buffers and the chains stitched again by leaf) leave in the timer, not in the
 database. The top's repair now runs in a session of its own
 (``CTS_REPAIR_SESSION = fresh``, ``flow/common/cts_repair.tcl``); the slice
 keeps one session, with the same commands as before.
+
+With its repair in a session of its own, the top's tree stage ran through:
++2.8 ps setup at SS and -0.1 ps hold at FF on placement parasitics, 32,796
+cells, 435 of them SLVT (1.6%), 1,786 hold buffers all LVT, and all 700 pins
+as in 1.1's table (run t23-cts). The repair took 65 minutes, against under 4
+for 1.1's tree, which started from -36.5 ps instead of -121.3 ps.
+
+The clock report on the tree's database with the placement estimate clocks
+the slice pins at 248.7 ps at SS (the top's flops at 510.0 ps). The same
+report on 1.1's tree database gives 246.4 ps (and 469.8 ps), where the
+extracted final gave 214.9 ps. If the offset holds, t23's final lands near
+217 ps, above the 215 ps bound, so the bound is the first figure to read on
+the routed top. The top's own registers are clocked about 40 ps later
+against the slice pins than in 1.1, from the delay buffers that balance them
+with the slices' insertion.
