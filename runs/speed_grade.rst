@@ -361,3 +361,11 @@ extracted final gave 214.9 ps. If the offset holds, t23's final lands near
 the routed top. The top's own registers are clocked about 40 ps later
 against the slice pins than in 1.1, from the delay buffers that balance them
 with the slices' insertion.
+
+Routed (run t23-route), the top misses setup by 17.4 ps at SS (TNS -1.49 ns)
+and hold by 4.8 ps at FF on its own wires, with no overflow and no router
+violation, before its ECO rounds. The clock report on the routed wires puts
+the slice pins at 220.7 ps at SS (214.7 to 226.9 ps), 5.7 ps above 1.1's band,
+and the top's flops at 478.0 ps. The tree stage is where that is mended: the
+arrival at the slice pins is the top's own latency to its four macro sinks,
+and the ECO rounds do not move it.
