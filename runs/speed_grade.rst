@@ -369,3 +369,16 @@ the slice pins at 220.7 ps at SS (214.7 to 226.9 ps), 5.7 ps above 1.1's band,
 and the top's flops at 478.0 ps. The tree stage is where that is mended: the
 arrival at the slice pins is the top's own latency to its four macro sinks,
 and the ECO rounds do not move it.
+
+A flat preview on the routed top (run flat-t23r, func SS only, before the
+ECO rounds) shows what the clock shift costs. Setup margins against the
+working budget are +15.8 ps or more, but 57 hold paths of the spine outputs
+(``free_count``, ``durable_*``) are over the -65 ps minimum, by up to 31.5 ps
+at u_slice3. The top's registers are clocked 48 ps after the slices' mean
+(477.8 against 419.8 to 433.9 ps), where flat-t22 had 9 ps, so a top register
+now captures a slice output late enough that the slice's own hold margin no
+longer covers it. Version 2's minimums rest on 1.1's clock relation, which
+is why its bounds stay. The fix belongs to the top's tree: its own registers
+must come back to about 1.1's offset from the slice pins (437.4 against
+214.9 ps) and the slice pins into their band, before the grade's budget is
+set from a routed top.
