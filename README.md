@@ -27,8 +27,11 @@ On main so far: release 1.1's layouts miss 1.000 ns by 97.4 ps (slice) and
 `record`, whose rows follow its final layout: setup +0.2 ps at SS at
 1.000 ns and +19.5 ps at 1.111 ns, hold +7.3 ps at FF, 2.3% SLVT, 57.6%
 utilization, drop 0.934% and 59.5 mW at TT at 1,000 MHz (runs so-r13g,
-so-r13). The top's 1,000 MHz layout (run t23) is not finished, and release
-2.0 is not signed off.
+so-r13). The top's 1,000 MHz layout (run t23) is routed but not through its
+ECO rounds: its tree clocks the slice pins at 220.7 ps at SS, 5.7 ps above
+1.1's band, and its own registers about 40 ps later against them than in
+1.1, which breaks the spine outputs' hold minimum in flat timing (run
+flat-t23r). Release 2.0 is not signed off.
 
 Release 1.1 is the design at commit fba8394: the same function, budgets and
 targets as 1.0 in a smaller slice and die (`doc/plan.rst`, Revision 1.1,
