@@ -382,3 +382,7 @@ is why its bounds stay. The fix belongs to the top's tree: its own registers
 must come back to about 1.1's offset from the slice pins (437.4 against
 214.9 ps) and the slice pins into their band, before the grade's budget is
 set from a routed top.
+
+The top's first ECO round (run t23-e1) reached +11.4 ps setup at SS and
+-0.4 ps hold at FF on its own wires, with no router violation. Its second
+round was not finished.
