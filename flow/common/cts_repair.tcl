@@ -1,7 +1,7 @@
-# Repair of the clock tree stage, after cts.tcl in its session or in a
-# session of its own on the tree's database
+# Repair of the clock tree stage, after cts.tcl in its session or, with
+# CTS_REPAIR_SESSION = fresh, in a session of its own on the tree's database
 
-if {![info exists block]} {
+if {$::env(CTS_REPAIR_SESSION) eq "fresh"} {
     source flow/common/open.tcl
     source flow/common/checks.tcl
     source flow/common/layout.tcl

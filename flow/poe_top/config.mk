@@ -52,6 +52,7 @@ export CTS_GATE_SINKS := 0
 export CTS_LEAF_SPAN := 50
 # In the session that built the top's tree, repair_design stopped with a
 # segmentation fault (run t23); on the tree's database read afresh it ran
+# through
 export CTS_REPAIR_SESSION := fresh
 # Hold is repaired to the SDC's uncertainty alone, since every hold buffer
 # counts against the cell limit
