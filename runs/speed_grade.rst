@@ -286,8 +286,10 @@ configurations on the same final database (runs so-r13 and so-r13g).
 
 Shift setup is +6,546 ps at SS. TT and FF setup are port paths at both grades,
 since their outside delays do not shrink with the corner. Both runs passed
-every check but ``record``, which has no row yet for the new layout (900 MHz:
-wire length 311,060 um against 304,190 recorded; 1,000 MHz: no row).
+every check but ``record``, which had no row yet for the new layout (900 MHz:
+wire length 311,060 um against 304,190 recorded; 1,000 MHz: no row). Run again
+with ``--record``, both gave SIGNOFF PASS with 28 checks. The final layout is
+in ``layout_slice_r13.png``.
 
 .. list-table:: poe_slice, 1.1 (so-r12) against r13
    :header-rows: 1

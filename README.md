@@ -23,8 +23,9 @@ line names the 1,000 MHz grade.
 
 On main so far: release 1.1's layouts miss 1.000 ns by 97.4 ps (slice) and
 92.8 ps (top) at SS (runs sg1-slice, sg1-top). The slice rebuilt with the
-1,000 MHz flow (run r13) passes every check of both configurations but
-`record`, whose rows follow its final layout: setup +0.2 ps at SS at
+1,000 MHz flow (run r13) is signed off in both configurations, SIGNOFF
+PASS with 28 checks each once `runs/signoff.csv` took its new layout's
+figures (`--record`): setup +0.2 ps at SS at
 1.000 ns and +19.5 ps at 1.111 ns, hold +7.3 ps at FF, 2.3% SLVT, 57.6%
 utilization, drop 0.934% and 59.5 mW at TT at 1,000 MHz (runs so-r13g,
 so-r13). The top's 1,000 MHz layout (run t23) is routed but not through its
