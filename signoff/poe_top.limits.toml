@@ -57,12 +57,12 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10
 
-# two descriptors admitted a cycle, sustained
+# two descriptors admitted a cycle, sustained with 64 initiators each closing a barrier every 16 writes, in lockstep or staggered
 [[goal]]
 figure = "bench_admit_per_kcycle"
 min = 1990
 
-# one release per slice per cycle while a backlog drains
+# one release per slice per cycle, while a backlog drains and sustained with 64 initiators each closing a barrier every 16 writes
 [[goal]]
 figure = "bench_release_per_kcycle"
 min = 990

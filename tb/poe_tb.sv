@@ -463,6 +463,38 @@ module poe_tb;
   localparam int TRAFFIC_OFF = 0;
   localparam int TRAFFIC_WORKLOAD = 1;
   localparam int TRAFFIC_RANDOM = 2;
+  localparam int TRAFFIC_SUSTAINED = 3;
+
+  // The workload of the requirements: 64 initiators in turn, each closing its epoch every 16
+  // writes. The phase sets where in the 16 each initiator closes: all in one round (lockstep),
+  // or staggered by initiator. The channel is random, or lane 0 goes to slice sustained_slice
+  // and lane 1 to the next slice, so that each of the two gets one write a cycle.
+  int  sustained_next = 0;
+  int  sustained_count[64];
+  int  sustained_phase[64];
+  int  sustained_slice = -1;
+
+  function automatic void sustained_start(bit lockstep, int slice);
+    sustained_next = 0;
+    sustained_slice = slice;
+    for (int i = 0; i < 64; i++) begin
+      sustained_count[i] = 0;
+      sustained_phase[i] = lockstep ? 0 : i % 16;
+    end
+  endfunction
+
+  function automatic logic [127:0] sustained_lane(int lane);
+    int initiator;
+    int channel;
+    bit barrier;
+    logic [19:0] handle;
+    initiator = sustained_next;
+    sustained_next = (sustained_next + 1) % 64;
+    barrier = (sustained_count[initiator] + sustained_phase[initiator]) % 16 == 15;
+    sustained_count[initiator]++;
+    channel = sustained_slice < 0 ? random_below(4) : sustained_slice + lane;
+    return make_write(initiator, channel, barrier, handle);
+  endfunction
 
   function automatic logic [127:0] random_lane(output bit error);
     int initiator;
@@ -522,12 +554,17 @@ module poe_tb;
       item.valid = 2'b00;
       item.expect_error = 2'b00;
       item.data = '0;
-      for (int l = 0; l < 2; l++)
-        if (random_below(100) < traffic_lane_percent) begin
-          item.valid[l] = 1'b1;
-          item.data[l*128 +: 128] = random_lane(error);
-          item.expect_error[l] = error;
-        end
+      if (traffic_mode == TRAFFIC_SUSTAINED) begin
+        item.valid = 2'b11;
+        item.data[127:0] = sustained_lane(0);
+        item.data[255:128] = sustained_lane(1);
+      end else
+        for (int l = 0; l < 2; l++)
+          if (random_below(100) < traffic_lane_percent) begin
+            item.valid[l] = 1'b1;
+            item.data[l*128 +: 128] = random_lane(error);
+            item.expect_error[l] = error;
+          end
       if (item.valid != 2'b00)
         push(item.valid, item.data[127:0], item.data[255:128], item.expect_error);
     end
@@ -680,15 +717,19 @@ module poe_tb;
 
   // runs
 
-  // Sustained admission, then one backlog drain per slice
+  // Sustained admission, one backlog drain per slice, then releases under the workload of the
+  // requirements. Each figure is the worst of its parts.
   task automatic run_workload();
     longint start_lanes;
     longint start_cycle;
     longint first_release;
+    longint start_releases[4];
     int earlier;
     int backlog;
     int rate;
     int worst_rate;
+    int admit_rate;
+    int worst_admit;
     int waited;
     logic [19:0] handle;
     logic [127:0] lane0;
@@ -702,9 +743,30 @@ module poe_tb;
     start_lanes = admitted_lanes;
     start_cycle = cycle;
     step(6000);
-    $display("FIGURE admit_per_kcycle %0d", (admitted_lanes - start_lanes) * 1000 / (cycle - start_cycle));
+    worst_admit = int'((admitted_lanes - start_lanes) * 1000 / (cycle - start_cycle));
+    $display("bench: %0d descriptors admitted per 1,000 cycles, initiators at random", worst_admit);
     traffic_mode = TRAFFIC_OFF;
     wait_quiet("workload");
+
+    // 64 initiators in turn, each closing every 16 writes, staggered and then in lockstep
+    for (int lockstep = 0; lockstep < 2; lockstep++) begin
+      sustained_start(lockstep == 1, -1);
+      traffic_mode = TRAFFIC_SUSTAINED;
+      step(1000);
+      start_lanes = admitted_lanes;
+      start_cycle = cycle;
+      step(4000);
+      admit_rate = int'((admitted_lanes - start_lanes) * 1000 / (cycle - start_cycle));
+      if (lockstep == 1)
+        $display("bench: %0d descriptors admitted per 1,000 cycles, barriers in lockstep", admit_rate);
+      else
+        $display("bench: %0d descriptors admitted per 1,000 cycles, barriers staggered", admit_rate);
+      if (admit_rate < worst_admit)
+        worst_admit = admit_rate;
+      traffic_mode = TRAFFIC_OFF;
+      wait_quiet("sustained admission");
+    end
+    $display("FIGURE admit_per_kcycle %0d", worst_admit);
 
     begin_case("backlog_drain");
     set_channels(100, 20, 80);
@@ -747,8 +809,31 @@ module poe_tb;
         worst_rate = rate;
       wait_quiet("backlog drain");
     end
-    $display("FIGURE release_per_kcycle %0d", worst_rate);
     end_case("backlog_drain");
+
+    // one write a cycle into each of two slices, 64 initiators in turn with staggered barriers
+    begin_case("sustained_release");
+    ack_ready_percent = 100;
+    for (int pair = 0; pair < 2; pair++) begin
+      set_channels(100, 4, 15);
+      sustained_start(0, 2 * pair);
+      traffic_mode = TRAFFIC_SUSTAINED;
+      step(500);
+      start_cycle = cycle;
+      for (int s = 0; s < 4; s++)
+        start_releases[s] = releases[s];
+      step(2000);
+      for (int s = 2 * pair; s < 2 * pair + 2; s++) begin
+        rate = int'((releases[s] - start_releases[s]) * 1000 / (cycle - start_cycle));
+        $display("bench: slice %0d released %0d per 1,000 cycles fed one write a cycle", s, rate);
+        if (rate < worst_rate)
+          worst_rate = rate;
+      end
+      traffic_mode = TRAFFIC_OFF;
+      wait_quiet("sustained release");
+    end
+    end_case("sustained_release");
+    $display("FIGURE release_per_kcycle %0d", worst_rate);
   endtask
 
   // Last completion of epoch E in slice A to the first release of E+1 in slice B
