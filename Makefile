@@ -51,6 +51,7 @@ own-checks: final-poe_slice final-poe_top
 	SCAN_STAGE=final bash scripts/scan_shift.sh poe_top
 	bash scripts/four_state.sh
 	$(MAKE) flat-timing
+	bash tests/cases/flat_timing_bad.sh
 
 # Flat timing of both levels, every slice port path of the four instances
 # against the slice budget of the grade, one mode and corner a session:
@@ -67,14 +68,17 @@ flat-timing: final-poe_slice final-poe_top
 
 flat-runs:
 	@mkdir -p $(FLAT_DIR)
+	status=0; \
 	for run in $(FLAT_RUNS); do \
 		SPEED_GRADE=$(SPEED_GRADE) FLAT_MODE=$${run%-*} FLAT_CORNER=$${run#*-} FLAT_OUT=$(FLAT_DIR) \
 		TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 		SLICE_NETLIST=build/poe_slice/final/6_final.v SLICE_SPEF=build/poe_slice/final/6_final.spef \
 		sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$$run.log 2>&1 \
-		|| { tail -5 $(FLAT_DIR)/$$run.log; exit 1; }; \
-		grep -E '^(over budget|setup WNS|hold WNS)' $(FLAT_DIR)/$$run.log | sed "s/^/$$run: /"; \
-	done
+		|| status=1; \
+		grep -E '^(over budget|setup WNS|hold WNS|FLAT )' $(FLAT_DIR)/$$run.log | sed "s/^/$$run: /"; \
+		grep -q '^FLAT ' $(FLAT_DIR)/$$run.log || { echo "$$run: no verdict"; tail -5 $(FLAT_DIR)/$$run.log; status=1; }; \
+	done; \
+	exit $$status
 
 # The same on the top's clock tree with placement-estimated wires, before its
 # detailed routing, against the final slice

@@ -301,7 +301,7 @@ proc worst_path {pins min_max} {
 # at setup (most) and at hold (least). The functional maximums are read from
 # the slice's SDC, which holds them for both grades.
 set grade [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : 900}]
-set slice_sdc [file join [file dirname $sdc] poe_slice_func.sdc]
+set slice_sdc [expr {[info exists ::env(FLAT_SLICE_SDC)] ? $::env(FLAT_SLICE_SDC) : [file join [file dirname $sdc] poe_slice_func.sdc]}]
 if {[catch {open $slice_sdc} handle]} {
     fail "cannot read $slice_sdc"
 }
@@ -559,4 +559,59 @@ foreach side $sides {
 }
 
 puts [join [lrange $lines $tally $shown-1] \n]
+foreach side $sides {
+    puts [format "%s WNS %.1f ps, TNS %.1f ps" $side [dict get $figures $side wns] [dict get $figures $side tns]]
+}
 puts [format "flat timing %s %s: %d s" $mode $corner [expr {[clock seconds] - $started}]]
+
+# Verdict. A negative flat WNS or a port path over budget fails, unless the
+# pending list has a row flat_timing/GRADE/MODE-CORNER that gives each missed
+# figure exactly as printed above ("setup WNS -17.4 ps", "hold WNS -31.5 ps",
+# "57 port paths over budget"). A row whose figures no longer match fails too.
+set misses {}
+foreach side $sides {
+    set wns [dict get $figures $side wns]
+    if {$wns < 0} {
+        lappend misses [format "%s WNS %.1f ps" $side $wns]
+    }
+}
+if {$over > 0} {
+    lappend misses "$over port paths over budget"
+}
+set pending_file [expr {[info exists ::env(FLAT_PENDING)] ? $::env(FLAT_PENDING) : [file join [file dirname $sdc] .. signoff pending]}]
+if {[catch {open $pending_file} handle]} {
+    fail "cannot read the pending list $pending_file"
+}
+set key flat_timing/$grade/$mode-$corner
+set row {}
+foreach line [split [read $handle] \n] {
+    if {[lindex [split [string trim $line]] 0] eq $key} {
+        set row [string trim [string range [string trim $line] [string length $key] end]]
+    }
+}
+close $handle
+if {$row eq ""} {
+    if {[llength $misses]} {
+        fail "[join $misses {, }]"
+    }
+    puts "FLAT PASS: $mode $corner at grade $grade"
+} else {
+    set unlisted {}
+    foreach miss $misses {
+        if {[string first $miss $row] < 0} {
+            lappend unlisted $miss
+        }
+    }
+    if {![llength $misses]} {
+        fail "$key is listed as pending, but every figure is met: the row must go"
+    }
+    if {[llength $unlisted]} {
+        fail "[join $unlisted {, }], not as listed in $key ($row)"
+    }
+    foreach figure [regexp -all -inline {(?:setup|hold) WNS -?[0-9.]+ ps|[0-9]+ port paths over budget} $row] {
+        if {$figure ni $misses} {
+            fail "$key lists $figure, which this run does not give"
+        }
+    }
+    puts "FLAT OPEN: $mode $corner at grade $grade, listed miss: [join $misses {, }]"
+}

@@ -1,5 +1,7 @@
 #!/usr/bin/env bash
-# Flat timing must fail when the slice's SPEF is missing or cut short.
+# Flat timing must fail when the slice's SPEF is missing or cut short, when a
+# slice port path breaks its budget, and when the pending row of that miss gives
+# another figure.
 
 cd "$(dirname "$0")/../.."
 export TOP_NETLIST=${TOP_NETLIST:-build/poe_top/final/6_final.v}
@@ -30,4 +32,22 @@ expect_failure() {
 }
 expect_failure missing "$scratch/missing.spef" "SLICE_SPEF"
 expect_failure truncated "$scratch/truncated.spef" "read_spef|[0-9]+ nets without parasitics|[0-9]+ drivers are partially annotated"
-echo "flat timing fails on a missing or truncated slice SPEF, as it should"
+
+# A spine output budget of 100 ps at 900 MHz, which every spine output path breaks
+grade=900
+sed -E "s/^( *$grade +\{spine_in [0-9]+ spine_out )[0-9]+/\1100/" constraints/poe_slice_func.sdc > "$scratch/tight.sdc"
+if cmp -s constraints/poe_slice_func.sdc "$scratch/tight.sdc"; then
+    echo "the spine output budget of grade $grade was not found in constraints/poe_slice_func.sdc"
+    exit 1
+fi
+: > "$scratch/empty.pending"
+export SPEED_GRADE=$grade FLAT_SLICE_SDC=$scratch/tight.sdc
+FLAT_PENDING=$scratch/empty.pending expect_failure tight "$good_spef" ".*[0-9]+ port paths over budget"
+over=$(grep -m 1 '^FLAT FAIL' "$scratch/tight.log" | grep -o '[0-9]* port paths over budget' | cut -d ' ' -f 1)
+[ -n "$over" ] || { echo "no count of port paths over budget in $scratch/tight.log"; exit 1; }
+
+# The same miss listed with one path fewer than it has
+echo "flat_timing/$grade/func-SS  $((over - 1)) port paths over budget" > "$scratch/wrong.pending"
+FLAT_PENDING=$scratch/wrong.pending expect_failure wrong_row "$good_spef" ".*not as listed"
+unset SPEED_GRADE FLAT_SLICE_SDC
+echo "flat timing fails on a missing or truncated slice SPEF, on $over spine paths over a 100 ps budget, and on a pending row that gives $((over - 1)), as it should"
