@@ -249,30 +249,35 @@ flight.
 Acknowledgment word (``fab_ack_data``)
 --------------------------------------
 
-.. list-table::
+.. list-table:: Durability acknowledgment
    :header-rows: 1
 
    * - bits
-     - durability acknowledgment
-     - config read data
+     - field
    * - [31:30]
      - kind = 1
-     - kind = 2
    * - [29:24]
      - initiator
-     - 0
    * - [23:20]
      - epoch tag
+   * - [19:0]
+     - 0
+
+.. list-table:: Config read data
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:30]
+     - kind = 2
+   * - [29:28]
      - 0
    * - [27:16]
-     - (see above)
      - register address
    * - [15:0]
-     - 0
      - register data
 
-For a durability acknowledgment bits [19:0] are zero. For config read data
-bits [29:28] are zero. Kinds 0 and 3 are never sent.
+Kinds 0 and 3 are never sent.
 
 Holding ``fab_ack_ready`` low loses nothing. Durability acknowledgments wait
 in the block, and the link stalls only through the 16-epoch limit and the
