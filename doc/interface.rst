@@ -188,8 +188,8 @@ behind it (``fab_desc_ready`` low). Because a 4-bit tag is never reused while
 its epoch is outstanding, a tag always names exactly one epoch.
 
 ``fab_desc_ready`` is a registered output. It can fall at any cycle; a packet
-presented while it is low is simply not taken. Reasons are: a slice without
-room for more writes, the 16-epoch limit, config read data waiting to leave
+presented while it is low is simply not taken. Reasons are: a slice that
+cannot give entries to its writes as fast as they arrive, the 16-epoch limit, config read data waiting to leave
 (at most 4 in the read queue), and the reset sweep. Because the ready is
 registered, up to two more cycles of packets can be taken after the cause
 arises. They wait inside the block and take effect in link order, so a
@@ -395,8 +395,10 @@ Where requests meet
      - The write is released once, no earlier than its epoch's grant, and is
        never stranded.
    * - An admission and a release clear on one matrix macro
-     - Cannot happen: the allocator keeps out of the macro being cleared. Not
-       visible at the ports.
+     - The allocator keeps out of the macro being cleared. While every free
+       entry lies in that macro, the slice takes no write in that cycle, so
+       admissions and releases can alternate and ``steer_ready`` can fall
+       with entries free. Nothing is lost.
    * - A config write beside a write
      - Lane order, as stated under Configuration registers.
    * - A completion for an entry not in flight
