@@ -125,7 +125,9 @@ Descriptor lane
 ---------------
 
 A lane carries one 128-bit packet. The two lanes are handled in order, lane 0
-first, within the cycle. Lane 1 may be valid without lane 0.
+first, within the cycle. Lane 1 may be valid without lane 0. A lane may be
+raised beside a lane that waits, and a raised lane stays valid, with its data,
+until it is taken.
 
 .. list-table::
    :header-rows: 1
@@ -189,12 +191,16 @@ its epoch is outstanding, a tag always names exactly one epoch.
 
 ``fab_desc_ready`` is a registered output. It can fall at any cycle; a packet
 presented while it is low is simply not taken. Reasons are: a slice that
-cannot give entries to its writes as fast as they arrive, the 16-epoch limit, config read data waiting to leave
-(at most 4 in the read queue), and the reset sweep. Because the ready is
-registered, up to two more cycles of packets can be taken after the cause
-arises. They wait inside the block and take effect in link order, so a
-barrier held by the 16-epoch limit also holds the packets taken behind it. A stall on any lane stops both lanes and
-every later packet, since packets are taken in order.
+cannot give entries to its writes as fast as they arrive, the 16-epoch
+limit, config read data waiting to leave, and the reset sweep. With
+``fab_ack_ready`` low the link takes at most 12 config reads before it stalls.
+Because the ready is registered, up to two more cycles of packets can be taken
+after the cause arises. The 16-epoch limit is checked when the barrier reaches
+the head of the block's admission queue, and from then at most two more cycles
+of packets are taken. They wait inside the block and take effect in link
+order, so a barrier held by the 16-epoch limit also holds the packets taken
+behind it. A stall on any lane stops both lanes and every later packet, since
+packets are taken in order.
 
 Ordering rules
 --------------
@@ -280,8 +286,8 @@ Acknowledgment word (``fab_ack_data``)
 Kinds 0 and 3 are never sent.
 
 Holding ``fab_ack_ready`` low loses nothing. Durability acknowledgments wait
-in the block, and the link stalls only through the 16-epoch limit and the
-4-deep config read queue.
+in the block, and the link stalls only through the 16-epoch limit and config
+reads.
 
 Configuration registers
 -----------------------
