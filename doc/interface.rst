@@ -244,13 +244,13 @@ Release word (``mediaN_wr_data``):
    * - [19:0]
      - handle
 
-A write is in flight from the edge at which the channel takes it until its
-completion. The completion returns the entry tag on ``mediaN_cpl_tag`` with
-``mediaN_cpl_valid`` high for one cycle. The channel may complete its writes
-in any order. A completion whose entry is not in flight in that slice is
-dropped and counted in ``CPL_ERRORS``. It changes nothing else. A tag is
-reused only after its completion, so a channel sees a tag at most once in
-flight.
+A write is in flight from the edge after the one at which the channel takes
+it until its completion. The completion returns the entry tag on
+``mediaN_cpl_tag`` with ``mediaN_cpl_valid`` high for one cycle. The channel
+may complete its writes in any order. A completion whose entry is not in
+flight in that slice is dropped and counted in ``CPL_ERRORS``. It changes
+nothing else. A tag is reused only after its completion, so a channel sees a
+tag at most once in flight.
 
 Acknowledgment word (``fab_ack_data``)
 --------------------------------------
@@ -337,6 +337,8 @@ read-only register, is ignored. Neither is an error.
      - [14:10] open epoch, [9:5] head epoch (oldest not durable), [4:0]
        oldest outstanding epoch, all as 5-bit numbers
 
+Bits not listed read 0.
+
 ``DESC_ERRORS`` read in lane 1 includes an error in lane 0 of the same cycle.
 The open epoch in ``EPOCH_STATE`` reflects every write before the read in
 link order. ``FREE_COUNT``, ``CPL_ERRORS``, the head epoch and the oldest
@@ -361,7 +363,7 @@ During reset the sender must hold ``fab_desc_valid`` low and the channels
 with ``rst_n`` low, and until the sweep has ended:
 
 * ``fab_desc_ready``, ``fab_ack_valid`` and every ``mediaN_wr_valid`` are low;
-* completions are ignored.
+* completions are ignored (whether ``CPL_ERRORS`` counts them is free).
 
 After ``rst_n`` rises, the block clears every row of the dependency matrix
 and the epoch ledger (the post-reset sweep, 64 cycles). Counting the first
