@@ -474,11 +474,14 @@ ENTRIES-1.
    * - ``free_count``
      - out
      - 9
-     - free entries
+     - free entries. A completion at the pin in cycle t shows in cycle t+2.
+       An admitted write shows at the earliest three cycles after its lane is
+       at the pin, later while lanes wait for an entry.
    * - ``error_completion``
      - out
      - 1
-     - one-cycle pulse for each dropped completion
+     - one-cycle pulse for each dropped completion, in cycle t+2 for a
+       completion at the pin in cycle t
    * - ``media_wr_valid``, ``media_wr_data[71:0]``, ``media_wr_ready``
      - out, out, in
      - 74
@@ -536,6 +539,14 @@ a completion at the pin in cycle t gives the durable report at the pin in
 cycle t+2. The durable-to-release latency of the whole block, from the cycle
 of slice A's completion of the last write of epoch E (cycle 0) to the cycle of
 slice B's first release of E+1, is at most 12 cycles without contention.
+Under contention the latency of the head epoch, the grant and the
+acknowledgment is free.
+
+At the slice pins every output is at its reset value from the 3rd rising edge
+at which ``rst_n`` is sampled low. Counting the first edge at which it is
+sampled high as edge 0, completions sampled before edge 64 are ignored, and
+``steer_ready`` is first sampled high at edge 66, with ``free_count`` at
+ENTRIES.
 
 Memories
 --------
