@@ -223,9 +223,17 @@ These rules are what the scoreboard checks.
    data, leave in any order against each other. Config read data leave in the
    order of the reads.
 5. No write is released twice, and none waits forever. While a channel takes a
-   write every cycle, a releasable write of its slice is released within 512
-   cycles, even while another initiator streams writes of its own granted
-   epoch into the same slice.
+   write every cycle, a releasable write of its slice is released within
+   (1 + ceil(m / 3)) x ENTRIES + 3m + 10 cycles, where m = n + 1 + min(n, 2).
+   Here n is the number of other initiators with releasable writes in the
+   slice while the write waits, plus the number of grants of their epochs
+   with writes in the slice that arrive meanwhile. One other initiator
+   streaming writes of its granted epoch into the slice gives n = 1 and
+   2 x ENTRIES + 19 cycles (403 at 192 entries, 531 at 256). A write counts
+   as releasable from the later of two cycles at the slice pins: the one in
+   which the grant of its epoch is at the grant pins (none for epoch 0), and
+   the first one whose ``free_count`` reflects its admission. The design
+   plan derives the bound (Release wait).
 
 Release and completion (``mediaN_``)
 ------------------------------------

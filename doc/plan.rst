@@ -198,6 +198,58 @@ cycle. Cycle 0 is the completion of the last write of epoch E at slice A's pin.
 This leaves two cycles of the 12-cycle budget for extra port registers. The
 picker queue is bypassed when empty, so that it costs no cycle here.
 
+Release wait
+------------
+
+The release picker serves the initiators that have releasable writes in
+round-robin order, one snapshot row each. A row read is issued in one cycle,
+at whose end the matrix register files take the row address. In the next
+cycle the row is masked to the blocked writes of the granted epoch and loaded
+into one of the three row registers, and from the cycle after that the head
+row gives one write a cycle, which is at the media pin two cycles after its
+pick. With three row registers, rows of one write each follow one another
+without a bubble. A write admitted after its initiator's row was read sets
+that row's requeue flag, so the initiator joins the queue again when the row
+is done. A grant of an epoch with blocked writes takes one row read. It loads
+a row of its own when a row register is free, and otherwise the initiator is
+queued at the latest when the grant's count arrives, three cycles after the
+read.
+
+Rows held at the same time belong to different initiators, so they hold
+different blocked entries. A row is read no earlier than the cycle after the
+row three ahead of it is done, and at that read it and the two rows still
+held ahead of it hold at most ENTRIES writes between them. We can therefore
+group the rows in threes, and each group takes at most ENTRIES + 1 cycles
+after the group before it, plus one cycle for each empty row and for each
+read that a grant takes from the queue.
+
+Now take a write W of initiator i that becomes releasable at the slice pins
+in cycle P. By cycle P + 4 at the latest, i is queued for W or its row is
+marked for requeue, the four cycles being the grant's path through the row
+read and the count. The rows held then hold at most ENTRIES - 1 writes
+besides W and are done within ENTRIES + 3 cycles. Initiator i is queued again
+when its own row, read before W, is done, and at most two more rows are read
+before then. From there the queue reaches i before any other initiator gets a
+second row, and each grant of an epoch with blocked writes adds at most one
+row. With n other initiators and grants, counted as in rule 5, the row that
+holds W is therefore at most the m-th row read after cycle P + 4, with
+m = n + 1 + min(n, 2). These rows make ceil(m / 3) groups, so W is at the
+media pin within
+
+    (1 + ceil(m / 3)) x ENTRIES + 3m + 10
+
+cycles of P. The constant collects a cycle for each group, the empty rows,
+the reads taken by grants, the four-cycle grant path and the two cycles from
+pick to pin. This is the bound of ordering rule 5 in the interface
+specification.
+
+For example, one other initiator streaming writes of its granted epoch gives
+n = 1 and m = 3. W waits for the rows already held and then for one row of
+the streamer, which can have refilled the slice meanwhile, so the bound is
+2 x ENTRIES + 19 cycles, 403 at 192 entries and 531 at 256. Each further
+three initiators can add up to ENTRIES cycles, because a row read just after
+the row three ahead of it is done can again hold nearly every entry.
+
 Timing budget
 -------------
 
