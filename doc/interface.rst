@@ -411,10 +411,10 @@ Where requests meet
      - The write is released once, no earlier than its epoch's grant, and is
        never stranded.
    * - An admission and a release clear on one matrix macro
-     - The allocator keeps out of the macro being cleared. While every free
-       entry lies in that macro, the slice takes no write in that cycle, so
-       admissions and releases can alternate and ``steer_ready`` can fall
-       with entries free. Nothing is lost.
+     - The allocator keeps out of the macro being cleared, so in a cycle in
+       which every free entry lies in that macro the slice takes no write.
+       Admissions and releases can then alternate, and ``steer_ready`` can
+       fall with entries free. Nothing is lost.
    * - A config write beside a write
      - Lane order, as stated under Configuration registers.
    * - A completion for an entry not in flight
