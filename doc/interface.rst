@@ -125,7 +125,9 @@ Descriptor lane
 ---------------
 
 A lane carries one 128-bit packet. The two lanes are handled in order, lane 0
-first, within the cycle. Lane 1 may be valid without lane 0.
+first, within the cycle. Lane 1 may be valid without lane 0. A lane may be
+raised beside a lane that waits, and a raised lane stays valid, with its data,
+until it is taken.
 
 .. list-table::
    :header-rows: 1
@@ -188,13 +190,17 @@ behind it (``fab_desc_ready`` low). Because a 4-bit tag is never reused while
 its epoch is outstanding, a tag always names exactly one epoch.
 
 ``fab_desc_ready`` is a registered output. It can fall at any cycle; a packet
-presented while it is low is simply not taken. Reasons are: a slice without
-room for more writes, the 16-epoch limit, config read data waiting to leave
-(at most 4 in the read queue), and the reset sweep. Because the ready is
-registered, up to two more cycles of packets can be taken after the cause
-arises. They wait inside the block and take effect in link order, so a
-barrier held by the 16-epoch limit also holds the packets taken behind it. A stall on any lane stops both lanes and
-every later packet, since packets are taken in order.
+presented while it is low is simply not taken. Reasons are: a slice that
+cannot give entries to its writes as fast as they arrive, the 16-epoch
+limit, config read data waiting to leave, and the reset sweep. With
+``fab_ack_ready`` low the link takes at most 12 config reads before it stalls.
+Because the ready is registered, up to two more cycles of packets can be taken
+after the cause arises. The 16-epoch limit is checked when the barrier reaches
+the head of the block's admission queue, and from then at most two more cycles
+of packets are taken. They wait inside the block and take effect in link
+order, so a barrier held by the 16-epoch limit also holds the packets taken
+behind it. A stall on any lane stops both lanes and every later packet, since
+packets are taken in order.
 
 Ordering rules
 --------------
@@ -217,9 +223,17 @@ These rules are what the scoreboard checks.
    data, leave in any order against each other. Config read data leave in the
    order of the reads.
 5. No write is released twice, and none waits forever. While a channel takes a
-   write every cycle, a releasable write of its slice is released within 512
-   cycles, even while another initiator streams writes of its own granted
-   epoch into the same slice.
+   write every cycle, a releasable write of its slice is released within
+   (1 + ceil(m / 3)) x ENTRIES + 3m + 10 cycles, where m = n + 1 + min(n, 2).
+   Here n is the number of other initiators with releasable writes in the
+   slice while the write waits, plus the number of grants of their epochs
+   with writes in the slice that arrive meanwhile. One other initiator
+   streaming writes of its granted epoch into the slice gives n = 1 and
+   2 x ENTRIES + 19 cycles (403 at 192 entries, 531 at 256). A write counts
+   as releasable from the later of two cycles at the slice pins: the one in
+   which the grant of its epoch is at the grant pins (none for epoch 0), and
+   the first one whose ``free_count`` reflects its admission. The design
+   plan derives the bound (Release wait).
 
 Release and completion (``mediaN_``)
 ------------------------------------
@@ -238,45 +252,50 @@ Release word (``mediaN_wr_data``):
    * - [19:0]
      - handle
 
-A write is in flight from the edge at which the channel takes it until its
-completion. The completion returns the entry tag on ``mediaN_cpl_tag`` with
-``mediaN_cpl_valid`` high for one cycle. The channel may complete its writes
-in any order. A completion whose entry is not in flight in that slice is
-dropped and counted in ``CPL_ERRORS``. It changes nothing else. A tag is
-reused only after its completion, so a channel sees a tag at most once in
-flight.
+A write is in flight from the edge after the one at which the channel takes
+it until its completion. The completion returns the entry tag on
+``mediaN_cpl_tag`` with ``mediaN_cpl_valid`` high for one cycle. The channel
+may complete its writes in any order. A completion whose entry is not in
+flight in that slice is dropped and counted in ``CPL_ERRORS``. It changes
+nothing else. A tag is reused only after its completion, so a channel sees a
+tag at most once in flight.
 
 Acknowledgment word (``fab_ack_data``)
 --------------------------------------
 
-.. list-table::
+.. list-table:: Durability acknowledgment
    :header-rows: 1
 
    * - bits
-     - durability acknowledgment
-     - config read data
+     - field
    * - [31:30]
      - kind = 1
-     - kind = 2
    * - [29:24]
      - initiator
-     - 0
    * - [23:20]
      - epoch tag
+   * - [19:0]
+     - 0
+
+.. list-table:: Config read data
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - [31:30]
+     - kind = 2
+   * - [29:28]
      - 0
    * - [27:16]
-     - (see above)
      - register address
    * - [15:0]
-     - 0
      - register data
 
-For a durability acknowledgment bits [19:0] are zero. For config read data
-bits [29:28] are zero. Kinds 0 and 3 are never sent.
+Kinds 0 and 3 are never sent.
 
 Holding ``fab_ack_ready`` low loses nothing. Durability acknowledgments wait
-in the block, and the link stalls only through the 16-epoch limit and the
-4-deep config read queue.
+in the block, and the link stalls only through the 16-epoch limit and config
+reads.
 
 Configuration registers
 -----------------------
@@ -326,6 +345,8 @@ read-only register, is ignored. Neither is an error.
      - [14:10] open epoch, [9:5] head epoch (oldest not durable), [4:0]
        oldest outstanding epoch, all as 5-bit numbers
 
+Bits not listed read 0.
+
 ``DESC_ERRORS`` read in lane 1 includes an error in lane 0 of the same cycle.
 The open epoch in ``EPOCH_STATE`` reflects every write before the read in
 link order. ``FREE_COUNT``, ``CPL_ERRORS``, the head epoch and the oldest
@@ -350,7 +371,7 @@ During reset the sender must hold ``fab_desc_valid`` low and the channels
 with ``rst_n`` low, and until the sweep has ended:
 
 * ``fab_desc_ready``, ``fab_ack_valid`` and every ``mediaN_wr_valid`` are low;
-* completions are ignored.
+* completions are ignored (whether ``CPL_ERRORS`` counts them is free).
 
 After ``rst_n`` rises, the block clears every row of the dependency matrix
 and the epoch ledger (the post-reset sweep, 64 cycles). Counting the first
@@ -390,8 +411,10 @@ Where requests meet
      - The write is released once, no earlier than its epoch's grant, and is
        never stranded.
    * - An admission and a release clear on one matrix macro
-     - Cannot happen: the allocator keeps out of the macro being cleared. Not
-       visible at the ports.
+     - The allocator keeps out of the macro being cleared, so in a cycle in
+       which every free entry lies in that macro the slice takes no write.
+       Admissions and releases can then alternate, and ``steer_ready`` can
+       fall with entries free. Nothing is lost.
    * - A config write beside a write
      - Lane order, as stated under Configuration registers.
    * - A completion for an entry not in flight
@@ -459,11 +482,14 @@ ENTRIES-1.
    * - ``free_count``
      - out
      - 9
-     - free entries
+     - free entries. A completion at the pin in cycle t shows in cycle t+2.
+       An admitted write shows at the earliest three cycles after its lane is
+       at the pin, later while lanes wait for an entry.
    * - ``error_completion``
      - out
      - 1
-     - one-cycle pulse for each dropped completion
+     - one-cycle pulse for each dropped completion, in cycle t+2 for a
+       completion at the pin in cycle t
    * - ``media_wr_valid``, ``media_wr_data[71:0]``, ``media_wr_ready``
      - out, out, in
      - 74
@@ -521,6 +547,14 @@ a completion at the pin in cycle t gives the durable report at the pin in
 cycle t+2. The durable-to-release latency of the whole block, from the cycle
 of slice A's completion of the last write of epoch E (cycle 0) to the cycle of
 slice B's first release of E+1, is at most 12 cycles without contention.
+Under contention the latency of the head epoch, the grant and the
+acknowledgment is free.
+
+At the slice pins every output is at its reset value from the 3rd rising edge
+at which ``rst_n`` is sampled low. Counting the first edge at which it is
+sampled high as edge 0, completions sampled before edge 64 are ignored, and
+``steer_ready`` is first sampled high at edge 66, with ``free_count`` at
+ENTRIES.
 
 Memories
 --------
