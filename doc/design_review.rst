@@ -139,8 +139,9 @@ testbench prints them, with the run that holds them.
        the held row, so other initiators were never served.
      - serious
      - Snapshot drain with a requeue flag and tail requeue (as in DR-5). The
-       interface specification bounds the wait of a releasable write at 512
-       cycles.
+       interface specification bounds the wait of a releasable write by
+       ordering rule 5, a function of ENTRIES and of the competing
+       initiators.
      - bench case ``starvation`` (run ``test=limits``)
    * - R-3
      - With no minimum reset length, a one-cycle reset let the channel

@@ -372,8 +372,8 @@ The reasons, group by group:
 Scan ports are budgeted in both modes. Each slice's eight chain ends go
 straight to the top's own scan ports (``scan_in[7:0]`` and ``scan_out[7:0]``
 for u_slice0, and so on), which sit on the south edge. In the functional
-mode these pins are still constrained by the top's port budget, so a slice's ``scan_in`` and ``scan_out`` paths carry that budget
-plus a port buffer and the wire along the spine to the slice pin: 755.7 and
+mode these pins are still constrained by the top's port budget, so a slice's
+``scan_in`` and ``scan_out`` paths carry that budget plus a port buffer and the wire along the spine to the slice pin: 755.7 and
 772.6 ps outside at SS in the flat run, against 667 ps in version 1. They
 take 820 ps, which leaves the slice 258 ps for the register and its wire to
 the pin (at most 232 ps measured). ``scan_en`` is a constant in both modes
