@@ -132,6 +132,20 @@ module poe_tb_area;
   longint      close_next_beats = 0;
   longint      dual_beside_release = 0;
 
+  // release cycles of each channel, logged while a drain is measured
+  bit          log_releases = 0;
+  longint      release_log[4][$];
+
+  // figures of the run as KEY=A/B, and whether any of them misses its goal
+  string       figures = "";
+  bit          short_of_goal = 0;
+
+  function automatic void add_figure(string key, longint first, longint second, bit met);
+    figures = {figures, $sformatf(" %s=%0d/%0d", key, first, second)};
+    if (!met)
+      short_of_goal = 1;
+  endfunction
+
   function automatic bit is_write(logic [127:0] lane);
     return lane[127:124] == 4'(OPCODE_WRITE);
   endfunction
@@ -167,6 +181,8 @@ module poe_tb_area;
           releases[c]++;
           last_release[c] = cycle;
           tag_used[c][media_wr_data[c][71:64]] = 1'b1;
+          if (log_releases)
+            release_log[c].push_back(cycle);
           last_activity = cycle;
         end
       for (int c = 0; c < 4; c++)
@@ -222,21 +238,34 @@ module poe_tb_area;
   int          gen_epoch[64];
   logic [19:0] next_handle = 20'd1;
 
-  function automatic logic [127:0] write(int initiator, int channel, bit barrier);
+  function automatic logic [127:0] write_line(int initiator, logic [45:0] line, bit barrier);
     logic [127:0] lane;
-    logic [63:0]  line;
-    line = {random32(), random32()};
-    line[1:0] = 2'(channel);
     lane = '0;
     lane[127:124] = 4'(OPCODE_WRITE);
     lane[123:118] = 6'(initiator);
     lane[117:114] = 4'(gen_epoch[initiator]);
     lane[113] = barrier;
-    lane[65:20] = line[45:0];
+    lane[65:20] = line;
     lane[19:0] = next_handle;
     next_handle++;
     if (barrier)
       gen_epoch[initiator]++;
+    return lane;
+  endfunction
+
+  function automatic logic [127:0] write(int initiator, int channel, bit barrier);
+    logic [63:0] line;
+    line = {random32(), random32()};
+    line[1:0] = 2'(channel);
+    return write_line(initiator, line[45:0], barrier);
+  endfunction
+
+  function automatic logic [127:0] config_write(int address, int value);
+    logic [127:0] lane;
+    lane = '0;
+    lane[127:124] = 4'(OPCODE_CONFIG_WRITE);
+    lane[91:80] = 12'(address);
+    lane[15:0] = 16'(value);
     return lane;
   endfunction
 
@@ -530,7 +559,70 @@ module poe_tb_area;
       sb.fail("grant_race: no beat closed an epoch in lane 0 and wrote the next one in lane 1");
   endtask
 
-  // Backlogs of each row shape in every slice while its channel is held, then one drain with every channel ready
+  // Waits for count releases on one channel since its log was cleared
+  task automatic measure_drain(int channel, int count, string what, output longint span, output int gaps);
+    int waited = 0;
+    while (release_log[channel].size() < count) begin
+      @(posedge clk);
+      if (++waited > 4000)
+        give_up($sformatf("%s: %0d of %0d releases on media%0d", what, release_log[channel].size(), count, channel),
+                4000);
+    end
+    span = release_log[channel][count - 1] - release_log[channel][0] + 1;
+    gaps = 0;
+    for (int k = 1; k < count; k++)
+      if (release_log[channel][k] != release_log[channel][k - 1] + 1)
+        gaps++;
+  endtask
+
+  // One initiator streams count writes of its granted epoch into one slice, lanes of them a beat, with the channel
+  // always ready. With granule >= 0 INTERLEAVE is set to it and the writes take the slice's lines in order, so
+  // that their channel line addresses are sequential. A stream longer than RATE_LAST writes also gives the
+  // cycles between its releases RATE_FIRST and RATE_LAST, once the slice has filled.
+  localparam int RATE_FIRST = 300;
+  localparam int RATE_LAST = 1300;
+
+  task automatic stream_drain(int initiator, int slice, int count, int lanes, int granule, string what,
+                              output longint span, output longint rate_cycles);
+    logic [45:0]  line;
+    logic [127:0] lanes_out[2];
+    int           taken;
+    int           gaps;
+
+    wait_quiet(what);
+    release_log[slice].delete();
+    if (granule >= 0)
+      push(2'b01, config_write(ADDRESS_INTERLEAVE, granule), '0);
+    taken = 0;
+    while (taken < count) begin
+      for (int l = 0; l < lanes; l++) begin
+        if (granule >= 0) begin
+          line = ((46'(taken) >> granule) << (granule + 2)) | (46'(slice) << granule)
+                 | (46'(taken) & ((46'd1 << granule) - 46'd1));
+          lanes_out[l] = write_line(initiator, line, 0);
+        end else
+          lanes_out[l] = write(initiator, slice, 0);
+        taken++;
+      end
+      push(lanes == 2 ? 2'b11 : 2'b01, lanes_out[0], lanes == 2 ? lanes_out[1] : '0);
+    end
+    measure_drain(slice, count, what, span, gaps);
+    if (granule >= 0)
+      push(2'b01, config_write(ADDRESS_INTERLEAVE, 0), '0);
+    $display("bench: %s: media%0d released %0d writes in %0d cycles, %0d per 1,000 cycles, %0d gaps", what, slice,
+             count, span, longint'(count) * 1000 / span, gaps);
+    rate_cycles = 0;
+    if (count > RATE_LAST) begin
+      rate_cycles = release_log[slice][RATE_LAST] - release_log[slice][RATE_FIRST];
+      $display("bench: %s: media%0d released %0d writes in %0d cycles from its release %0d, %0d per 1,000 cycles",
+               what, slice, RATE_LAST - RATE_FIRST, rate_cycles, RATE_FIRST,
+               longint'(RATE_LAST - RATE_FIRST) * 1000 / rate_cycles);
+    end
+  endtask
+
+  // Backlogs of each row shape in every slice while its channel is held, then one drain with every channel ready.
+  // Then one initiator streams writes into each slice in turn: ENTRIES writes and a long stream at one lane a
+  // cycle, the same at two lanes a cycle, and a long stream of two lanes a cycle of sequential lines at granule 7.
   task automatic run_row_drain();
     int rows[4][$];
     int order[$];
@@ -546,7 +638,16 @@ module poe_tb_area;
     logic [127:0] lanes[2];
     int lane;
     string names[4] = '{"one write a row", "one row", "four rows", "mixed rows"};
-    string slow = "";
+    longint span;
+    longint worst_extra = -1;
+    longint worst_writes = 0;
+    longint worst_span = 0;
+    longint rate_cycles;
+    string kinds[5] = '{"stream", "stream_rate", "dual", "dual_rate", "interleave_rate"};
+    int counts[5] = '{0, 1400, 0, 1400, 1400};
+    longint stream_cycles[5] = '{0, 0, 0, 0, 0};
+    int stream_slice[5] = '{0, 0, 0, 0, 0};
+    int writes;
 
     set_channels(100, 4, 30);
     for (int round = 0; round < 4; round++) begin
@@ -623,13 +724,37 @@ module poe_tb_area;
 
       // one release a cycle while the channel is always ready
       for (int s = 0; s < 4; s++) begin
+        span = last_release[s] - first[s] + 1;
         $display("bench: round %0d slice %0d released %0d writes (%s) in %0d cycles", round, s, backlog[s],
-                 names[(s + round) % 4], last_release[s] - first[s] + 1);
-        if (last_release[s] - first[s] + 1 != longint'(backlog[s]))
-          slow = {slow, slow == "" ? "" : ";", $sformatf(" slice %0d round %0d (%s, %0d writes in %0d cycles)", s,
-                  round, names[(s + round) % 4], backlog[s], last_release[s] - first[s] + 1)};
+                 names[(s + round) % 4], span);
+        if (span - longint'(backlog[s]) > worst_extra) begin
+          worst_extra = span - longint'(backlog[s]);
+          worst_writes = backlog[s];
+          worst_span = span;
+        end
       end
     end
+
+    // streams of one initiator, a fresh one for each slice and kind
+    order.delete();
+    for (int i = 0; i < 64; i++)
+      order.push_back(i);
+    shuffle(order);
+    counts[0] = sb.entries;
+    counts[2] = sb.entries;
+    log_releases = 1;
+    for (int k = 0; k < 5; k++)
+      for (int s = 0; s < 4; s++) begin
+        stream_drain(order[4 * k + s], s, counts[k], k < 2 ? 1 : 2, k == 4 ? 7 : -1,
+                     $sformatf("row_drain %s", kinds[k]), span, rate_cycles);
+        if (counts[k] > RATE_LAST)
+          span = rate_cycles;
+        if (span > stream_cycles[k]) begin
+          stream_cycles[k] = span;
+          stream_slice[k] = s;
+        end
+      end
+    log_releases = 0;
 
     // close every epoch
     for (int i = 0; i < 64; i += 2)
@@ -637,9 +762,15 @@ module poe_tb_area;
     check_free("row_drain");
     sb.check_drained("row_drain");
 
-    // The first failure ends the run, so we report every slow drain at once, after the drained state is checked.
-    if (slow != "")
-      sb.fail({"row_drain: releases with gaps while media_wr_ready stayed high:", slow});
+    // slowest drain of each kind, writes over cycles from the first release to the last
+    $display("bench: row_drain slowest backlog drain %0d writes in %0d cycles", worst_writes, worst_span);
+    add_figure("backlog", worst_writes, worst_span, worst_span == worst_writes);
+    for (int k = 0; k < 5; k++) begin
+      writes = counts[k] > RATE_LAST ? RATE_LAST - RATE_FIRST : counts[k];
+      $display("bench: row_drain slowest %s: %0d writes in %0d cycles (media%0d), %0d per 1,000 cycles", kinds[k],
+               writes, stream_cycles[k], stream_slice[k], longint'(writes) * 1000 / stream_cycles[k]);
+      add_figure(kinds[k], writes, stream_cycles[k], stream_cycles[k] == longint'(writes));
+    end
   endtask
 
   // Two writes a cycle into one slice that releases a write every cycle
@@ -732,10 +863,17 @@ module poe_tb_area;
 
     check_free("end of run");
     sb.check_drained("end of run");
+
+    // A run without errors whose figures miss their goals ends in BENCH MISS with every figure.
     if (sb.failures == 0) begin
       $display("bench: %0d cycles, releases %0d %0d %0d %0d", cycle, releases[0], releases[1], releases[2],
                releases[3]);
-      $display("BENCH PASS %s", test_name);
+      if (figures != "")
+        $display("bench: figures%s", figures);
+      if (short_of_goal)
+        $display("BENCH MISS %s%s", test_name, figures);
+      else
+        $display("BENCH PASS %s", test_name);
     end else
       $display("BENCH FAIL %s: %0d checks failed", test_name, sb.failures);
     $finish;

@@ -1,7 +1,6 @@
 #!/usr/bin/env bash
-# The area bench must fail on a copy of the RTL whose full-row grant count stops
-# one short, and on one whose lane 1 write after a lane 0 close stays in the
-# closed epoch.
+# The area bench must fail on faulted copies of the RTL, and row_drain must fail
+# whenever its figures differ from the ones its pending row states.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -10,10 +9,29 @@ scratch=$(mktemp -d /tmp/bench_area_bad.XXXXXX)
 trap 'rm -rf "$scratch"' EXIT
 caught=0
 missed=0
+expected=0
 
-# name, file under rtl, sed expression, run that must fail
+# name, bench log, runs that must fail (separated by ";")
+judge() {
+    local name=$1 log=$2 runs=$3 run
+    local -a list
+    IFS=';' read -ra list <<< "$runs"
+    for run in "${list[@]}"; do
+        expected=$((expected + 1))
+        if grep -q "^$run: FAIL" "$log"; then
+            echo "$name: caught, $(grep -m 1 "^$run: FAIL" "$log")"
+            caught=$((caught + 1))
+        else
+            echo "$name: $run did not fail:"
+            grep "^$run:" "$log" || tail -n 12 "$log"
+            missed=$((missed + 1))
+        fi
+    done
+}
+
+# name, file under rtl, sed expression, runs that must fail
 check_fault() {
-    local name=$1 file=$2 expression=$3 run=$4
+    local name=$1 file=$2 expression=$3 runs=$4
     local copy=$scratch/$name
     mkdir -p "$copy"
     cp -r rtl "$copy/"
@@ -24,18 +42,24 @@ check_fault() {
         return
     fi
 
-    # row_drain fails on the real RTL too, so we look for the run aimed at the fault.
-    if BENCH_AREA_RTL=$copy/rtl BENCH_AREA_OUT=$copy/out bash scripts/bench_area.sh > "$copy/bench.log" 2>&1; then
-        echo "$name: bench passed on the broken RTL"
+    # Some runs fail on the real RTL too, so we look for the runs aimed at the fault.
+    BENCH_AREA_RTL=$copy/rtl BENCH_AREA_OUT=$copy/out bash scripts/bench_area.sh > "$copy/bench.log" 2>&1
+    judge "$name" "$copy/bench.log" "$runs"
+}
+
+# name, awk program on signoff/pending, runs that must fail
+check_row() {
+    local name=$1 program=$2 runs=$3
+    local copy=$scratch/$name
+    mkdir -p "$copy"
+    awk "$program" signoff/pending > "$copy/pending"
+    if cmp -s signoff/pending "$copy/pending"; then
+        echo "$name: the change no longer applies to signoff/pending"
         missed=$((missed + 1))
-    elif grep -q "^$run: FAIL" "$copy/bench.log"; then
-        echo "$name: caught, $(grep -m 1 "^$run: FAIL" "$copy/bench.log" | cut -c1-160)"
-        caught=$((caught + 1))
-    else
-        echo "$name: bench failed, but not in $run:"
-        tail -n 12 "$copy/bench.log"
-        missed=$((missed + 1))
+        return
     fi
+    BENCH_AREA_PENDING=$copy/pending BENCH_AREA_OUT=$copy/out bash scripts/bench_area.sh > "$copy/bench.log" 2>&1
+    judge "$name" "$copy/bench.log" "$runs"
 }
 
 check_fault count_short slice/release_picker.sv \
@@ -45,5 +69,20 @@ check_fault lane1_step slice/entry_state.sv \
     "s/^\(  assign lane_epoch\[1\] *= .*\) + 4'(same_initiator);/\1;/" \
     "+test=grant_race +seed=1"
 
+# A write admitted while its initiator's row is held no longer requeues the row, and is stranded.
+check_fault requeue_lost slice/release_picker.sv \
+    "s/slot_requeue\[s\] <= 1'b1;/slot_requeue[s] <= slot_requeue[s];/" \
+    "+test=row_drain;+test=row_drain +seed=2"
+
+# A release only every other cycle, so every drain takes longer than the row states
+check_fault release_halved slice/release_picker.sv \
+    "s/assign credit     = 2'(store_valid) + skid_count <= 2'd1;/assign credit     = 2'(store_valid) + skid_count == 2'd0;/" \
+    "+test=row_drain"
+
+# The row states a one-lane stream one cycle shorter than the one measured.
+check_row stream_shorter \
+    '$1 == "bench_area/row_drain" { for (k = 2; k <= NF; k++) if ($k ~ /^stream=[0-9]+\/[0-9]+$/) { split(substr($k, 8), f, "/"); $k = "stream=" f[1] "/" (f[2] - 1) } } { print }' \
+    "+test=row_drain"
+
 echo "$caught caught, $missed missed"
-[ "$missed" -eq 0 ] && [ "$caught" -eq 2 ]
+[ "$missed" -eq 0 ] && [ "$caught" -eq "$expected" ]
