@@ -136,6 +136,24 @@ module poe_tb_area;
   bit          log_releases = 0;
   longint      release_log[4][$];
 
+  // A stall is a cycle in which a ready channel takes nothing while one of its writes has waited RELEASABLE_WAIT
+  // cycles since its admission and since its epoch became releasable at the ports. That wait is well past the
+  // admission pipeline and the 12-cycle durable-to-release latency, so a stall is lost release bandwidth.
+  localparam int RELEASABLE_WAIT = 32;
+  bit          track_grants = 0;
+  bit          watch_stalls = 0;
+  int          granted_upto[64];
+  longint      granted_at[longint];
+  longint      ready_cycles[4];
+  longint      stall_cycles[4];
+  longint      window_releases[4];
+  int          window_grants = 0;
+
+  // beats taken, logged for the admission figures
+  bit          log_takes = 0;
+  longint      take_cycle[$];
+  bit          take_double_close[$];
+
   // figures of the run as KEY=A/B, and whether any of them misses its goal
   string       figures = "";
   bit          short_of_goal = 0;
@@ -144,6 +162,18 @@ module poe_tb_area;
     figures = {figures, $sformatf(" %s=%0d/%0d", key, first, second)};
     if (!met)
       short_of_goal = 1;
+  endfunction
+
+  function automatic bit releasable_waiting(int channel);
+    longint key;
+    foreach (sb.writes[id])
+      if (sb.writes[id].channel == channel && !sb.writes[id].in_flight
+          && cycle - sb.writes[id].admitted >= RELEASABLE_WAIT) begin
+        key = epoch_key(sb.writes[id].initiator, sb.writes[id].epoch);
+        if (granted_at.exists(key) && cycle - granted_at[key] >= RELEASABLE_WAIT)
+          return 1;
+      end
+    return 0;
   endfunction
 
   function automatic bit is_write(logic [127:0] lane);
@@ -160,6 +190,16 @@ module poe_tb_area;
     sb.cycle = cycle;
     taken = 0;
     if (rst_n) begin
+      if (watch_stalls)
+        for (int c = 0; c < 4; c++)
+          if (media_wr_ready[c]) begin
+            ready_cycles[c]++;
+            if (media_wr_valid[c])
+              window_releases[c]++;
+            else if (releasable_waiting(c))
+              stall_cycles[c]++;
+          end
+
       for (int c = 0; c < 4; c++) begin
         if (release_waiting[c] && (!media_wr_valid[c] || media_wr_data[c] != release_word[c]))
           sb.fail($sformatf("media%0d release %018h withdrawn or changed before it was taken", c, release_word[c]));
@@ -191,6 +231,16 @@ module poe_tb_area;
           last_activity = cycle;
         end
 
+      // the cycle at which each epoch became releasable, its earlier epochs all completed
+      if (track_grants)
+        for (int i = 0; i < 64; i++)
+          while (granted_upto[i] < sb.head_epoch(i)) begin
+            granted_upto[i]++;
+            granted_at[epoch_key(i, granted_upto[i])] = cycle;
+            if (watch_stalls)
+              window_grants++;
+          end
+
       if (fab_desc_ready && presenting) begin
         sb.admit_pair(current.valid, current.data);
         for (int l = 0; l < 2; l++)
@@ -206,6 +256,11 @@ module poe_tb_area;
         if (current.valid == 2'b11 && is_write(lane0) && is_write(lane1) && int'(lane0[21:20]) == watch_slice
             && int'(lane1[21:20]) == watch_slice && media_wr_valid[watch_slice] && media_wr_ready[watch_slice])
           dual_beside_release++;
+        if (log_takes) begin
+          take_cycle.push_back(cycle);
+          take_double_close.push_back(current.valid == 2'b11 && is_write(lane0) && is_write(lane1) && lane0[113]
+                                      && lane1[113]);
+        end
         taken = 1;
         last_activity = cycle;
       end
@@ -773,6 +828,190 @@ module poe_tb_area;
     end
   endtask
 
+  // The workload of the requirements: lane l of beat n carries initiator (2n + l) mod 64, and initiator i closes
+  // its epoch with its w-th write when (w + phase) mod 16 = 15, phase being i mod 16 (staggered) or 0 (lockstep).
+  int          workload_beat = 0;
+  int          workload_count[64];
+  int          workload_phase[64];
+
+  function automatic void workload_start(bit lockstep, int first_count);
+    workload_beat = 0;
+    for (int i = 0; i < 64; i++) begin
+      workload_count[i] = first_count;
+      workload_phase[i] = lockstep ? 0 : i % 16;
+    end
+  endfunction
+
+  // channel < 0: at random
+  function automatic logic [127:0] workload_lane(int lane, int channel);
+    int initiator;
+    bit barrier;
+    initiator = (2 * workload_beat + lane) % 64;
+    barrier = (workload_count[initiator] + workload_phase[initiator]) % 16 == 15;
+    workload_count[initiator]++;
+    return write(initiator, channel < 0 ? random_below(4) : channel, barrier);
+  endfunction
+
+  function automatic void workload_push(int channel0, int channel1);
+    logic [127:0] lane0;
+    lane0 = workload_lane(0, channel0);
+    push(2'b11, lane0, workload_lane(1, channel1));
+    workload_beat++;
+  endfunction
+
+  task automatic watch_start();
+    for (int c = 0; c < 4; c++) begin
+      ready_cycles[c] = 0;
+      stall_cycles[c] = 0;
+      window_releases[c] = 0;
+    end
+    window_grants = 0;
+    watch_stalls = 1;
+  endtask
+
+  task automatic track_start();
+    granted_at.delete();
+    for (int i = 0; i < 64; i++) begin
+      granted_upto[i] = sb.head_epoch(i);
+      granted_at[epoch_key(i, granted_upto[i])] = cycle;
+    end
+    track_grants = 1;
+  endtask
+
+  // Slice 0 takes one write a cycle from initiators 0 to 47 in turn, all of epoch 0, behind a backlog of 40 built
+  // while media0 is held, so that it holds one-write rows of 40 initiators that wait about 40 cycles each. Lane 1
+  // carries initiators 48 to 63 into slice 1, each closing every 4th write, and every grant of those epochs reaches
+  // slice 0, which holds no write of them. Then the workload of the requirements with staggered closes, lane 0
+  // into one slice and lane 1 into the next, the channels taking 4 to 15 cycles to complete.
+  task automatic run_empty_grant();
+    int stalls;
+    int window;
+    int worst_stalls = -1;
+    int worst_window = 0;
+    int worst_channel = 0;
+    int count[64];
+    int beat = 0;
+
+    set_channels(100, 4, 15);
+    wait_quiet("empty_grant");
+    for (int i = 0; i < 64; i++)
+      count[i] = 0;
+    track_start();
+    hold_ready[0] <= 1'b1;
+    for (int t = 0; t < 1240; t++) begin
+      if (t == 40)
+        hold_ready[0] <= 1'b0;
+      if (t == 240)
+        watch_start();
+      if (queue.size() < 2) begin
+        count[48 + beat % 16]++;
+        push(2'b11, write(beat % 48, 0, 0), write(48 + beat % 16, 1, count[48 + beat % 16] % 4 == 0));
+        beat++;
+      end
+      @(posedge clk);
+    end
+    watch_stalls = 0;
+    $display("bench: empty_grant: media0 released %0d in %0d cycles, %0d stalls, %0d epochs granted in that window",
+             window_releases[0], ready_cycles[0], stall_cycles[0], window_grants);
+    add_figure("grant_stalls", stall_cycles[0], ready_cycles[0], stall_cycles[0] == 0);
+    if (window_grants < 100)
+      sb.fail($sformatf("empty_grant: only %0d epochs of initiators 48 to 63 granted in %0d cycles", window_grants,
+                        ready_cycles[0]));
+    wait_quiet("empty_grant");
+
+    // staggered workload, slices 0 and 1, then 2 and 3
+    for (int pair = 0; pair < 2; pair++) begin
+      track_start();
+      workload_start(0, 0);
+      for (int t = 0; t < 1500; t++) begin
+        if (t == 500)
+          watch_start();
+        if (queue.size() < 2)
+          workload_push(2 * pair, 2 * pair + 1);
+        @(posedge clk);
+      end
+      watch_stalls = 0;
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) begin
+        stalls = int'(stall_cycles[c]);
+        window = int'(ready_cycles[c]);
+        $display("bench: empty_grant workload: media%0d released %0d in %0d cycles, %0d stalls", c,
+                 window_releases[c], window, stalls);
+        if (stalls > worst_stalls) begin
+          worst_stalls = stalls;
+          worst_window = window;
+          worst_channel = c;
+        end
+      end
+      wait_quiet("empty_grant workload");
+    end
+    track_grants = 0;
+    $display("bench: empty_grant workload: most stalls on media%0d", worst_channel);
+    add_figure("workload_stalls", worst_stalls, worst_window, worst_stalls == 0);
+  endtask
+
+  // The workload of the requirements with closes in lockstep, so that every 16th round of 32 beats carries two
+  // barriers a beat, and the channel of each write at random. Three such bursts, the first after two rounds and
+  // the others 15 rounds apart. Each slice takes about half a write a cycle, so only the closes can hold the link.
+  task automatic run_close_burst();
+    int beats;
+    int index;
+    int start;
+    longint span;
+    longint lead;
+    longint worst_span = 0;
+    longint worst_lead = 0;
+    int bursts = 0;
+    longint first_cycle;
+
+    set_channels(100, 4, 15);
+    wait_quiet("close_burst");
+    take_cycle.delete();
+    take_double_close.delete();
+    log_takes = 1;
+
+    // rounds start at write 13, so the bursts are rounds 2, 18 and 34
+    workload_start(1, 13);
+    beats = 35 * 32;
+    for (int t = 0; t < beats; t++) begin
+      while (queue.size() >= 2)
+        @(posedge clk);
+      workload_push(-1, -1);
+    end
+    wait_sent();
+    log_takes = 0;
+
+    // each burst, and the 32 beats before it
+    first_cycle = take_cycle[0];
+    index = 0;
+    while (index < take_cycle.size()) begin
+      if (!take_double_close[index]) begin
+        index++;
+        continue;
+      end
+      start = index;
+      while (index < take_cycle.size() && take_double_close[index])
+        index++;
+      bursts++;
+      span = take_cycle[index - 1] - take_cycle[start] + 1;
+      lead = take_cycle[start - 1] - take_cycle[start - 32] + 1;
+      $display("bench: close_burst: %0d beats of two barriers taken in %0d cycles, the 32 beats before in %0d",
+               index - start, span, lead);
+      if (index - start != 32)
+        sb.fail($sformatf("close_burst: a burst of %0d beats of two barriers, expected 32", index - start));
+      if (span > worst_span)
+        worst_span = span;
+      if (lead > worst_lead)
+        worst_lead = lead;
+    end
+    $display("bench: close_burst: %0d descriptors admitted per 1,000 cycles over the run",
+             longint'(2 * take_cycle.size()) * 1000 / (take_cycle[take_cycle.size() - 1] - first_cycle + 1));
+    if (bursts != 3)
+      sb.fail($sformatf("close_burst: %0d bursts of two barriers a beat, expected 3", bursts));
+    add_figure("burst", 32, worst_span, worst_span == 32);
+    add_figure("lead", 32, worst_lead, worst_lead == 32);
+    wait_quiet("close_burst");
+  endtask
+
   // Two writes a cycle into one slice that releases a write every cycle
   task automatic run_same_cycle_macros();
     int slice;
@@ -855,6 +1094,8 @@ module poe_tb_area;
       "grant_race":        run_grant_race();
       "row_drain":         run_row_drain();
       "same_cycle_macros": run_same_cycle_macros();
+      "empty_grant":       run_empty_grant();
+      "close_burst":       run_close_burst();
       default: begin
         sb.fail($sformatf("unknown test %s", test_name));
         $finish;

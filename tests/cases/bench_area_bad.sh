@@ -79,6 +79,16 @@ check_fault release_halved slice/release_picker.sv \
     "s/assign credit     = 2'(store_valid) + skid_count <= 2'd1;/assign credit     = 2'(store_valid) + skid_count == 2'd0;/" \
     "+test=row_drain"
 
+# no pick in a cycle with a grant, while other writes wait
+check_fault grant_costs_pick slice/release_picker.sv \
+    "s/assign pick_valid = head_loaded \&\& row_any \&\& credit;/assign pick_valid = head_loaded \&\& row_any \&\& credit \&\& !granted_valid;/" \
+    "+test=empty_grant"
+
+# fab_desc_ready high only every other cycle
+check_fault ready_halved top/ingress.sv \
+    "s/^      fab_desc_ready <= link_enable$/      fab_desc_ready <= !fab_desc_ready \& link_enable/" \
+    "+test=close_burst +seed=1"
+
 # The row states a one-lane stream one cycle shorter than the one measured.
 check_row stream_shorter \
     '$1 == "bench_area/row_drain" { for (k = 2; k <= NF; k++) if ($k ~ /^stream=[0-9]+\/[0-9]+$/) { split(substr($k, 8), f, "/"); $k = "stream=" f[1] "/" (f[2] - 1) } } { print }' \
