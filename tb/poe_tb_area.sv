@@ -132,6 +132,50 @@ module poe_tb_area;
   longint      close_next_beats = 0;
   longint      dual_beside_release = 0;
 
+  // release cycles of each channel, logged while a drain is measured
+  bit          log_releases = 0;
+  longint      release_log[4][$];
+
+  // A stall is a cycle in which a ready channel takes nothing while one of its writes has waited RELEASABLE_WAIT
+  // cycles since its admission and since its epoch became releasable at the ports. That wait is well past the
+  // admission pipeline and the 12-cycle durable-to-release latency, so a stall is lost release bandwidth.
+  localparam int RELEASABLE_WAIT = 32;
+  bit          track_grants = 0;
+  bit          watch_stalls = 0;
+  int          granted_upto[64];
+  longint      granted_at[longint];
+  longint      ready_cycles[4];
+  longint      stall_cycles[4];
+  longint      window_releases[4];
+  int          window_grants = 0;
+
+  // beats taken, logged for the admission figures
+  bit          log_takes = 0;
+  longint      take_cycle[$];
+  bit          take_double_close[$];
+
+  // figures of the run as KEY=A/B, and whether any of them misses its goal
+  string       figures = "";
+  bit          short_of_goal = 0;
+
+  function automatic void add_figure(string key, longint first, longint second, bit met);
+    figures = {figures, $sformatf(" %s=%0d/%0d", key, first, second)};
+    if (!met)
+      short_of_goal = 1;
+  endfunction
+
+  function automatic bit releasable_waiting(int channel);
+    longint key;
+    foreach (sb.writes[id])
+      if (sb.writes[id].channel == channel && !sb.writes[id].in_flight
+          && cycle - sb.writes[id].admitted >= RELEASABLE_WAIT) begin
+        key = epoch_key(sb.writes[id].initiator, sb.writes[id].epoch);
+        if (granted_at.exists(key) && cycle - granted_at[key] >= RELEASABLE_WAIT)
+          return 1;
+      end
+    return 0;
+  endfunction
+
   function automatic bit is_write(logic [127:0] lane);
     return lane[127:124] == 4'(OPCODE_WRITE);
   endfunction
@@ -146,6 +190,16 @@ module poe_tb_area;
     sb.cycle = cycle;
     taken = 0;
     if (rst_n) begin
+      if (watch_stalls)
+        for (int c = 0; c < 4; c++)
+          if (media_wr_ready[c]) begin
+            ready_cycles[c]++;
+            if (media_wr_valid[c])
+              window_releases[c]++;
+            else if (releasable_waiting(c))
+              stall_cycles[c]++;
+          end
+
       for (int c = 0; c < 4; c++) begin
         if (release_waiting[c] && (!media_wr_valid[c] || media_wr_data[c] != release_word[c]))
           sb.fail($sformatf("media%0d release %018h withdrawn or changed before it was taken", c, release_word[c]));
@@ -167,6 +221,8 @@ module poe_tb_area;
           releases[c]++;
           last_release[c] = cycle;
           tag_used[c][media_wr_data[c][71:64]] = 1'b1;
+          if (log_releases)
+            release_log[c].push_back(cycle);
           last_activity = cycle;
         end
       for (int c = 0; c < 4; c++)
@@ -174,6 +230,16 @@ module poe_tb_area;
           void'(sb.complete(c, int'(media_cpl_tag[c])));
           last_activity = cycle;
         end
+
+      // the cycle at which each epoch became releasable, its earlier epochs all completed
+      if (track_grants)
+        for (int i = 0; i < 64; i++)
+          while (granted_upto[i] < sb.head_epoch(i)) begin
+            granted_upto[i]++;
+            granted_at[epoch_key(i, granted_upto[i])] = cycle;
+            if (watch_stalls)
+              window_grants++;
+          end
 
       if (fab_desc_ready && presenting) begin
         sb.admit_pair(current.valid, current.data);
@@ -190,6 +256,11 @@ module poe_tb_area;
         if (current.valid == 2'b11 && is_write(lane0) && is_write(lane1) && int'(lane0[21:20]) == watch_slice
             && int'(lane1[21:20]) == watch_slice && media_wr_valid[watch_slice] && media_wr_ready[watch_slice])
           dual_beside_release++;
+        if (log_takes) begin
+          take_cycle.push_back(cycle);
+          take_double_close.push_back(current.valid == 2'b11 && is_write(lane0) && is_write(lane1) && lane0[113]
+                                      && lane1[113]);
+        end
         taken = 1;
         last_activity = cycle;
       end
@@ -222,21 +293,34 @@ module poe_tb_area;
   int          gen_epoch[64];
   logic [19:0] next_handle = 20'd1;
 
-  function automatic logic [127:0] write(int initiator, int channel, bit barrier);
+  function automatic logic [127:0] write_line(int initiator, logic [45:0] line, bit barrier);
     logic [127:0] lane;
-    logic [63:0]  line;
-    line = {random32(), random32()};
-    line[1:0] = 2'(channel);
     lane = '0;
     lane[127:124] = 4'(OPCODE_WRITE);
     lane[123:118] = 6'(initiator);
     lane[117:114] = 4'(gen_epoch[initiator]);
     lane[113] = barrier;
-    lane[65:20] = line[45:0];
+    lane[65:20] = line;
     lane[19:0] = next_handle;
     next_handle++;
     if (barrier)
       gen_epoch[initiator]++;
+    return lane;
+  endfunction
+
+  function automatic logic [127:0] write(int initiator, int channel, bit barrier);
+    logic [63:0] line;
+    line = {random32(), random32()};
+    line[1:0] = 2'(channel);
+    return write_line(initiator, line[45:0], barrier);
+  endfunction
+
+  function automatic logic [127:0] config_write(int address, int value);
+    logic [127:0] lane;
+    lane = '0;
+    lane[127:124] = 4'(OPCODE_CONFIG_WRITE);
+    lane[91:80] = 12'(address);
+    lane[15:0] = 16'(value);
     return lane;
   endfunction
 
@@ -530,7 +614,70 @@ module poe_tb_area;
       sb.fail("grant_race: no beat closed an epoch in lane 0 and wrote the next one in lane 1");
   endtask
 
-  // Backlogs of each row shape in every slice while its channel is held, then one drain with every channel ready
+  // Waits for count releases on one channel since its log was cleared
+  task automatic measure_drain(int channel, int count, string what, output longint span, output int gaps);
+    int waited = 0;
+    while (release_log[channel].size() < count) begin
+      @(posedge clk);
+      if (++waited > 4000)
+        give_up($sformatf("%s: %0d of %0d releases on media%0d", what, release_log[channel].size(), count, channel),
+                4000);
+    end
+    span = release_log[channel][count - 1] - release_log[channel][0] + 1;
+    gaps = 0;
+    for (int k = 1; k < count; k++)
+      if (release_log[channel][k] != release_log[channel][k - 1] + 1)
+        gaps++;
+  endtask
+
+  // One initiator streams count writes of its granted epoch into one slice, lanes of them a beat, with the channel
+  // always ready. With granule >= 0 INTERLEAVE is set to it and the writes take the slice's lines in order, so
+  // that their channel line addresses are sequential. A stream longer than RATE_LAST writes also gives the
+  // cycles between its releases RATE_FIRST and RATE_LAST, once the slice has filled.
+  localparam int RATE_FIRST = 300;
+  localparam int RATE_LAST = 1300;
+
+  task automatic stream_drain(int initiator, int slice, int count, int lanes, int granule, string what,
+                              output longint span, output longint rate_cycles);
+    logic [45:0]  line;
+    logic [127:0] lanes_out[2];
+    int           taken;
+    int           gaps;
+
+    wait_quiet(what);
+    release_log[slice].delete();
+    if (granule >= 0)
+      push(2'b01, config_write(ADDRESS_INTERLEAVE, granule), '0);
+    taken = 0;
+    while (taken < count) begin
+      for (int l = 0; l < lanes; l++) begin
+        if (granule >= 0) begin
+          line = ((46'(taken) >> granule) << (granule + 2)) | (46'(slice) << granule)
+                 | (46'(taken) & ((46'd1 << granule) - 46'd1));
+          lanes_out[l] = write_line(initiator, line, 0);
+        end else
+          lanes_out[l] = write(initiator, slice, 0);
+        taken++;
+      end
+      push(lanes == 2 ? 2'b11 : 2'b01, lanes_out[0], lanes == 2 ? lanes_out[1] : '0);
+    end
+    measure_drain(slice, count, what, span, gaps);
+    if (granule >= 0)
+      push(2'b01, config_write(ADDRESS_INTERLEAVE, 0), '0);
+    $display("bench: %s: media%0d released %0d writes in %0d cycles, %0d per 1,000 cycles, %0d gaps", what, slice,
+             count, span, longint'(count) * 1000 / span, gaps);
+    rate_cycles = 0;
+    if (count > RATE_LAST) begin
+      rate_cycles = release_log[slice][RATE_LAST] - release_log[slice][RATE_FIRST];
+      $display("bench: %s: media%0d released %0d writes in %0d cycles from its release %0d, %0d per 1,000 cycles",
+               what, slice, RATE_LAST - RATE_FIRST, rate_cycles, RATE_FIRST,
+               longint'(RATE_LAST - RATE_FIRST) * 1000 / rate_cycles);
+    end
+  endtask
+
+  // Backlogs of each row shape in every slice while its channel is held, then one drain with every channel ready.
+  // Then one initiator streams writes into each slice in turn: ENTRIES writes and a long stream at one lane a
+  // cycle, the same at two lanes a cycle, and a long stream of two lanes a cycle of sequential lines at granule 7.
   task automatic run_row_drain();
     int rows[4][$];
     int order[$];
@@ -546,7 +693,16 @@ module poe_tb_area;
     logic [127:0] lanes[2];
     int lane;
     string names[4] = '{"one write a row", "one row", "four rows", "mixed rows"};
-    string slow = "";
+    longint span;
+    longint worst_extra = -1;
+    longint worst_writes = 0;
+    longint worst_span = 0;
+    longint rate_cycles;
+    string kinds[5] = '{"stream", "stream_rate", "dual", "dual_rate", "interleave_rate"};
+    int counts[5] = '{0, 1400, 0, 1400, 1400};
+    longint stream_cycles[5] = '{0, 0, 0, 0, 0};
+    int stream_slice[5] = '{0, 0, 0, 0, 0};
+    int writes;
 
     set_channels(100, 4, 30);
     for (int round = 0; round < 4; round++) begin
@@ -623,13 +779,37 @@ module poe_tb_area;
 
       // one release a cycle while the channel is always ready
       for (int s = 0; s < 4; s++) begin
+        span = last_release[s] - first[s] + 1;
         $display("bench: round %0d slice %0d released %0d writes (%s) in %0d cycles", round, s, backlog[s],
-                 names[(s + round) % 4], last_release[s] - first[s] + 1);
-        if (last_release[s] - first[s] + 1 != longint'(backlog[s]))
-          slow = {slow, slow == "" ? "" : ";", $sformatf(" slice %0d round %0d (%s, %0d writes in %0d cycles)", s,
-                  round, names[(s + round) % 4], backlog[s], last_release[s] - first[s] + 1)};
+                 names[(s + round) % 4], span);
+        if (span - longint'(backlog[s]) > worst_extra) begin
+          worst_extra = span - longint'(backlog[s]);
+          worst_writes = backlog[s];
+          worst_span = span;
+        end
       end
     end
+
+    // streams of one initiator, a fresh one for each slice and kind
+    order.delete();
+    for (int i = 0; i < 64; i++)
+      order.push_back(i);
+    shuffle(order);
+    counts[0] = sb.entries;
+    counts[2] = sb.entries;
+    log_releases = 1;
+    for (int k = 0; k < 5; k++)
+      for (int s = 0; s < 4; s++) begin
+        stream_drain(order[4 * k + s], s, counts[k], k < 2 ? 1 : 2, k == 4 ? 7 : -1,
+                     $sformatf("row_drain %s", kinds[k]), span, rate_cycles);
+        if (counts[k] > RATE_LAST)
+          span = rate_cycles;
+        if (span > stream_cycles[k]) begin
+          stream_cycles[k] = span;
+          stream_slice[k] = s;
+        end
+      end
+    log_releases = 0;
 
     // close every epoch
     for (int i = 0; i < 64; i += 2)
@@ -637,9 +817,199 @@ module poe_tb_area;
     check_free("row_drain");
     sb.check_drained("row_drain");
 
-    // The first failure ends the run, so we report every slow drain at once, after the drained state is checked.
-    if (slow != "")
-      sb.fail({"row_drain: releases with gaps while media_wr_ready stayed high:", slow});
+    // slowest drain of each kind, writes over cycles from the first release to the last
+    $display("bench: row_drain slowest backlog drain %0d writes in %0d cycles", worst_writes, worst_span);
+    add_figure("backlog", worst_writes, worst_span, worst_span == worst_writes);
+    for (int k = 0; k < 5; k++) begin
+      writes = counts[k] > RATE_LAST ? RATE_LAST - RATE_FIRST : counts[k];
+      $display("bench: row_drain slowest %s: %0d writes in %0d cycles (media%0d), %0d per 1,000 cycles", kinds[k],
+               writes, stream_cycles[k], stream_slice[k], longint'(writes) * 1000 / stream_cycles[k]);
+      add_figure(kinds[k], writes, stream_cycles[k], stream_cycles[k] == longint'(writes));
+    end
+  endtask
+
+  // The workload of the requirements: lane l of beat n carries initiator (2n + l) mod 64, and initiator i closes
+  // its epoch with its w-th write when (w + phase) mod 16 = 15, phase being i mod 16 (staggered) or 0 (lockstep).
+  int          workload_beat = 0;
+  int          workload_count[64];
+  int          workload_phase[64];
+
+  function automatic void workload_start(bit lockstep, int first_count);
+    workload_beat = 0;
+    for (int i = 0; i < 64; i++) begin
+      workload_count[i] = first_count;
+      workload_phase[i] = lockstep ? 0 : i % 16;
+    end
+  endfunction
+
+  // channel < 0: at random
+  function automatic logic [127:0] workload_lane(int lane, int channel);
+    int initiator;
+    bit barrier;
+    initiator = (2 * workload_beat + lane) % 64;
+    barrier = (workload_count[initiator] + workload_phase[initiator]) % 16 == 15;
+    workload_count[initiator]++;
+    return write(initiator, channel < 0 ? random_below(4) : channel, barrier);
+  endfunction
+
+  function automatic void workload_push(int channel0, int channel1);
+    logic [127:0] lane0;
+    lane0 = workload_lane(0, channel0);
+    push(2'b11, lane0, workload_lane(1, channel1));
+    workload_beat++;
+  endfunction
+
+  task automatic watch_start();
+    for (int c = 0; c < 4; c++) begin
+      ready_cycles[c] = 0;
+      stall_cycles[c] = 0;
+      window_releases[c] = 0;
+    end
+    window_grants = 0;
+    watch_stalls = 1;
+  endtask
+
+  task automatic track_start();
+    granted_at.delete();
+    for (int i = 0; i < 64; i++) begin
+      granted_upto[i] = sb.head_epoch(i);
+      granted_at[epoch_key(i, granted_upto[i])] = cycle;
+    end
+    track_grants = 1;
+  endtask
+
+  // Slice 0 takes one write a cycle from initiators 0 to 47 in turn, all of epoch 0, behind a backlog of 40 built
+  // while media0 is held, so that it holds one-write rows of 40 initiators that wait about 40 cycles each. Lane 1
+  // carries initiators 48 to 63 into slice 1, each closing every 4th write, and every grant of those epochs reaches
+  // slice 0, which holds no write of them. Then the workload of the requirements with staggered closes, lane 0
+  // into one slice and lane 1 into the next, the channels taking 4 to 15 cycles to complete.
+  task automatic run_empty_grant();
+    int stalls;
+    int window;
+    int worst_stalls = -1;
+    int worst_window = 0;
+    int worst_channel = 0;
+    int count[64];
+    int beat = 0;
+
+    set_channels(100, 4, 15);
+    wait_quiet("empty_grant");
+    for (int i = 0; i < 64; i++)
+      count[i] = 0;
+    track_start();
+    hold_ready[0] <= 1'b1;
+    for (int t = 0; t < 1240; t++) begin
+      if (t == 40)
+        hold_ready[0] <= 1'b0;
+      if (t == 240)
+        watch_start();
+      if (queue.size() < 2) begin
+        count[48 + beat % 16]++;
+        push(2'b11, write(beat % 48, 0, 0), write(48 + beat % 16, 1, count[48 + beat % 16] % 4 == 0));
+        beat++;
+      end
+      @(posedge clk);
+    end
+    watch_stalls = 0;
+    $display("bench: empty_grant: media0 released %0d in %0d cycles, %0d stalls, %0d epochs granted in that window",
+             window_releases[0], ready_cycles[0], stall_cycles[0], window_grants);
+    add_figure("grant_stalls", stall_cycles[0], ready_cycles[0], stall_cycles[0] == 0);
+    if (window_grants < 100)
+      sb.fail($sformatf("empty_grant: only %0d epochs of initiators 48 to 63 granted in %0d cycles", window_grants,
+                        ready_cycles[0]));
+    wait_quiet("empty_grant");
+
+    // staggered workload, slices 0 and 1, then 2 and 3
+    for (int pair = 0; pair < 2; pair++) begin
+      track_start();
+      workload_start(0, 0);
+      for (int t = 0; t < 1500; t++) begin
+        if (t == 500)
+          watch_start();
+        if (queue.size() < 2)
+          workload_push(2 * pair, 2 * pair + 1);
+        @(posedge clk);
+      end
+      watch_stalls = 0;
+      for (int c = 2 * pair; c < 2 * pair + 2; c++) begin
+        stalls = int'(stall_cycles[c]);
+        window = int'(ready_cycles[c]);
+        $display("bench: empty_grant workload: media%0d released %0d in %0d cycles, %0d stalls", c,
+                 window_releases[c], window, stalls);
+        if (stalls > worst_stalls) begin
+          worst_stalls = stalls;
+          worst_window = window;
+          worst_channel = c;
+        end
+      end
+      wait_quiet("empty_grant workload");
+    end
+    track_grants = 0;
+    $display("bench: empty_grant workload: most stalls on media%0d", worst_channel);
+    add_figure("workload_stalls", worst_stalls, worst_window, worst_stalls == 0);
+  endtask
+
+  // The workload of the requirements with closes in lockstep, so that every 16th round of 32 beats carries two
+  // barriers a beat, and the channel of each write at random. Three such bursts, the first after two rounds and
+  // the others 15 rounds apart. Each slice takes about half a write a cycle, so only the closes can hold the link.
+  task automatic run_close_burst();
+    int beats;
+    int index;
+    int start;
+    longint span;
+    longint lead;
+    longint worst_span = 0;
+    longint worst_lead = 0;
+    int bursts = 0;
+    longint first_cycle;
+
+    set_channels(100, 4, 15);
+    wait_quiet("close_burst");
+    take_cycle.delete();
+    take_double_close.delete();
+    log_takes = 1;
+
+    // rounds start at write 13, so the bursts are rounds 2, 18 and 34
+    workload_start(1, 13);
+    beats = 35 * 32;
+    for (int t = 0; t < beats; t++) begin
+      while (queue.size() >= 2)
+        @(posedge clk);
+      workload_push(-1, -1);
+    end
+    wait_sent();
+    log_takes = 0;
+
+    // each burst, and the 32 beats before it
+    first_cycle = take_cycle[0];
+    index = 0;
+    while (index < take_cycle.size()) begin
+      if (!take_double_close[index]) begin
+        index++;
+        continue;
+      end
+      start = index;
+      while (index < take_cycle.size() && take_double_close[index])
+        index++;
+      bursts++;
+      span = take_cycle[index - 1] - take_cycle[start] + 1;
+      lead = take_cycle[start - 1] - take_cycle[start - 32] + 1;
+      $display("bench: close_burst: %0d beats of two barriers taken in %0d cycles, the 32 beats before in %0d",
+               index - start, span, lead);
+      if (index - start != 32)
+        sb.fail($sformatf("close_burst: a burst of %0d beats of two barriers, expected 32", index - start));
+      if (span > worst_span)
+        worst_span = span;
+      if (lead > worst_lead)
+        worst_lead = lead;
+    end
+    $display("bench: close_burst: %0d descriptors admitted per 1,000 cycles over the run",
+             longint'(2 * take_cycle.size()) * 1000 / (take_cycle[take_cycle.size() - 1] - first_cycle + 1));
+    if (bursts != 3)
+      sb.fail($sformatf("close_burst: %0d bursts of two barriers a beat, expected 3", bursts));
+    add_figure("burst", 32, worst_span, worst_span == 32);
+    add_figure("lead", 32, worst_lead, worst_lead == 32);
+    wait_quiet("close_burst");
   endtask
 
   // Two writes a cycle into one slice that releases a write every cycle
@@ -724,6 +1094,8 @@ module poe_tb_area;
       "grant_race":        run_grant_race();
       "row_drain":         run_row_drain();
       "same_cycle_macros": run_same_cycle_macros();
+      "empty_grant":       run_empty_grant();
+      "close_burst":       run_close_burst();
       default: begin
         sb.fail($sformatf("unknown test %s", test_name));
         $finish;
@@ -732,10 +1104,17 @@ module poe_tb_area;
 
     check_free("end of run");
     sb.check_drained("end of run");
+
+    // A run without errors whose figures miss their goals ends in BENCH MISS with every figure.
     if (sb.failures == 0) begin
       $display("bench: %0d cycles, releases %0d %0d %0d %0d", cycle, releases[0], releases[1], releases[2],
                releases[3]);
-      $display("BENCH PASS %s", test_name);
+      if (figures != "")
+        $display("bench: figures%s", figures);
+      if (short_of_goal)
+        $display("BENCH MISS %s%s", test_name, figures);
+      else
+        $display("BENCH PASS %s", test_name);
     end else
       $display("BENCH FAIL %s: %0d checks failed", test_name, sb.failures);
     $finish;
