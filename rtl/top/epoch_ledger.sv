@@ -1,10 +1,12 @@
 // Epoch ledger: holds and durable bits per initiator (row) and epoch tag and
 // slice (bit tag*4 + slice) in two register files with one writer each. Closes
-// reach the holds file through a two-deep queue; reports are handled one a
+// wait in a 33-deep shift queue that writes one a cycle into the holds file, so
+// two closes a cycle pass while the queue has room. Reports are handled one a
 // cycle, and the report that makes the durable bits cover the holds bits
 // clears the epoch's bits in its own write and sends the next epoch's grant.
-// The row read is read-old-data, so the report stage merges the closes still
-// queued or being written and the two durable writes in flight.
+// The row read is read-old-data, so the report stage takes the holds bits from
+// the newest queued close of its epoch, else the holds write in flight, and
+// merges the two durable writes in flight.
 module epoch_ledger (
   input  logic              clk,
   input  logic              rst_n,
@@ -36,14 +38,25 @@ module epoch_ledger (
     logic [3:0] bits;
   } record_t;
 
-  // close queue
-  logic [1:0]          queue_count;
-  record_t [1:0]       queue_entry;
-  logic                queue_pop;
-  record_t [1:0]       close_record;
-  record_t [1:0]       queue_next;
-  logic                written_valid;
-  record_t             written_close;
+  // Queue depth. Closes come at up to two a cycle and leave at one a cycle
+  // once the queue is busy. If every initiator closes at most once in 16 of
+  // its writes, a busy stretch of W cycles brings at most the smaller of 2W
+  // and 60 + W/8 closes (64 initiators) and drains W - 1 of them. The queue
+  // therefore peaks at 33 with W = 32, every initiator closing once, and such
+  // a workload never waits for room. Heavier closing stalls the link.
+  localparam int CLOSE_DEPTH = 33;
+
+  record_t [CLOSE_DEPTH-1:0]    queue_entry;
+  record_t [CLOSE_DEPTH-1:0]    queue_next;
+  logic [CLOSE_DEPTH-1:0]       queue_valid;
+  logic [CLOSE_DEPTH-1:0]       kept_valid;
+  logic [CLOSE_DEPTH-1:0]       free_first;
+  logic [CLOSE_DEPTH-1:0]       free_second;
+  logic                         queue_pop;
+  record_t [1:0]                close_record;
+  record_t                      first_record;
+  logic                         written_valid;
+  record_t                      written_close;
 
   always_comb begin
     for (int lane = 0; lane < 2; lane++) begin
@@ -51,30 +64,44 @@ module epoch_ledger (
     end
   end
 
-  assign queue_pop = (queue_count != 2'd0) & ~sweep_valid;
-  assign close_slots = 2'd2 - queue_count + 2'(queue_pop);
+  // valid bits as a thermometer from entry 0, the oldest
+  assign queue_pop = queue_valid[0] & ~sweep_valid;
+  assign kept_valid = queue_pop ? (queue_valid >> 1) : queue_valid;
+  assign free_first = ~kept_valid & {kept_valid[CLOSE_DEPTH-2:0], 1'b1};
+  assign free_second = {free_first[CLOSE_DEPTH-2:0], 1'b0};
 
+  // The sweep runs only before the link is enabled, while the queue is empty,
+  // so close_slots counts on the pop and comes straight from a flop.
+  assign close_slots = queue_valid[CLOSE_DEPTH-1] ? 2'd1 : 2'd2;
+
+  // Both free slots are loaded every cycle, so only the lane choice of the
+  // first one waits for close_valid. Entries past the valid ones are never read.
+  assign first_record = close_valid[0] ? close_record[0] : close_record[1];
+
+  // hold, shift or load, as one-hot selects
   always_comb begin
-    logic [1:0] fill;
-    queue_next = queue_entry;
-    if (queue_pop) begin
-      queue_next[0] = queue_entry[1];
-    end
-    fill = queue_count - 2'(queue_pop);
-    for (int lane = 0; lane < 2; lane++) begin
-      if (close_valid[lane]) begin
-        queue_next[fill[0]] = close_record[lane];
-        fill = fill + 2'd1;
+    for (int k = 0; k < CLOSE_DEPTH; k++) begin
+      logic hold;
+      logic shift;
+      hold = ~queue_pop & ~free_first[k] & ~free_second[k];
+      shift = queue_pop & ~free_first[k] & ~free_second[k];
+      queue_next[k] = ({$bits(record_t){free_first[k]}} & first_record)
+                      | ({$bits(record_t){free_second[k]}} & close_record[1])
+                      | ({$bits(record_t){hold}} & queue_entry[k]);
+      if (k < CLOSE_DEPTH - 1) begin
+        queue_next[k] = queue_next[k] | ({$bits(record_t){shift}} & queue_entry[k + 1]);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      queue_count <= '0;
+      queue_valid <= '0;
       written_valid <= 1'b0;
     end else begin
-      queue_count <= queue_count - 2'(queue_pop) + 2'(close_valid[0]) + 2'(close_valid[1]);
+      queue_valid <= kept_valid
+                     | (free_first & {CLOSE_DEPTH{|close_valid}})
+                     | (free_second & {CLOSE_DEPTH{&close_valid}});
       written_valid <= queue_pop;
     end
   end
@@ -170,15 +197,37 @@ module epoch_ledger (
     return (record_initiator == initiator) && (record_tag == tag);
   endfunction
 
+  // newest queued close of the staged epoch
+  logic [CLOSE_DEPTH-1:0] queue_hit;
+  logic [CLOSE_DEPTH-1:0] queue_newer;
+  logic [CLOSE_DEPTH-1:0] queue_pick;
+  logic [3:0]             queued_bits;
+
+  // A tag can be reused while the close of its previous epoch still waits, so
+  // the newest hit is taken. The suffix OR is built in five doubling steps to
+  // keep it shallow.
+  always_comb begin
+    for (int k = 0; k < CLOSE_DEPTH; k++) begin
+      queue_hit[k] = queue_valid[k] && hits(queue_entry[k].initiator, queue_entry[k].tag, stage_initiator, stage_tag);
+    end
+    queue_newer = queue_hit >> 1;
+    for (int span = 1; span < CLOSE_DEPTH - 1; span = span * 2) begin
+      queue_newer = queue_newer | (queue_newer >> span);
+    end
+    queue_pick = queue_hit & ~queue_newer;
+    queued_bits = '0;
+    for (int k = 0; k < CLOSE_DEPTH; k++) begin
+      queued_bits = queued_bits | ({4{queue_pick[k]}} & queue_entry[k].bits);
+    end
+  end
+
   always_comb begin
     holds_bits = holds_row[{stage_tag, 2'b00} +: 4];
     if (written_valid && hits(written_close.initiator, written_close.tag, stage_initiator, stage_tag)) begin
       holds_bits = written_close.bits;
     end
-    for (int k = 0; k < 2; k++) begin
-      if (queue_count > 2'(k) && hits(queue_entry[k].initiator, queue_entry[k].tag, stage_initiator, stage_tag)) begin
-        holds_bits = queue_entry[k].bits;
-      end
+    if (|queue_hit) begin
+      holds_bits = queued_bits;
     end
 
     durable_bits = durable_row[{stage_tag, 2'b00} +: 4];
@@ -220,7 +269,9 @@ module epoch_ledger (
                     stage_slice, stage_initiator, stage_tag);
     end
     if (rst_n) begin
-      assert (!(queue_count == 2'd2 && !queue_pop && (|close_valid)))
+      assert (!(sweep_valid && (|close_valid)))
+        else $error("close during the sweep");
+      assert (!(kept_valid[CLOSE_DEPTH-1] && (|close_valid)) && !(kept_valid[CLOSE_DEPTH-2] && (&close_valid)))
         else $error("close queue overflow");
     end
   end
