@@ -44,10 +44,10 @@ testbench prints them, with the run that holds them.
        one cycle and close writes collide with report writes. A lost holds
        write lets an epoch retire early; a lost clear deadlocks.
      - serious
-     - One writer per register file: a two-deep close queue writes the holds
-       file, the report pipeline alone writes the durable file and clears an
-       epoch's bits in the write that retires it, with bypass of its own
-       writes in flight and of the close queue.
+     - One writer per register file: a close queue of 33 entries writes the
+       holds file, the report pipeline alone writes the durable file and
+       clears an epoch's bits in the write that retires it, with bypass of its
+       own writes in flight and of the close queue.
      - Murphi pipeline model (``model/poe_pipeline.m``); bench case ``dr3`` (run ``test=collide``)
    * - DR-4
      - Two admissions and a release clear can hit one matrix register file in
