@@ -192,7 +192,9 @@ its epoch is outstanding, a tag always names exactly one epoch.
 ``fab_desc_ready`` is a registered output. It can fall at any cycle; a packet
 presented while it is low is simply not taken. Reasons are: a slice that
 cannot give entries to its writes as fast as they arrive, the 16-epoch
-limit, config read data waiting to leave, and the reset sweep. With
+limit, a full close queue (33 closes, which initiators that close at most once
+in 16 writes never fill), config read data waiting to leave, and the reset
+sweep. With
 ``fab_ack_ready`` low the link takes at most 12 config reads before it stalls.
 Because the ready is registered, up to two more cycles of packets can be taken
 after the cause arises. The 16-epoch limit is checked when the barrier reaches
