@@ -182,6 +182,7 @@ module poe_slice #(
     .granted_valid         (granted_valid),
     .granted_initiator     (granted_initiator),
     .granted_tag           (granted_tag),
+    .lane_write            (lane_write),
     .lane_releasable       (lane_releasable),
     .lane_initiator        (lane_initiator),
     .entry_blocked         (entry_blocked),

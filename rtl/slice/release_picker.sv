@@ -1,9 +1,11 @@
 // Release picker. Initiators with releasable writes wait in a round-robin
-// queue, which a fresh grant bypasses. Each row read is masked to the blocked
-// entries of the granted epoch and held as a snapshot in one of three row
-// registers, and the oldest row gives one entry a cycle by find-first-set.
-// A write admitted to an initiator whose row is held sets the row's requeue
-// flag instead of joining it, so a streaming initiator cannot starve others.
+// queue, and each row read, masked to the blocked entries of the granted
+// epoch, is held in one of three row registers, the oldest giving one entry a
+// cycle by find-first-set. A grant takes the row read only when its initiator
+// is flagged as having writes that wait for a later grant, and a row read
+// that finds nothing gives up its register without costing a pick. A write
+// admitted to an initiator whose row is held sets the row's requeue flag
+// instead of joining it, so a streaming initiator cannot starve others.
 module release_picker #(
   parameter int ENTRIES    = 192,
   // width of a count of writes, up to ENTRIES
@@ -16,6 +18,7 @@ module release_picker #(
   input  logic [5:0]              granted_initiator,
   input  logic [3:0]              granted_tag,
 
+  input  logic [1:0]              lane_write,
   input  logic [1:0]              lane_releasable,
   input  logic [1:0][5:0]         lane_initiator,
 
@@ -52,6 +55,7 @@ module release_picker #(
   localparam logic [1:0] FREE     = 2'd0;
   localparam logic [1:0] RESERVED = 2'd1;
   localparam logic [1:0] LOADED   = 2'd2;
+  localparam logic [1:0] EMPTY    = 2'd3;
 
   function automatic logic [1:0] next_slot(logic [1:0] slot);
     return (slot == 2'd2) ? 2'd0 : slot + 2'd1;
@@ -86,7 +90,7 @@ module release_picker #(
   logic              tail_free;
 
   for (genvar s = 0; s < 3; s++) begin : g_busy
-    assign slot_busy[s] = slot_state[s] != FREE;
+    assign slot_busy[s] = slot_state[s] == RESERVED || slot_state[s] == LOADED;
   end
 
   assign tail_free = slot_state[tail] == FREE;
@@ -119,6 +123,15 @@ module release_picker #(
     end
   end
 
+  // writes waiting for a later grant
+  logic [63:0] waiting;
+  logic [1:0]  lane_waiting;
+  logic        grant_read;
+
+  assign lane_waiting[0] = lane_write[0] && !lane_releasable[0];
+  assign lane_waiting[1] = lane_write[1] && !lane_releasable[1];
+  assign grant_read      = granted_valid && waiting[granted_initiator];
+
   // row read issue, a grant first
   logic [2:0] grant_slot;
   logic       grant_load;
@@ -128,15 +141,15 @@ module release_picker #(
   logic [3:0] issue_epoch;
 
   for (genvar s = 0; s < 3; s++) begin : g_grant_slot
-    assign grant_slot[s] = granted_valid && slot_busy[s] && slot_initiator[s] == granted_initiator;
+    assign grant_slot[s] = grant_read && slot_busy[s] && slot_initiator[s] == granted_initiator;
   end
 
-  assign grant_load      = granted_valid && !queued[granted_initiator] && !(|grant_slot) && tail_free;
-  assign queue_issue     = !granted_valid && tail_free && queue_valid;
-  assign issue_valid     = granted_valid || queue_issue;
-  assign issue_initiator = granted_valid ? granted_initiator : queue_initiator;
+  assign grant_load      = grant_read && !queued[granted_initiator] && !(|grant_slot) && tail_free;
+  assign queue_issue     = !grant_read && tail_free && queue_valid;
+  assign issue_valid     = grant_read || queue_issue;
+  assign issue_initiator = grant_read ? granted_initiator : queue_initiator;
   assign issue_load      = grant_load || queue_issue;
-  assign issue_epoch     = granted_valid ? granted_tag : granted_epoch[queue_initiator];
+  assign issue_epoch     = grant_read ? granted_tag : granted_epoch[queue_initiator];
 
   assign matrix_read_valid     = issue_valid;
   assign matrix_read_initiator = issue_initiator;
@@ -148,7 +161,11 @@ module release_picker #(
   logic [1:0]   read_slot;
   logic [5:0]   read_initiator;
   logic [3:0]   read_epoch;
+  logic         read_admitted;
   logic [ENTRIES-1:0] masked_row;
+  logic [ENTRIES-1:0] later_row;
+  logic         masked_any;
+  logic         later_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -156,15 +173,52 @@ module release_picker #(
     end else begin
       read_valid <= issue_valid;
     end
-    read_grant     <= granted_valid;
+    read_grant     <= grant_read;
     read_load      <= issue_load;
     read_slot      <= tail;
     read_initiator <= issue_initiator;
     read_epoch     <= issue_epoch;
+    read_admitted  <= (lane_waiting[0] && lane_initiator[0] == granted_initiator)
+                      || (lane_waiting[1] && lane_initiator[1] == granted_initiator);
   end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_mask
-    assign masked_row[e] = matrix_read_data[e] && entry_blocked[e] && entry_epoch[e] == read_epoch;
+    logic blocked;
+    assign blocked       = matrix_read_data[e] && entry_blocked[e];
+    assign masked_row[e] = blocked && entry_epoch[e] == read_epoch;
+    assign later_row[e]  = blocked && entry_epoch[e] != read_epoch;
+  end
+
+  assign masked_any = |masked_row;
+  assign later_any  = |later_row;
+
+  // A grant's read shows whether writes of later epochs stay blocked. The row
+  // misses admissions of the read's own cycle, so those keep the flag too.
+  logic        waiting_clear;
+  logic [63:0] waiting_set;
+
+  assign waiting_clear = read_valid && read_grant && !later_any && !read_admitted;
+
+  always_comb begin
+    waiting_set = '0;
+    for (int x = 0; x < 2; x++) begin
+      if (lane_waiting[x]) begin
+        waiting_set = waiting_set | (64'd1 << lane_initiator[x]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      waiting <= '0;
+    end else begin
+      logic [63:0] waiting_next;
+      waiting_next = waiting;
+      if (waiting_clear) begin
+        waiting_next[read_initiator] = 1'b0;
+      end
+      waiting <= waiting_next | waiting_set;
+    end
   end
 
   // grant count: popcount in two stages
@@ -203,7 +257,10 @@ module release_picker #(
     end
   end
 
-  // releasable writes: requeue the row that holds the initiator, or queue it
+  // Releasable writes requeue the row that holds the initiator, or queue it.
+  // A grant count that loaded no row only queues the initiator. A row held or
+  // read since the grant already has the epoch's blocked writes, and one held
+  // from before the grant was requeued by the grant itself.
   logic [2:0]      mark_valid;
   logic [2:0][5:0] mark_initiator;
   logic [2:0]      mark_new;
@@ -313,7 +370,7 @@ module release_picker #(
   assign credit     = 2'(store_valid) + skid_count <= 2'd1;
   assign pick_valid = head_loaded && row_any && credit;
   assign pick_entry = pick_index;
-  assign head_done  = head_loaded && (!row_any || (pick_valid && !row_multi));
+  assign head_done  = pick_valid && !row_multi;
 
   assign store_read_valid = pick_valid;
   assign store_read_entry = pick_index;
@@ -369,7 +426,7 @@ module release_picker #(
       end
 
       for (int s = 0; s < 3; s++) begin
-        if (grant_slot[s] || mark_slot[0][s] || mark_slot[1][s] || mark_slot[2][s]) begin
+        if (grant_slot[s] || mark_slot[0][s] || mark_slot[1][s]) begin
           slot_requeue[s] <= 1'b1;
         end
       end
@@ -377,21 +434,39 @@ module release_picker #(
       if (head_done) begin
         slot_state[head]   <= FREE;
         slot_requeue[head] <= 1'b0;
-        if (slot_requeue[head] || grant_slot[head] || mark_slot[0][head] || mark_slot[1][head] || mark_slot[2][head]) begin
+        if (slot_requeue[head] || grant_slot[head] || mark_slot[0][head] || mark_slot[1][head]) begin
           queued_next[slot_initiator[head]] = 1'b1;
         end
+        if (slot_state[next_slot(head)] == EMPTY) begin
+          slot_state[next_slot(head)] <= FREE;
+          head <= next_slot(next_slot(head));
+        end else begin
+          head <= next_slot(head);
+        end
+      end
+
+      // An empty row at the head goes without a pick. Rows load in the order
+      // they were reserved, so no later row is loaded yet to lose that cycle.
+      if (slot_state[head] == EMPTY) begin
+        slot_state[head] <= FREE;
         head <= next_slot(head);
       end
 
       if (issue_load) begin
         slot_state[tail]     <= RESERVED;
         slot_initiator[tail] <= issue_initiator;
-        slot_requeue[tail]   <= |mark_new;
+        slot_requeue[tail]   <= mark_new[0] || mark_new[1];
         tail                 <= next_slot(tail);
       end
 
+      // A row read that finds nothing gives up its register and passes any
+      // requeue on to the queue.
       if (read_valid && read_load) begin
-        slot_state[read_slot] <= LOADED;
+        slot_state[read_slot] <= masked_any ? LOADED : EMPTY;
+        if (!masked_any && (slot_requeue[read_slot] || grant_slot[read_slot] || mark_slot[0][read_slot]
+                            || mark_slot[1][read_slot])) begin
+          queued_next[slot_initiator[read_slot]] = 1'b1;
+        end
       end
 
       queued <= queued_next;
