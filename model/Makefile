@@ -21,7 +21,9 @@ BROKEN := \
   picker:BUG_NO_READ_OR:durable_report_with_a_write_not_completed \
   picker:BUG_EARLY_REQUEUE:initiator_queued_at_most_once \
   picker:BUG_OR_ANY_EPOCH:release_before_its_epoch_was_granted \
-  picker:BUG_ALLOC_INTO_CLEARED_MACRO:two_writes_to_one_matrix_macro
+  picker:BUG_ALLOC_INTO_CLEARED_MACRO:two_writes_to_one_matrix_macro \
+  picker:BUG_LATE_WAITING:grant_with_a_write_of_the_previous_epoch \
+  picker:BUG_WAITING_MISSES_ADMISSION:grant_with_a_write_of_the_previous_epoch
 
 .PHONY: all broken tools clean
 .DELETE_ON_ERROR:
@@ -63,12 +65,14 @@ $(BUILD)/%.pass: $(BUILD)/%
 	test $$status -eq 0 && grep -q 'No error found' $(BUILD)/$*.log
 	@touch $@
 
-# Every broken variant must stop with its own counterexample
+# Every broken variant must stop with its own counterexample. One thread, since
+# with more the first error found need not be the shortest, and BUG_NO_READ_OR
+# then stops now and then on a stranded write instead of its report.
 broken: tools | $(BUILD)
 	@failed=0; passed=0; \
 	for item in $(BROKEN); do \
 	  model=$${item%%:*}; rest=$${item#*:}; constant=$${rest%%:*}; expected=$$(echo "$${rest#*:}" | tr _ ' '); \
-	  source=poe_messages.m; unit=UNIT_LEDGER; flags="$(RUMUR_FLAGS)"; \
+	  source=poe_messages.m; unit=UNIT_LEDGER; flags="--threads 1"; \
 	  [ $$model = messages ] && flags="$$flags $(MESSAGES_FLAGS)"; \
 	  [ $$model = messages ] || source=poe_pipeline.m; \
 	  [ $$model = picker ] && unit=UNIT_PICKER; \

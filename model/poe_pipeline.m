@@ -17,6 +17,7 @@ const
   MACRO_BITS : 2;
   MACROS : 2;
   ROW_DEPTH : 2;
+  AHEAD : 2;
 
   -- Broken variants, each expected to give a counterexample
   BUG_NO_BYPASS : false;
@@ -26,6 +27,8 @@ const
   BUG_EARLY_REQUEUE : false;
   BUG_OR_ANY_EPOCH : false;
   BUG_ALLOC_INTO_CLEARED_MACRO : false;
+  BUG_LATE_WAITING : false;
+  BUG_WAITING_MISSES_ADMISSION : false;
 
 type
   initiator_t : 0..INITIATORS-1;
@@ -35,6 +38,7 @@ type
   entry_t : 0..ENTRIES-1;
   macro_t : 0..MACROS-1;
   bit_t : 0..MACRO_BITS-1;
+  ahead_t : 0..AHEAD;
 
   slice_bits_t : array [slice_t] of boolean;
   entry_bits_t : array [entry_t] of boolean;
@@ -80,20 +84,22 @@ type
   entry_rec_t : record
     valid : boolean;
     initiator : initiator_t;
-    later : boolean;
+    ahead : ahead_t;
     state : entry_state_t;
   end;
 
   picker_status_t : enum { IDLE, QUEUED, READING, HELD };
 
   slice_initiator_t : record
-    granted_closed : boolean;
+    closes : ahead_t;
     count : 0..ENTRIES;
     held : boolean;
     reported : boolean;
     count_load : boolean;
     status : picker_status_t;
     requeue : boolean;
+    waiting : boolean;
+    waiting_late : boolean;
   end;
 
   row_t : record
@@ -245,21 +251,22 @@ begin
   return n;
 end;
 
--- Only the granted epoch is closed, so every write is of the granted epoch or the next
+-- At most AHEAD epochs from the granted one on are closed, so every write is
+-- of the granted epoch or of one of the AHEAD after it
 function close_allowed(i : initiator_t) : boolean;
 begin
-  return !initiators[i].granted_closed;
+  return initiators[i].closes < AHEAD;
 end;
 
 function grant_allowed(i : initiator_t) : boolean;
 begin
-  return initiators[i].granted_closed & !initiators[i].count_load
+  return initiators[i].closes > 0 & !initiators[i].count_load
          & initiators[i].count = 0 & (initiators[i].reported | !initiators[i].held);
 end;
 
 function report_ready(i : initiator_t) : boolean;
 begin
-  return initiators[i].granted_closed & initiators[i].held & !initiators[i].reported
+  return initiators[i].closes > 0 & initiators[i].held & !initiators[i].reported
          & !initiators[i].count_load & initiators[i].count = 0;
 end;
 
@@ -376,13 +383,15 @@ startstate
     entries[e].valid := false;
   end;
   for i : initiator_t do
-    initiators[i].granted_closed := false;
+    initiators[i].closes := 0;
     initiators[i].count := 0;
     initiators[i].held := false;
     initiators[i].reported := false;
     initiators[i].count_load := false;
     initiators[i].status := IDLE;
     initiators[i].requeue := false;
+    initiators[i].waiting := false;
+    initiators[i].waiting_late := false;
   end;
   undefine queue;
   queue_count := 0;
@@ -608,6 +617,8 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
     admitted : boolean;
     admitted_entry : entry_t;
     admitted_granted : boolean;
+    admitted_later : boolean;
+    later_left : boolean;
     new_clear : clear_t;
     load : entry_bits_t;
     popcount : 0..ENTRIES;
@@ -616,8 +627,13 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
     next_read : row_read_t;
     requesters : array [initiator_t] of boolean;
   begin
+    -- A late waiting flag (BUG_LATE_WAITING) counts from the next clock
     for r : initiator_t do
       requesters[r] := false;
+      if initiators[r].waiting_late then
+        initiators[r].waiting := true;
+        initiators[r].waiting_late := false;
+      end;
     end;
 
     -- Pick: find-first-set over the head row register, cleared a clock later in the matrix
@@ -638,7 +654,7 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
       assert entries[picked_entry].valid "release of a free entry";
       assert entries[picked_entry].state = BLOCKED "entry released twice";
       assert entries[picked_entry].initiator = i "release under the wrong initiator";
-      assert !entries[picked_entry].later "release before its epoch was granted";
+      assert entries[picked_entry].ahead = 0 "release before its epoch was granted";
       picked := true;
       entries[picked_entry].state := IN_FLIGHT;
       rows[0].bits[picked_entry] := false;
@@ -662,7 +678,7 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
     -- Completion in any order
     if complete < ENTRIES then
       i := entries[complete].initiator;
-      assert !entries[complete].later "completion outside the granted epoch";
+      assert entries[complete].ahead = 0 "completion outside the granted epoch";
       assert initiators[i].count > 0 "completion not counted";
       initiators[i].count := initiators[i].count - 1;
       undefine entries[complete];
@@ -672,6 +688,7 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
     -- Admission, kept out of the macro that the registered clear writes this clock
     admitted := false;
     admitted_granted := false;
+    admitted_later := false;
     if admit < INITIATORS then
       for x : entry_t do
         if !admitted & !entries[x].valid & x != complete
@@ -686,9 +703,17 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
       assert !pending_clear.valid | macro_of(admitted_entry) != macro_of(pending_clear.entry) "two writes to one matrix macro";
       entries[admitted_entry].valid := true;
       entries[admitted_entry].initiator := i;
-      entries[admitted_entry].later := initiators[i].granted_closed;
+      entries[admitted_entry].ahead := initiators[i].closes;
       entries[admitted_entry].state := BLOCKED;
-      if !initiators[i].granted_closed then
+      if initiators[i].closes > 0 then
+        admitted_later := true;
+        if BUG_LATE_WAITING then
+          initiators[i].waiting_late := true;
+        else
+          initiators[i].waiting := true;
+        end;
+      end;
+      if initiators[i].closes = 0 then
         admitted_granted := true;
         initiators[i].held := true;
         if !initiators[i].count_load then
@@ -705,13 +730,13 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
         end;
       end;
       if barrier then
-        initiators[i].granted_closed := true;
+        initiators[i].closes := initiators[i].closes + 1;
       end;
     end;
 
     -- Close marker
     if marker < INITIATORS then
-      initiators[marker].granted_closed := true;
+      initiators[marker].closes := initiators[marker].closes + 1;
     end;
 
     -- Row load: masked row registered, with the admissions that the read missed
@@ -724,7 +749,7 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
           load[x] := load[x] | row_read.missed[x] | (admitted & x = admitted_entry & admit = i);
         end;
         load[x] := load[x] & entries[x].valid & entries[x].state = BLOCKED & entries[x].initiator = i
-                   & (BUG_OR_ANY_EPOCH | !entries[x].later);
+                   & (BUG_OR_ANY_EPOCH | entries[x].ahead = 0);
         if load[x] then
           popcount := popcount + 1;
         end;
@@ -733,6 +758,17 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
         initiators[i].count := popcount;
         initiators[i].held := initiators[i].held | popcount > 0;
         initiators[i].count_load := false;
+
+        -- The grant's read keeps the waiting flag for writes of a later epoch
+        -- in its row or admitted since it issued
+        later_left := admitted_later & admit = i;
+        for x : entry_t do
+          if (row_read.data[x] | (!BUG_WAITING_MISSES_ADMISSION & row_read.missed[x]))
+             & entries[x].valid & entries[x].state = BLOCKED & entries[x].initiator = i & entries[x].ahead > 0 then
+            later_left := true;
+          end;
+        end;
+        initiators[i].waiting := later_left;
       end;
       if popcount > 0 then
         assert row_count < ROW_DEPTH "row register overflow";
@@ -764,17 +800,22 @@ ruleset admit : 0..INITIATORS; barrier : boolean; marker : 0..INITIATORS; grant 
       i := grant;
       for x : entry_t do
         if entries[x].valid & entries[x].initiator = i then
-          assert entries[x].later "grant with a write of the previous epoch";
-          entries[x].later := false;
+          assert entries[x].ahead > 0 "grant with a write of the previous epoch";
+          entries[x].ahead := entries[x].ahead - 1;
         end;
       end;
-      initiators[i].granted_closed := false;
+      initiators[i].closes := initiators[i].closes - 1;
       initiators[i].reported := false;
       initiators[i].held := false;
       initiators[i].count := 0;
-      initiators[i].count_load := true;
-      if initiators[i].status = IDLE then
-        requesters[i] := true;
+
+      -- Only an initiator with writes waiting for this grant needs the row
+      -- read and the count from it
+      if initiators[i].waiting then
+        initiators[i].count_load := true;
+        if initiators[i].status = IDLE then
+          requesters[i] := true;
+        end;
       end;
     end;
 
@@ -828,7 +869,7 @@ ruleset i : initiator_t do
   ==>
   begin
     for x : entry_t do
-      assert !(entries[x].valid & entries[x].initiator = i & !entries[x].later)
+      assert !(entries[x].valid & entries[x].initiator = i & entries[x].ahead = 0)
         "durable report with a write not completed";
     end;
     initiators[i].reported := true;
