@@ -113,7 +113,11 @@ Each slice reports (i, E) once, when E is granted, E is closed in the slice,
 the slice held at least one write of E, and all of them are durable. The
 count of writes of the granted epoch is loaded at grant from the popcount of
 the epoch-masked matrix row, since every write of that epoch is still blocked
-then, and counts up for each later admission. A slice that held no write of E
+then, and counts up for each later admission. The picker keeps a flag per
+initiator that is set when a write of an epoch not yet granted is admitted,
+and a grant reads the row only for a flagged initiator. Without the flag the
+slice holds no write of the epoch, so the count stays at zero and the row
+read goes to the picker queue instead. A slice that held no write of E
 never reports it: the ledger's holds bits already say which slices must
 report, and a report from another slice could arrive after the epoch retired
 and leave a stale durable bit for the epoch that reuses the tag 16 epochs
@@ -151,6 +155,10 @@ gave a counterexample. Writing them fixed these rules:
   overwrites them, which is harmless because retiring clears the durable bits.
 * Without the 16-epoch limit a close can land on a ledger slot that is still
   in use, so the limit is part of the protocol, not only of flow control.
+* A grant may skip its row read only while the initiator's waiting flag is
+  clear. The admission sets the flag in its own cycle, and the grant's read
+  clears it only when neither its row nor an admission of its own cycle holds
+  a write of a later epoch.
 
 Durable-to-release latency
 --------------------------
