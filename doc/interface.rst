@@ -228,8 +228,9 @@ These rules are what the scoreboard checks.
    write every cycle, a releasable write of its slice is released within
    (1 + ceil(m / 3)) x ENTRIES + 3m + 10 cycles, where m = n + 1 + min(n, 2).
    Here n is the number of other initiators with releasable writes in the
-   slice while the write waits, plus the number of grants of their epochs
-   with writes in the slice that arrive meanwhile. One other initiator
+   slice while the write waits, plus the number of grants that arrive
+   meanwhile for other initiators with writes in the slice that wait for a
+   grant. One other initiator
    streaming writes of its granted epoch into the slice gives n = 1 and
    2 x ENTRIES + 19 cycles (403 at 192 entries, 531 at 256). A write counts
    as releasable from the later of two cycles at the slice pins: the one in

@@ -218,10 +218,11 @@ row gives one write a cycle, which is at the media pin two cycles after its
 pick. With three row registers, rows of one write each follow one another
 without a bubble. A write admitted after its initiator's row was read sets
 that row's requeue flag, so the initiator joins the queue again when the row
-is done. A grant of an epoch with blocked writes takes one row read. It loads
-a row of its own when a row register is free, and otherwise the initiator is
-queued at the latest when the grant's count arrives, three cycles after the
-read.
+is done. A grant takes one row read when its initiator has writes in the
+slice that wait for a grant (the waiting flag). It loads a row of its own
+when a row register is free, and otherwise the initiator is queued at the
+latest when the grant's count arrives, three cycles after the read. A row
+that the read finds empty is skipped without a pick.
 
 Rows held at the same time belong to different initiators, so they hold
 different blocked entries. A row is read no earlier than the cycle after the
@@ -238,8 +239,7 @@ read and the count. The rows held then hold at most ENTRIES - 1 writes
 besides W and are done within ENTRIES + 3 cycles. Initiator i is queued again
 when its own row, read before W, is done, and at most two more rows are read
 before then. From there the queue reaches i before any other initiator gets a
-second row, and each grant of an epoch with blocked writes adds at most one
-row. With n other initiators and grants, counted as in rule 5, the row that
+second row, and each grant that takes a row read adds at most one row. With n other initiators and grants, counted as in rule 5, the row that
 holds W is therefore at most the m-th row read after cycle P + 4, with
 m = n + 1 + min(n, 2). These rows make ceil(m / 3) groups, so W is at the
 media pin within
