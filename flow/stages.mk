@@ -120,8 +120,11 @@ export CTS_GATE_SPAN ?= 16
 export CTS_LEAF_SPAN ?=
 # fresh: the stage's repair runs in a session of its own on the tree's database
 export CTS_REPAIR_SESSION ?=
+# Clock latency (ps) of the hardened blocks that the tree balances the
+# registers against; empty takes the views' own clock tree paths
+export CTS_BLOCK_LATENCY ?=
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_REPAIR_TNS HOLD_MARGIN MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FIRST_BIT \
-	CTS_GATE_SINKS CTS_GATE_SPAN MACRO_HALO CTS_LEAF_SPAN CTS_REPAIR_SESSION
+	CTS_GATE_SINKS CTS_GATE_SPAN MACRO_HALO CTS_LEAF_SPAN CTS_REPAIR_SESSION CTS_BLOCK_LATENCY
 LAYOUT_SCRIPTS := flow/common/open.tcl flow/common/checks.tcl flow/common/layout.tcl
 
 cts: $(OUT)/cts/4_cts.odb

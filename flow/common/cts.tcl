@@ -9,6 +9,37 @@ source flow/common/clock_gates.tcl
 set level $::env(LEVEL)
 set out $::env(STAGE_DIR)
 
+# The tree builder balances the registers against each hardened block's clock
+# pin plus the block's max_clock_tree_path, the mean of its rise and fall. For
+# the slice that is its latest register, fall edge included (277 ps at SS for
+# a mean rise latency of 206 ps), which clocked the top's registers 48 ps after
+# the slices' mean (run flat-t23r). Where CTS_BLOCK_LATENCY is set, this
+# session reads copies of the block views whose clock tree paths give that
+# figure instead. Only the tree is built on them; the repair and every later
+# stage read the views themselves.
+if {[info exists ::env(CTS_BLOCK_LATENCY)] && $::env(CTS_BLOCK_LATENCY) ne ""} {
+    set copies {}
+    foreach lib $::env(BLOCK_LIB_FILES) {
+        foreach corner {SS FF} {
+            set source [string map [list _SS.lib _$corner.lib] $lib]
+            set handle [open $source]
+            set text [read $handle]
+            close $handle
+            set pattern {(timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\(")[0-9.]+("\);\s*\}\s*cell_fall\(scalar\) \{\s*values\(")[0-9.]+("\);)}
+            set count [regsub -all $pattern $text "\\1$::env(CTS_BLOCK_LATENCY)\\2$::env(CTS_BLOCK_LATENCY)\\3" text]
+            if {$count != 2} {
+                error "cts: $count clock tree paths in $source, not a min and a max"
+            }
+            set handle [open $out/[file tail $source] w]
+            puts -nonewline $handle $text
+            close $handle
+        }
+        lappend copies $out/[file tail $lib]
+    }
+    set ::env(BLOCK_LIB_FILES) $copies
+    puts "block clock tree paths at $::env(CTS_BLOCK_LATENCY) ps for the tree: $copies"
+}
+
 poe_read_corners
 read_db build/$level/place/3_place.odb
 poe_read_sdc $::env(SDC_FUNC)

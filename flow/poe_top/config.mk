@@ -54,6 +54,10 @@ export CTS_LEAF_SPAN := 50
 # segmentation fault (run t23); on the tree's database read afresh it ran
 # through
 export CTS_REPAIR_SESSION := fresh
+# The top's registers are balanced 222 ps after the slice pins, release 1.1's
+# relation (437.4 against 214.9 ps at SS), which puts them about 10 ps after
+# the mean of the slices' registers. Budget version 2's hold minimums rest on it.
+export CTS_BLOCK_LATENCY := 222
 # Hold is repaired to the SDC's uncertainty alone, since every hold buffer
 # counts against the cell limit
 export HOLD_MARGIN := 0
