@@ -62,37 +62,65 @@ check_row() {
     judge "$name" "$copy/bench.log" "$runs"
 }
 
-check_fault count_short slice/release_picker.sv \
+# Each case builds its own copy of the bench, so up to four run side by side,
+# each writing its verdict lines and a tally to a file of its own.
+declare -a names=()
+in_background() {
+    local name=$2
+    names+=("$name")
+    while [ "$(jobs -rp | wc -l)" -ge 4 ]; do
+        wait -n
+    done
+    (
+        "$@"
+        echo "TALLY $caught $missed $expected"
+    ) > "$scratch/$name.verdict" 2>&1 &
+}
+
+in_background check_fault count_short slice/release_picker.sv \
     "s/load_count     <= load_count_sum;/load_count     <= load_count_sum == COUNT_BITS'(ENTRIES) ? COUNT_BITS'(ENTRIES - 1) : load_count_sum;/" \
     "+test=count_bound"
-check_fault lane1_step slice/entry_state.sv \
+in_background check_fault lane1_step slice/entry_state.sv \
     "s/^\(  assign lane_epoch\[1\] *= .*\) + 4'(same_initiator);/\1;/" \
     "+test=grant_race +seed=1"
 
 # A write admitted while its initiator's row is held no longer requeues the row, and is stranded.
-check_fault requeue_lost slice/release_picker.sv \
+in_background check_fault requeue_lost slice/release_picker.sv \
     "s/slot_requeue\[s\] <= 1'b1;/slot_requeue[s] <= slot_requeue[s];/" \
     "+test=row_drain;+test=row_drain +seed=2"
 
 # A release only every other cycle, so every drain takes longer than the row states
-check_fault release_halved slice/release_picker.sv \
+in_background check_fault release_halved slice/release_picker.sv \
     "s/assign credit     = 2'(store_valid) + skid_count <= 2'd1;/assign credit     = 2'(store_valid) + skid_count == 2'd0;/" \
     "+test=row_drain"
 
 # no pick in a cycle with a grant, while other writes wait
-check_fault grant_costs_pick slice/release_picker.sv \
+in_background check_fault grant_costs_pick slice/release_picker.sv \
     "s/assign pick_valid = head_loaded \&\& row_any \&\& credit;/assign pick_valid = head_loaded \&\& row_any \&\& credit \&\& !granted_valid;/" \
     "+test=empty_grant"
 
 # fab_desc_ready high only every other cycle
-check_fault ready_halved top/ingress.sv \
+in_background check_fault ready_halved top/ingress.sv \
     "s/^      fab_desc_ready <= link_enable$/      fab_desc_ready <= !fab_desc_ready \& link_enable/" \
     "+test=close_burst +seed=1"
 
 # The row states a one-lane stream one cycle shorter than the one measured.
-check_row stream_shorter \
+in_background check_row stream_shorter \
     '$1 == "bench_area/row_drain" { for (k = 2; k <= NF; k++) if ($k ~ /^stream=[0-9]+\/[0-9]+$/) { split(substr($k, 8), f, "/"); $k = "stream=" f[1] "/" (f[2] - 1) } } { print }' \
     "+test=row_drain"
+
+wait
+for name in "${names[@]}"; do
+    grep -v '^TALLY ' "$scratch/$name.verdict"
+    if ! read -r _ case_caught case_missed case_expected < <(grep '^TALLY ' "$scratch/$name.verdict"); then
+        echo "$name: no verdict"
+        missed=$((missed + 1))
+        continue
+    fi
+    caught=$((caught + case_caught))
+    missed=$((missed + case_missed))
+    expected=$((expected + case_expected))
+done
 
 echo "$caught caught, $missed missed"
 [ "$missed" -eq 0 ] && [ "$caught" -eq "$expected" ]
