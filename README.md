@@ -34,6 +34,26 @@ ECO rounds: its tree clocks the slice pins at 220.7 ps at SS, 5.7 ps above
 1.1, which breaks the spine outputs' hold minimum in flat timing (run
 flat-t23r). Release 2.0 is not signed off.
 
+Main's RTL also differs from release 1.1 in the two units that limit
+throughput under the required workload, 64 initiators each closing a barrier
+every 16 writes. A grant takes a row read in the release picker only for an
+initiator whose writes wait in the slice for a grant, and a row read that
+finds nothing costs no pick. The epoch ledger's close queue holds 33 closes,
+so two barriers a beat no longer stall the link. On main's RTL the sign-off
+bench, whose workload run now measures that workload, gives 2,000 admissions
+and 999 releases per 1,000 cycles in the lowest slice, with 10 cycles from
+durable to release (run bench-m1). Release 1.1's RTL gives 1,876 and 976
+(run bench-r11), below the targets of 1,990 and 990. No layout of main's RTL
+is signed off yet.
+
+The added bench lists one miss, `row_drain`. A write admitted while its
+initiator's row is held waits for a fresh row read, so one initiator
+streaming into one slice leaves a gap after every row. 192 writes at one lane
+a cycle are released over 225 cycles, and a long stream gives 954 releases
+per 1,000 cycles. At two lanes a cycle, and for sequential lines at an
+interleave granule of 7, the figures are 204 cycles and 982. A held backlog
+of 192 writes of one initiator drains in 195 cycles.
+
 Release 1.1 is the design at commit fba8394: the same function, budgets and
 targets as 1.0 in a smaller slice and die (`doc/plan.rst`, Revision 1.1,
 slice area; `runs/area_recovery.rst`). One `make signoff
@@ -42,7 +62,10 @@ release-1.1, 2 h 44 min, `runs/release.rst`) rebuilt both levels to GDS and
 gave SIGNOFF PASS on the slice and on the top with the release bars, and the
 project's own checks passed, flat timing against budget version 2 among
 them. Two targets are missed after three attempts and listed in
-`signoff/pending`: the slice outline and the die area. Every database of
+`signoff/pending`: the slice outline and the die area. That bench measured
+admission with initiators drawn at random and release from a backlog of one
+granted epoch; under the required workload the same RTL misses admission and
+release (1,876 and 976, run bench-r11). Every database of
 that run is byte-identical to the one that runs so-r12 and so-t22r signed
 off, so the figures below, which name those runs, are the release's. Its
 hand-off views were built in the same checkout by `make handoff` at commit
@@ -52,9 +75,10 @@ handoff-r1.1, 29 files).
 Release 1.0 is the design at commit 89f6016. One `make signoff` from a
 clean checkout of that commit (run release-1, 3 h 48 min, `runs/release.rst`)
 rebuilt both levels to GDS and gave SIGNOFF PASS on the slice and on the top
-with the release bars, and the project's own checks passed. Every database
-of that run is byte-identical to the one that runs so9 and so-t8 signed
-off. Its hand-off views were built from it by `make handoff` (run
+with the release bars, and the project's own checks passed. Under the
+required workload its RTL gives 1,876 admissions and 976 releases (run
+bench-r10). Every database of that run is byte-identical to the one that
+runs so9 and so-t8 signed off. Its hand-off views were built from it by `make handoff` (run
 handoff-r1). Main no longer builds release 1.0's layout; it rebuilds from
 commit 89f6016 with `make signoff`.
 
@@ -111,7 +135,7 @@ for byte at fba8394):
 | static drop | slice 1%, top 2% | 0.77% / 0.79%, 1.69% / 1.61% | so-r12, so-t22r | met |
 | DRC and LVS | no violation | clean at both levels | so-r12, so-t22r | met |
 | SLVT share | at most 32% | 0% at both levels | `scripts/check_layout.tcl` on r12-e2 and t22-e2b | met |
-| bench admission, release, latency | 1,990, 990, 12 cycles | 2,000, 1,000, 10 | so-r12, so-t22r | met |
+| bench admission, release (64 initiators each closing every 16 writes, staggered and in lockstep), latency | 1,990, 990, 12 cycles | 1,876, 976, 10 | bench-r11 (sign-off bench at release 1.1's RTL) | admission and release missed; main's RTL gives 2,000, 999, 10 (bench-m1) |
 | budget version 2, every port of four instances | no port over | none over, 13.8 ps or more | flat-t22 | met |
 | slice and top clock arrival at SS | within 10 ps of 248.9 and 205.0 ps | 251.6 and 214.9 ps | r12-e2 and t22-e2b, `scripts/clock_report.tcl` | met |
 | power, reported | none | 53.6 mW a slice, 237.8 mW in all (1.0: 55.5, 245.3) | so-r12, so-t22r | reported |
@@ -160,8 +184,8 @@ setup at SS / hold at FF:
 
 | item | target | measured | run |
 |---|---|---|---|
-| descriptors admitted per 1,000 cycles | at least 1,990 | 2,000 | sign-off bench, runs so2 and release-1 |
-| releases per 1,000 cycles, lowest slice | at least 990 | 1,000 | sign-off bench, runs so2 and release-1 |
+| descriptors admitted per 1,000 cycles, 64 initiators each closing every 16 writes, staggered and in lockstep | at least 1,990 | 1,876 (missed) | sign-off bench at release 1.0's RTL, run bench-r10 |
+| releases per 1,000 cycles, lowest slice, the same workload | at least 990 | 976 (missed) | sign-off bench at release 1.0's RTL, run bench-r10 |
 | durable-to-release latency | at most 12 cycles | 10, every slice pair and initiator | sign-off bench, runs so2 and release-1 |
 | coverage, lines and branches | at least 90% | 100% and 100% at both levels | sign-off `coverage`, runs so9, so-t8 and release-1 |
 | mutants caught | 26 of 30, and 14 of 20 in control logic | top 27 of 30 and 19 of 20; slice 29 of 30 and 19 of 20 (survivors in `runs/mutant_survivors.rst`) | sign-off `mutants`, runs so9, so-t8 and release-1 |
