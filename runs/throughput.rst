@@ -65,6 +65,13 @@ lock,design,bench``), per 1,000 cycles in the lowest slice:
      - 999
      - 10
 
+``make model`` on main passes: the message model in 21,576,314 states, the
+ledger in 1,009,161 and the picker, which now carries the waiting flag and
+writes up to two epochs past the granted one, in 620,965 (run model-m1, two
+threads). The picker model's two new broken variants, a flag set a cycle late
+and a flag cleared from the row alone, each stop with a grant that finds a
+write of the previous epoch.
+
 The added bench has a directed case for each cause. ``empty_grant`` holds
 one-write rows of 40 initiators in slice 0 while grants arrive for epochs
 with no write there, then runs the workload with staggered closes, and
@@ -101,5 +108,11 @@ Open points
 - The stall count of ``empty_grant`` counts only writes that have waited 32
   cycles. The threshold is the bench's own choice, because the
   specification gives no admission-to-release latency.
+- The locked bench does not reach ``release_picker.sv`` lines 466 to 468,
+  where a row read that finds nothing passes a pending requeue on to the
+  queue. It needs two grants of one initiator in consecutive cycles. Line
+  coverage is 99.6% at the top and 99.3% in the slice, branch coverage 99.7%
+  and 99.5% (runs mut-m1 and slice-m1, ``--only
+  lock,design,bench,coverage``, with mutants at the top).
 - One initiator streaming into one slice still leaves a gap after every row
   (``bench_area/row_drain`` in ``signoff/pending``).
