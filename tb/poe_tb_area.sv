@@ -154,6 +154,9 @@ module poe_tb_area;
   longint      take_cycle[$];
   bit          take_double_close[$];
 
+  // set by reset_block, so that the driver drops its packets when the reset starts
+  bit          drop_link = 0;
+
   // figures of the run as KEY=A/B, and whether any of them misses its goal
   string       figures = "";
   bit          short_of_goal = 0;
@@ -279,6 +282,11 @@ module poe_tb_area;
 
     if (taken)
       presenting = 0;
+    if (drop_link) begin
+      queue.delete();
+      presenting = 0;
+      drop_link = 0;
+    end
     if (!presenting && queue.size() > 0) begin
       current = queue.pop_front();
       presenting = 1;
@@ -428,6 +436,36 @@ module poe_tb_area;
 
   task automatic release_completion(int channel, int count);
     release_requests[channel] <= release_requests[channel] + count;
+  endtask
+
+  // rst_n low for length edges with nothing presented. The model, the epoch counts of the generator and the
+  // acknowledgments seen are dropped with it. Returns at the edge that raises rst_n, so that a packet pushed next is
+  // presented in the first cycle after reset.
+  task automatic reset_block(int length);
+    drop_link = 1;
+    @(posedge clk);
+    rst_n <= 1'b0;
+    step(length);
+
+    sb.reset_state();
+    sb.ack_cycle.delete();
+    for (int i = 0; i < 64; i++)
+      gen_epoch[i] = 0;
+    for (int c = 0; c < 4; c++)
+      release_waiting[c] = 0;
+    rst_n <= 1'b1;
+  endtask
+
+  // Edge 0 is the first at which rst_n is sampled high.
+  task automatic wait_link_open(string what);
+    int edge_count = 0;
+    @(posedge clk);
+    while (!fab_desc_ready) begin
+      @(posedge clk);
+      if (++edge_count > 81)
+        give_up({what, ": fab_desc_ready high after reset"}, 81);
+    end
+    $display("bench: %s: fab_desc_ready first high at edge %0d after reset", what, edge_count);
   endtask
 
   // Idle block: every slice must have all of its entries free again
@@ -1012,6 +1050,75 @@ module poe_tb_area;
     wait_quiet("close_burst");
   endtask
 
+  // Every initiator closes its first epoch right after a reset, two barriers a beat for 32 beats, and then closes
+  // every 16 writes. A freshly reset close queue takes this without a stall, but it holds 33 closes after the last
+  // beat, so a single close kept through the reset stalls the link.
+  task automatic reset_burst(string what);
+    int channel;
+    int waited;
+    longint span;
+
+    reset_block(8);
+    take_cycle.delete();
+    take_double_close.delete();
+    log_takes = 1;
+    workload_start(1, 15);
+    for (int t = 0; t < 17 * 32; t++) begin
+      channel = random_below(4);
+      workload_push(channel, (channel + 1 + random_below(3)) % 4);
+    end
+    wait_link_open(what);
+
+    waited = 0;
+    while (take_cycle.size() < 32) begin
+      @(posedge clk);
+      if (++waited > 1000)
+        give_up($sformatf("%s: 32 beats after reset", what), 1000);
+    end
+    span = take_cycle[31] - take_cycle[0] + 1;
+    $display("bench: %s: 32 beats of two barriers taken in %0d cycles from the first after reset", what, span);
+    if (span != 32)
+      sb.fail($sformatf("%s: 32 beats of two barriers after reset taken in %0d cycles, expected 32 %s",
+                        what, span, "from an empty close queue"));
+
+    for (int i = 0; i < 64; i++)
+      wait_acked(i, 0, what, 1000);
+    wait_quiet(what);
+    log_takes = 0;
+  endtask
+
+  // The same burst after a reset from idle and after a reset that finds the close queue full. The queue is filled by
+  // beats of two barriers, each initiator closing twice in a row, which the queue takes at one close a cycle, so
+  // the link stalls once it is full.
+  task automatic run_reset_closes();
+    longint fill_span;
+    int waited;
+
+    set_channels(100, 4, 15);
+    wait_quiet("reset_closes");
+    reset_burst("reset_closes from idle");
+
+    // fill
+    take_cycle.delete();
+    take_double_close.delete();
+    log_takes = 1;
+    for (int t = 0; t < 64; t++)
+      push(2'b11, write((2 * t) % 64, random_below(4), 1), write((2 * t + 1) % 64, random_below(4), 1));
+    waited = 0;
+    while (take_cycle.size() < 48) begin
+      @(posedge clk);
+      if (++waited > 1000)
+        give_up("reset_closes: 48 beats before the reset", 1000);
+    end
+    fill_span = take_cycle[47] - take_cycle[0] + 1;
+    $display("bench: reset_closes: 48 beats of two barriers taken in %0d cycles before the reset", fill_span);
+    if (fill_span <= 48)
+      sb.fail($sformatf("reset_closes: 48 beats of two barriers taken in %0d cycles, so the close queue never filled",
+                        fill_span));
+
+    reset_burst("reset_closes from a full close queue");
+  endtask
+
   // Two writes a cycle into one slice that releases a write every cycle
   task automatic run_same_cycle_macros();
     int slice;
@@ -1096,6 +1203,7 @@ module poe_tb_area;
       "same_cycle_macros": run_same_cycle_macros();
       "empty_grant":       run_empty_grant();
       "close_burst":       run_close_burst();
+      "reset_closes":      run_reset_closes();
       default: begin
         sb.fail($sformatf("unknown test %s", test_name));
         $finish;
