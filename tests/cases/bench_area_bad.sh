@@ -104,6 +104,16 @@ in_background check_fault ready_halved top/ingress.sv \
     "s/^      fab_desc_ready <= link_enable$/      fab_desc_ready <= !fab_desc_ready \& link_enable/" \
     "+test=close_burst +seed=1"
 
+# The close queue keeps its closes through a reset, so it is still full when the link opens.
+in_background check_fault close_queue_kept top/epoch_ledger.sv \
+    "/^      queue_valid <= '0;$/d" \
+    "+test=reset_closes"
+
+# A deeper close queue is never full when reset_closes resets the block, which must then refuse the case.
+in_background check_fault close_queue_deeper top/epoch_ledger.sv \
+    "s/localparam int CLOSE_DEPTH = 33;/localparam int CLOSE_DEPTH = 80;/" \
+    "+test=reset_closes"
+
 # The row states a one-lane stream one cycle shorter than the one measured.
 in_background check_row stream_shorter \
     '$1 == "bench_area/row_drain" { for (k = 2; k <= NF; k++) if ($k ~ /^stream=[0-9]+\/[0-9]+$/) { split(substr($k, 8), f, "/"); $k = "stream=" f[1] "/" (f[2] - 1) } } { print }' \
