@@ -113,3 +113,30 @@ left four survivors: 8 (``desc_store.sv:70``), 11
 (``desc_store.sv:81``, bank 1's read enable of u_slice3 stuck at 1). They
 are the four top survivors of the table above, 93 being 94 under a new
 number with the same line, instance and fault, so the reasons above stand.
+
+Throughput mends
+----------------
+
+On main's RTL, with the release picker's waiting flag and the 33-deep close
+queue, the top's sign-off mutants check (run mut-m1) caught 26 of 30, with
+one more proved equivalent, and 19 of 20 in control logic. Four survivors
+are the ones above under new numbers, on unchanged lines: 9
+(``desc_store.sv:70``), 12 (``rotating_priority.sv:77``), 17
+(``rf_128x64.sv:13``) and 93 (``desc_store.sv:81``).
+
+The new survivor is 8: the reset of the close queue's valid bits
+(``epoch_ledger.sv:98``) is removed, so the queue keeps its closes through a
+reset. The post-reset sweep does not clear them, and once it ends they drain
+into the holds file. Each stale close only rewrites holds bits that the next
+close of the same initiator and tag overwrites first, so acknowledgments and
+their order do not change. What changes is the queue's room: a block that
+comes out of reset with closes still queued stalls the link under the burst
+of 64 first closes, which a freshly reset block takes at two a beat. The
+locked bench has no reset during such a burst, and it cannot take new tests,
+so the added bench's ``reset_closes`` covers it. That case fills the close
+queue, resets for the minimum 8 cycles, and requires the 32 beats of two
+barriers after reset to be taken in 32 cycles. On main it passes, and on the
+mutant it fails with the burst taken in 54 cycles
+(``tests/cases/bench_area_bad.sh``, case ``close_queue_kept``). The sign-off
+figure stays at 26 of 30, since the sign-off check runs only the locked
+bench.
