@@ -43,8 +43,12 @@ so two barriers a beat no longer stall the link. On main's RTL the sign-off
 bench, whose workload run now measures that workload, gives 2,000 admissions
 and 999 releases per 1,000 cycles in the lowest slice, with 10 cycles from
 durable to release (run bench-m1). Release 1.1's RTL gives 1,876 and 976
-(run bench-r11), below the targets of 1,990 and 990. No layout of main's RTL
-is signed off yet.
+(run bench-r11), below the targets of 1,990 and 990. On main's RTL the top's
+sign-off mutants check catches 26 of 30 and 19 of 20 in control logic, and
+line and branch coverage are 99.6% and 99.7% (run mut-m1). The new survivor,
+a close queue that keeps its closes through reset, is caught by the added
+bench's `reset_closes` (`runs/mutant_survivors.rst`, `runs/throughput.rst`).
+No layout of main's RTL is signed off yet.
 
 The added bench lists one miss, `row_drain`. A write admitted while its
 initiator's row is held waits for a fresh row read, so one initiator
@@ -144,8 +148,9 @@ for byte at fba8394):
 Some things stay open outside sign-off. Every figure on a path through a
 register file is an estimate, because the register files have typical-only
 timing and power views (`doc/integration.rst`, Figures on typical-only
-models). Four top mutants and two slice mutants survive the testbench, for
-the reasons in `runs/mutant_survivors.rst`. In release 1.0 the ECO rounds of the
+models). Four top mutants and two slice mutants survive the testbench in
+release 1.1, and five top mutants on main, for the reasons in
+`runs/mutant_survivors.rst`. In release 1.0 the ECO rounds of the
 slice and the top's first round may still swap pins, which leaves the timer
 reading the old pin's wire until the next extraction
 (`runs/flat_closure.rst`).
