@@ -68,9 +68,10 @@ lock,design,bench``), per 1,000 cycles in the lowest slice:
 ``make model`` on main passes: the message model in 21,576,314 states, the
 ledger in 1,009,161 and the picker, which now carries the waiting flag and
 writes up to two epochs past the granted one, in 620,965 (run model-m1, two
-threads). The picker model's two new broken variants, a flag set a cycle late
-and a flag cleared from the row alone, each stop with a grant that finds a
-write of the previous epoch.
+threads). ``make -C model broken`` gives each of its 12 variants its
+expected counterexample. The two new ones, a flag set a cycle late and a flag
+cleared from the row alone, each stop with a grant that finds a write of the
+previous epoch.
 
 The added bench has a directed case for each cause. ``empty_grant`` holds
 one-write rows of 40 initiators in slice 0 while grants arrive for epochs
