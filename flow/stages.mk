@@ -54,7 +54,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco eco2 final views check-floorplan check-layout clock-report FORCE
+.PHONY: synth floorplan place cts route eco eco2 eco3 final views check-floorplan check-layout clock-report FORCE
 
 # Synthesis
 export LIB_FILES := $(call corner_libs,SS,LVT)
@@ -163,6 +163,7 @@ ECO_SETTINGS := $(ROUTE_SETTINGS) ECO_SETUP_MARGIN
 
 eco: $(OUT)/eco/5_eco.odb
 eco2: $(OUT)/eco2/5_eco.odb
+eco3: $(OUT)/eco3/5_eco.odb
 
 # A round: $(1) its folder, $(2) its source (database and wires, no suffix)
 # The detailed router can stop on a pin with no access point (DRT-1231) that
@@ -201,6 +202,7 @@ endef
 # the wires that the first one's detailed route made
 $(eval $(call eco_round,eco,route/5_route))
 $(eval $(call eco_round,eco2,eco/5_eco))
+$(eval $(call eco_round,eco3,eco2/5_eco))
 
 # The second round mends only what the first left below zero. With the top's
 # margin it rebuffered on the first round's guides, which had lost the via at
@@ -210,13 +212,20 @@ export ECO2_HOLD_MARGIN ?= $(HOLD_MARGIN)
 $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO2_SETUP_MARGIN)
 $(OUT)/eco2/inputs.hash $(OUT)/eco2/5_eco.odb: private HOLD_MARGIN := $(ECO2_HOLD_MARGIN)
 
+# A third round repairs setup on the second one's wires, where that round's
+# hold buffers and reroute left it below zero, with hold repaired to zero only
+export ECO3_SETUP_MARGIN ?= 0
+export ECO3_HOLD_MARGIN ?= 0
+$(OUT)/eco3/inputs.hash $(OUT)/eco3/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO3_SETUP_MARGIN)
+$(OUT)/eco3/inputs.hash $(OUT)/eco3/5_eco.odb: private HOLD_MARGIN := $(ECO3_HOLD_MARGIN)
+
 # Fill, final database and the merged GDS. The register files have no layout
 # of their own, so the merge takes their cells empty.
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY := fakeregfile.*
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS)
-# FINAL_SOURCE: route (the routed database without an ECO), eco (one round)
-# or eco2 (two rounds)
+# FINAL_SOURCE: route (the routed database without an ECO), eco (one round),
+# eco2 (two rounds) or eco3 (three)
 export FINAL_SOURCE ?= eco
 # The source's database and wires, without their suffix; final.tcl reads it
 export FINAL_DB := $(OUT)/$(if $(filter route,$(FINAL_SOURCE)),route/5_route,$(FINAL_SOURCE)/5_eco)

@@ -65,6 +65,9 @@ export ROUTE_LAYER_ADJUSTMENT := 0.3
 export ECO2_HOLD_MARGIN := 10
 
 # Final
-# Two ECO rounds on the routed slice: the first one's detailed route left hold
-# at -0.2 ps at FF on its new wires (run r6-e1)
-export FINAL_SOURCE := eco2
+# Three ECO rounds on the routed slice. The first one's detailed route left
+# hold at -0.2 ps at FF on its new wires (run r6-e1). On the RTL with the
+# picker's waiting flag the second round's 173 hold buffers, two of them on
+# the path from media_wr_ready into the picker's output skid, left setup at
+# -20.0 ps at SS after its reroute (run r14-e2).
+export FINAL_SOURCE := eco3
