@@ -266,11 +266,12 @@ KLayout. `make model` also needs the Debian package `rumur`.
     make image                        # layout pictures of both final levels for the documents
 
 The build folder is `build/`. Each stage is redone when the hash of its
-inputs changes. The stages are synth, floorplan, place, cts, route, eco
-and eco2 (timing repair on the extracted wires, then detailed routing of the
-nets it touched; eco2 is a second round on the first one's wires) and final
-(fill, DEF, netlist, GDS). Each level's `FINAL_SOURCE` names the database that
-final takes: at both levels the second ECO round. Only SIGNOFF PASS from
+inputs changes. The stages are synth, floorplan, place, cts, route, eco,
+eco2 and eco3 (timing repair on the extracted wires, then detailed routing of
+the nets it touched; each later round works on the one before's wires) and
+final (fill, DEF, netlist, GDS). Each level's `FINAL_SOURCE` names the
+database that final takes: the third ECO round at the slice, the second at
+the top. Only SIGNOFF PASS from
 `signoff run` counts as sign-off.
 
 ## Test command
