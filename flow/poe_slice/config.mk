@@ -71,3 +71,6 @@ export ECO2_HOLD_MARGIN := 10
 # the path from media_wr_ready into the picker's output skid, left setup at
 # -20.0 ps at SS after its reroute (run r14-e2).
 export FINAL_SOURCE := eco3
+# The third round's reroute of 1,242 nets took 2.7 ps off its repair to
+# +2.2 ps (run r14-e3a), so it aims at 5 ps
+export ECO3_SETUP_MARGIN := 5
