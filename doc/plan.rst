@@ -1011,6 +1011,22 @@ worst paths (launch 31 to 72 ps after capture) is read on the first
 1,000 MHz tree, and a branch is only delayed or advanced by hand where a path
 report shows that sizing cannot close the path.
 
+The tree builder balances the top's registers against each slice pin plus
+the view's ``max_clock_tree_path``, the mean of its rise and fall values.
+For a slice that is its latest register with the fall edge counted, 277 ps
+at SS against a mean rise latency of 206 ps (a view of r13's layout). On
+that figure the first 1,000 MHz top (t23) clocked its registers 48 ps after
+the slices' mean, and 57 spine-output hold paths broke the -65 ps minimum in
+flat timing. The top's tree session therefore reads copies of the slice
+views whose clock tree paths are 222 ps (``CTS_BLOCK_LATENCY``), 1.1's
+distance from the slice pins to the top's registers (214.9 and 437.4 ps).
+Only the tree is built on the copies. On the first tree built so (t24, on
+the placement estimate) the two are 221.7 ps apart, at 217.6 and 439.3 ps.
+Routed, 1.1's tree came out about 30 ps below its placement estimate, which
+would put the slice pins near 188 ps, under the band. Where the routed top
+shows that, the whole tree moves later by a delay at its root, which keeps
+the balance.
+
 Hold
 ~~~~
 
