@@ -140,3 +140,12 @@ mutant it fails with the burst taken in 54 cycles
 (``tests/cases/bench_area_bad.sh``, case ``close_queue_kept``). The sign-off
 figure stays at 26 of 30, since the sign-off check runs only the locked
 bench.
+
+In the slice's draw on main's RTL (runs so-r14g and so-r14, the same draw)
+the check caught 28 of 30, with one more proved equivalent, and 19 of 20 in
+control logic. Two survivors are the ones above on unchanged lines: 25
+(``slice_ingress.sv:227``) and 92 (``desc_store.sv:70``). Survivor 18 is new
+to the draw, on a line that did not change: ``entry_state.sv:172``, bit 0 of
+the constant in ``distance[i] == 5'd1`` inverted, in the logic of
+``open_granted``. It has not yet been worked through at the ports, and no
+test has been written for it.

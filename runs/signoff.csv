@@ -1,34 +1,34 @@
 name,figure,value
 poe_slice,bench_admit_per_kcycle,2000
 poe_slice,bench_durable_to_release_cycles,10
-poe_slice,bench_release_per_kcycle,1000
-poe_slice,cell_area_um2,6342.66
+poe_slice,bench_release_per_kcycle,999
+poe_slice,cell_area_um2,6320.69
 poe_slice,core_area_um2,12632.8
 poe_slice,die_area_um2,12877.1
 poe_slice,excepted_endpoints,0
 poe_slice,exceptions,2
-poe_slice,hold_slack_ns,0.00731
+poe_slice,hold_slack_ns,0.009231
 poe_slice,period_ns,1.111
-poe_slice,power_mw,53.6501
-poe_slice,setup_slack_ns,0.019466
-poe_slice,synth_cells,41164
-poe_slice,timed_endpoints,29196
-poe_slice,wire_length_um,311060
+poe_slice,power_mw,53.227
+poe_slice,setup_slack_ns,0.013103
+poe_slice,synth_cells,42164
+poe_slice,timed_endpoints,29000
+poe_slice,wire_length_um,294717
 poe_slice_1000,bench_admit_per_kcycle,2000
 poe_slice_1000,bench_durable_to_release_cycles,10
-poe_slice_1000,bench_release_per_kcycle,1000
-poe_slice_1000,cell_area_um2,6342.66
+poe_slice_1000,bench_release_per_kcycle,999
+poe_slice_1000,cell_area_um2,6320.69
 poe_slice_1000,core_area_um2,12632.8
 poe_slice_1000,die_area_um2,12877.1
 poe_slice_1000,excepted_endpoints,0
 poe_slice_1000,exceptions,2
-poe_slice_1000,hold_slack_ns,0.00731
+poe_slice_1000,hold_slack_ns,0.009231
 poe_slice_1000,period_ns,1
-poe_slice_1000,power_mw,59.4992
-poe_slice_1000,setup_slack_ns,0.000158
-poe_slice_1000,synth_cells,41164
-poe_slice_1000,timed_endpoints,29196
-poe_slice_1000,wire_length_um,311060
+poe_slice_1000,power_mw,59.0296
+poe_slice_1000,setup_slack_ns,0.006652
+poe_slice_1000,synth_cells,42164
+poe_slice_1000,timed_endpoints,29000
+poe_slice_1000,wire_length_um,294717
 poe_top,bench_admit_per_kcycle,2000
 poe_top,bench_durable_to_release_cycles,10
 poe_top,bench_release_per_kcycle,1000

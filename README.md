@@ -22,17 +22,19 @@ fba8394 with `make signoff`. The figures below are release 1.1's unless a
 line names the 1,000 MHz grade.
 
 On main so far: release 1.1's layouts miss 1.000 ns by 97.4 ps (slice) and
-92.8 ps (top) at SS (runs sg1-slice, sg1-top). The slice rebuilt with the
-1,000 MHz flow (run r13) is signed off in both configurations, SIGNOFF
-PASS with 28 checks each once `runs/signoff.csv` took its new layout's
-figures (`--record`): setup +0.2 ps at SS at
-1.000 ns and +19.5 ps at 1.111 ns, hold +7.3 ps at FF, 2.3% SLVT, 57.6%
-utilization, drop 0.934% and 59.5 mW at TT at 1,000 MHz (runs so-r13g,
-so-r13). The top's 1,000 MHz layout (run t23) is routed but not through its
-ECO rounds: its tree clocks the slice pins at 220.7 ps at SS, 5.7 ps above
-1.1's band, and its own registers about 40 ps later against them than in
-1.1, which breaks the spine outputs' hold minimum in flat timing (run
-flat-t23r). Release 2.0 is not signed off.
+92.8 ps (top) at SS (runs sg1-slice, sg1-top). The slice of main's RTL, laid
+out with the 1,000 MHz flow (run r14, final of its third ECO round), is
+signed off in both configurations, SIGNOFF PASS with 28 checks each (runs
+so-r14g and so-r14, `--record`): setup +6.7 ps at SS at 1.000 ns and
++13.1 ps at 1.111 ns, hold +9.2 ps at FF, clock slew 35.2 ps at TT, drop
+0.86% VDD and 0.94% VSS and 59.0 mW at TT at 1,000 MHz, 57.4% utilization.
+The top of main's RTL is not laid out. A trial (run t24, on the slice's views
+before its third ECO round) built the top's tree to the new balance target,
+with its registers 221.7 ps after the slice pins on the placement estimate,
+and then stopped in global routing on congestion after its hold repair. The
+earlier top of release 1.1's RTL (run t23) clocked its registers 48 ps after
+the slices' mean, which broke the spine outputs' hold minimum in flat timing
+(run flat-t23r). Release 2.0 is not signed off.
 
 Main's RTL also differs from release 1.1 in the two units that limit
 throughput under the required workload, 64 initiators each closing a barrier
@@ -48,7 +50,7 @@ sign-off mutants check catches 26 of 30 and 19 of 20 in control logic, and
 line and branch coverage are 99.6% and 99.7% (run mut-m1). The new survivor,
 a close queue that keeps its closes through reset, is caught by the added
 bench's `reset_closes` (`runs/mutant_survivors.rst`, `runs/throughput.rst`).
-No layout of main's RTL is signed off yet.
+Its slice is signed off (run r14, above); its top is not laid out yet.
 
 The added bench lists one miss, `row_drain`. A write admitted while its
 initiator's row is held waits for a fresh row read, so one initiator
