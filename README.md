@@ -27,7 +27,11 @@ out with the 1,000 MHz flow (run r14, final of its third ECO round), is
 signed off in both configurations, SIGNOFF PASS with 28 checks each (runs
 so-r14g and so-r14, `--record`): setup +6.7 ps at SS at 1.000 ns and
 +13.1 ps at 1.111 ns, hold +9.2 ps at FF, clock slew 35.2 ps at TT, drop
-0.86% VDD and 0.94% VSS and 59.0 mW at TT at 1,000 MHz, 57.4% utilization.
+0.86% VDD and 0.94% VSS and 59.0 mW at TT at 1,000 MHz, 57.4% utilization
+and 1.5% SLVT (`scripts/check_layout.tcl`). Its own clock report fails by a
+hair: the slice's insertion is 238.9 ps at SS (mean of 6,617 register pins),
+just under the 238.9 to 258.9 ps band around 1.1's 248.9 ps, against
+248.6 ps for r13.
 The top of main's RTL is not laid out. A trial (run t24, on the slice's views
 before its third ECO round) built the top's tree to the new balance target,
 with its registers 221.7 ps after the slice pins on the placement estimate,
