@@ -596,19 +596,20 @@ if {$row eq ""} {
     }
     puts "FLAT PASS: $mode $corner at grade $grade"
 } else {
-    set unlisted {}
-    foreach miss $misses {
-        if {[string first $miss $row] < 0} {
-            lappend unlisted $miss
-        }
-    }
     if {![llength $misses]} {
         fail "$key is listed as pending, but every figure is met: the row must go"
+    }
+    set listed [regexp -all -inline {(?:setup|hold) WNS -?[0-9.]+ ps|\m[0-9]+ port paths over budget} $row]
+    set unlisted {}
+    foreach miss $misses {
+        if {$miss ni $listed} {
+            lappend unlisted $miss
+        }
     }
     if {[llength $unlisted]} {
         fail "[join $unlisted {, }], not as listed in $key ($row)"
     }
-    foreach figure [regexp -all -inline {(?:setup|hold) WNS -?[0-9.]+ ps|[0-9]+ port paths over budget} $row] {
+    foreach figure $listed {
         if {$figure ni $misses} {
             fail "$key lists $figure, which this run does not give"
         }
