@@ -16,9 +16,6 @@ export LEVEL
 export DESIGN := $(LEVEL)
 OUT := build/$(LEVEL)
 
-# Speed grade: the layout closes at 1,000 MHz and signs off at 1,000 and 900
-override export SPEED_GRADE := 1000
-
 # Kit: synthesis maps to LVT, and every stage that sizes or repairs may also
 # take SLVT twins
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -38,6 +35,13 @@ export TAP_CELL := TAPCELL_ASAP7_75t_L
 export SITE := asap7sc7p5t
 
 include flow/$(LEVEL)/config.mk
+
+# Speed grade whose constraints a level's layout closes to (FLOW_SPEED_GRADE in
+# its config: 900 or 1000 MHz)
+ifeq ($(filter 900 1000,$(FLOW_SPEED_GRADE)),)
+$(error FLOW_SPEED_GRADE of $(LEVEL) is '$(FLOW_SPEED_GRADE)', not 900 or 1000)
+endif
+override export SPEED_GRADE := $(FLOW_SPEED_GRADE)
 
 export MACRO_LEFS := $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(BLOCK_LEFS)
 BLOCK_VIEWS := $(foreach corner,SS FF,$(subst _SS.lib,_$(corner).lib,$(BLOCK_LIB_FILES)))
@@ -126,6 +130,11 @@ export CTS_BLOCK_LATENCY ?=
 CTS_SETTINGS := CTS_BUFFERS CTS_ROOT_BUFFER CTS_REPAIR_TNS HOLD_MARGIN MAX_ROUTING_LAYER SCAN_CHAINS SCAN_FIRST_BIT \
 	CTS_GATE_SINKS CTS_GATE_SPAN MACRO_HALO CTS_LEAF_SPAN CTS_REPAIR_SESSION CTS_BLOCK_LATENCY
 LAYOUT_SCRIPTS := flow/common/open.tcl flow/common/checks.tcl flow/common/layout.tcl
+
+# The tree stage's hold repair may aim above the later stages' margin, so that
+# the repair on the global route's wires adds few cells
+export CTS_HOLD_MARGIN ?= $(HOLD_MARGIN)
+$(OUT)/cts/inputs.hash $(OUT)/cts/4_cts.odb: private HOLD_MARGIN := $(CTS_HOLD_MARGIN)
 
 cts: $(OUT)/cts/4_cts.odb
 

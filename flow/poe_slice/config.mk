@@ -1,5 +1,9 @@
 # poe_slice settings, by stage
 
+# The slice closes to the 1,000 MHz constraints, so that one layout signs off
+# at both 1,000 and 900 MHz
+FLOW_SPEED_GRADE := 1000
+
 # Synthesis
 RTL_LIST := rtl/slice.f
 MACROS := fakeregfile_64x64 fakeregfile_128x64

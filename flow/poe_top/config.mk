@@ -1,5 +1,8 @@
 # poe_top settings, by stage
 
+# The top closes to the 900 MHz constraints with slice budget version 2
+FLOW_SPEED_GRADE := 900
+
 # Synthesis, with the slice as a hardened block
 RTL_LIST := rtl/files.f
 # The 128x64 view only serves the store wrapper in the file list, which the
@@ -54,13 +57,20 @@ export CTS_LEAF_SPAN := 50
 # segmentation fault (run t23); on the tree's database read afresh it ran
 # through
 export CTS_REPAIR_SESSION := fresh
-# The top's registers are balanced 222 ps after the slice pins, release 1.1's
-# relation (437.4 against 214.9 ps at SS), which puts them about 10 ps after
-# the mean of the slices' registers. Budget version 2's hold minimums rest on it.
-export CTS_BLOCK_LATENCY := 222
+# The top's registers are balanced against the slice pins so that they are
+# clocked about 10 ps after the mean of the slices' registers, release 1.1's
+# relation, on which budget version 2's hold minimums rest. In 1.1 that was
+# 222 ps (437.4 against 214.9 ps at SS) with a slice whose insertion was
+# 251.6 ps; the slice's insertion is now 238.9 ps (run r14), 12.7 ps earlier.
+export CTS_BLOCK_LATENCY := 209
 # Hold is repaired to the SDC's uncertainty alone, since every hold buffer
 # counts against the cell limit
 export HOLD_MARGIN := 0
+# but in the tree stage to 6 ps: the global route's wires then found 156
+# endpoints of down to -6.4 ps at FF, whose 168 hold buffers left the spine's
+# centre, where the epoch ledger sits, congested for the incremental global
+# route (GRT-0116, run t24)
+export CTS_HOLD_MARGIN := 6
 
 # Routing
 # Share of each layer's global-route capacity held back, so that detailed
