@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 SIGNOFF ?= signoff
 
-.PHONY: all check model bench mutants signoff own-checks flat-timing flat-runs flat-timing-cts image
+.PHONY: all check model bench mutants signoff own-checks flat-timing flat-timing-1000 flat-runs flat-timing-cts image
 
 all: check
 
@@ -30,10 +30,12 @@ check:
 # SIGNOFF_ARGS=--release adds the sign-off command's release bars.
 SIGNOFF_ARGS ?=
 
-# The same databases are signed off at 900 MHz (poe_slice, poe_top) and at
-# 1,000 MHz (poe_slice_1000, poe_top_1000), each top after its slice. The
-# 1,000 MHz configurations set SPEED_GRADE for their constraints themselves.
-SIGNOFF_CONFIGS := poe_slice poe_top poe_slice_1000 poe_top_1000
+# The slice, closed at 1,000 MHz, is signed off at 900 MHz (poe_slice) and at
+# 1,000 MHz (poe_slice_1000); the top, closed at 900 MHz, at 900 MHz (poe_top)
+# after its slice. The 1,000 MHz configurations set SPEED_GRADE for their
+# constraints themselves. The top of the 1,000 MHz grade is not built, so
+# poe_top_1000 is left out.
+SIGNOFF_CONFIGS := poe_slice poe_top poe_slice_1000
 
 signoff: final-poe_slice
 	$(MAKE) views-poe_slice final-poe_top
@@ -55,7 +57,9 @@ own-checks: final-poe_slice final-poe_top
 
 # Flat timing of both levels, every slice port path of the four instances
 # against the slice budget of the grade, one mode and corner a session:
-# version 2 at 900 MHz in build/flat, the 1,000 MHz budget in build/flat_1000
+# version 2 at 900 MHz in build/flat; flat-timing-1000 gives the same against
+# the 1,000 MHz grade's working budget in build/flat_1000, outside the own
+# checks, since the top is closed at 900 MHz
 FLAT_RUNS := func-SS func-TT func-FF shift-SS shift-FF
 SPEED_GRADE ?= 900
 FLAT_DIR ?= build/flat
@@ -64,6 +68,8 @@ FLAT_TOP_SPEF ?= build/poe_top/final/6_final.spef
 
 flat-timing: final-poe_slice final-poe_top
 	$(MAKE) flat-runs SPEED_GRADE=900 FLAT_DIR=build/flat
+
+flat-timing-1000: final-poe_slice final-poe_top
 	$(MAKE) flat-runs SPEED_GRADE=1000 FLAT_DIR=build/flat_1000
 
 flat-runs:
