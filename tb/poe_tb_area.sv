@@ -1119,6 +1119,105 @@ module poe_tb_area;
     reset_burst("reset_closes from a full close queue");
   endtask
 
+  // One write opens an epoch in the cycle that the epoch's grant reaches its slice. The initiator closes epoch E
+  // with a barrier in one slice whose completion is held, and epoch E+1 is a single barrier into another slice,
+  // sent at an offset from the completion that grants E+1. The offsets run well past both pipelines, so that one of
+  // them lands the write on the grant. In lane 1 the write sits beside a barrier of another initiator to the same
+  // slice. Each write must be released within the release wait bound and each epoch acknowledged.
+  localparam int MEET_FIRST = -8;
+  localparam int MEET_LAST = 24;
+
+  task automatic grant_meets_write(int initiator, int lane, int offset, output longint release_wait);
+    int first;
+    int second;
+    int other;
+    int epoch;
+    int others_epoch;
+    int limit;
+    int waited;
+    longint since;
+    longint completed;
+    logic [127:0] closing;
+    logic [127:0] opening;
+    logic [127:0] beside;
+    string what;
+
+    first = initiator % 4;
+    second = (first + 1 + (initiator / 4) % 3) % 4;
+    other = (initiator + 32) % 64;
+    what = $sformatf("grant_same_cycle initiator %0d lane %0d offset %0d, media%0d then media%0d", initiator, lane,
+                     offset, first, second);
+    wait_quiet(what);
+    hold_completions[first] <= 1'b1;
+    step(2);
+
+    epoch = gen_epoch[initiator];
+    closing = write(initiator, first, 1);
+    push(2'b01, closing, '0);
+    wait_released(closing[19:0], what);
+
+    // the write of E+1, before or after the completion that grants it
+    others_epoch = gen_epoch[other];
+    opening = write(initiator, second, 1);
+    beside = '0;
+    if (lane == 1)
+      beside = write(other, second, 1);
+    if (offset < 0) begin
+      push(lane == 0 ? 2'b01 : 2'b11, lane == 0 ? opening : beside, opening);
+      step(-offset);
+      release_completion(first, 1);
+    end else begin
+      release_completion(first, 1);
+      step(offset);
+      push(lane == 0 ? 2'b01 : 2'b11, lane == 0 ? opening : beside, opening);
+    end
+    wait_sent();
+    since = sb.writes[sb.live_handle[int'(opening[19:0])]].admitted;
+
+    waited = 0;
+    while (!sb.completion_cycle.exists(int'(closing[19:0]))) begin
+      @(posedge clk);
+      if (++waited > 100)
+        give_up({what, ": completion of the closing write"}, 100);
+    end
+    completed = sb.completion_cycle[int'(closing[19:0])];
+    hold_completions[first] <= 1'b0;
+    if (completed > since)
+      since = completed;
+
+    // Rule 5 gives 2 x ENTRIES + 13 cycles alone and 2 x ENTRIES + 19 beside the other barrier, counted at the slice
+    // pins, and RELEASABLE_WAIT covers the way from the ports to them.
+    limit = 2 * sb.entries + (lane == 0 ? 13 : 19) + RELEASABLE_WAIT;
+    while (!sb.release_cycle.exists(int'(opening[19:0]))) begin
+      @(posedge clk);
+      if (cycle - since > longint'(limit))
+        give_up($sformatf("%s: release of epoch %0d handle %05h", what, epoch + 1, opening[19:0]), limit);
+    end
+    release_wait = sb.release_cycle[int'(opening[19:0])] - since;
+
+    wait_acked(initiator, epoch, what);
+    wait_acked(initiator, epoch + 1, what);
+    if (lane == 1)
+      wait_acked(other, others_epoch, what);
+  endtask
+
+  task automatic run_grant_same_cycle();
+    int trial = 0;
+    longint release_wait;
+    longint worst_wait = 0;
+    set_channels(100, 2, 10);
+    for (int lane = 0; lane < 2; lane++)
+      for (int offset = MEET_FIRST; offset <= MEET_LAST; offset++) begin
+        grant_meets_write(trial % 64, lane, offset, release_wait);
+        if (release_wait > worst_wait)
+          worst_wait = release_wait;
+        trial++;
+      end
+    $display("bench: grant_same_cycle: %0d epochs opened at offsets %0d to %0d, each released within %0d cycles %s",
+             trial, MEET_FIRST, MEET_LAST, worst_wait, "of the later of its admission and the completion granting it");
+    wait_quiet("grant_same_cycle");
+  endtask
+
   // Two writes a cycle into one slice that releases a write every cycle
   task automatic run_same_cycle_macros();
     int slice;
@@ -1204,6 +1303,7 @@ module poe_tb_area;
       "empty_grant":       run_empty_grant();
       "close_burst":       run_close_burst();
       "reset_closes":      run_reset_closes();
+      "grant_same_cycle":  run_grant_same_cycle();
       default: begin
         sb.fail($sformatf("unknown test %s", test_name));
         $finish;
