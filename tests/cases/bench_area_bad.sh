@@ -114,6 +114,12 @@ in_background check_fault close_queue_deeper top/epoch_ledger.sv \
     "s/localparam int CLOSE_DEPTH = 33;/localparam int CLOSE_DEPTH = 80;/" \
     "+test=reset_closes"
 
+# A write that opens its epoch in the cycle of the epoch's grant is taken as waiting for a later grant, and no
+# row read picks it up, so it is never released.
+in_background check_fault open_grant_missed slice/entry_state.sv \
+    "s/assign open_granted\[i\] = grant_hit ? distance\[i\] == 5'd1 :/assign open_granted[i] = grant_hit ? distance[i] == 5'd0 :/" \
+    "+test=grant_same_cycle"
+
 # The row states a one-lane stream one cycle shorter than the one measured.
 in_background check_row stream_shorter \
     '$1 == "bench_area/row_drain" { for (k = 2; k <= NF; k++) if ($k ~ /^stream=[0-9]+\/[0-9]+$/) { split(substr($k, 8), f, "/"); $k = "stream=" f[1] "/" (f[2] - 1) } } { print }' \
