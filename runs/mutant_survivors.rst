@@ -147,5 +147,58 @@ control logic. Two survivors are the ones above on unchanged lines: 25
 (``slice_ingress.sv:227``) and 92 (``desc_store.sv:70``). Survivor 18 is new
 to the draw, on a line that did not change: ``entry_state.sv:172``, bit 0 of
 the constant in ``distance[i] == 5'd1`` inverted, in the logic of
-``open_granted``. It has not yet been worked through at the ports, and no
-test has been written for it.
+``open_granted``.
+
+That term tells whether a write admitted in the current cycle belongs to a
+granted epoch. In a cycle with a grant for the write's initiator, the open
+epoch is granted when it lies one past the granted one (distance 1). The
+mutant asks for distance 0 there, which never meets a grant, because the top
+grants an epoch only after the one before it is closed and durable. So a
+write that opens an epoch in exactly the cycle that the epoch's grant reaches
+the slice is taken as waiting for a later grant. It is neither counted in its
+epoch nor queued for release, and a row read of the grant misses the
+admissions of its own cycle. What the ports then show depends on the rest of
+the epoch:
+
+* A write that is the only one of its epoch is never released, its epoch is
+  never acknowledged, and the block goes idle with it outstanding (rule 5 of
+  the ordering rules). A scratch run with the release wait raised to 20,000
+  cycles ended in the bench's watchdog after 3,000 idle cycles.
+* Beside other writes of the epoch that wait for the same grant, the slice
+  counts those and not the stranded one, so the epoch is acknowledged with a
+  write not completed (rule 4).
+
+The added bench's ``grant_same_cycle`` aims at the first case. An initiator
+closes epoch E with a barrier in one slice whose completion is held, and the
+single barrier write of E+1 goes to another slice, sent at each offset from
+-8 to 24 cycles from the completion that grants E+1. That runs for lane 0
+alone and for lane 1 beside another initiator's barrier to the same slice,
+66 epochs in all. Each write must be released within the release wait bound
+of rule 5, counted from the later of its admission and that completion, and
+each epoch must be acknowledged. A scratch probe of the entry state showed
+that offset 0 lands the write on its grant, in lane 0 (initiator 8, u_slice3)
+and in lane 1 (initiator 41, u_slice3). On main's RTL the run passes with
+every write released within 13 cycles ("66 epochs opened at offsets -8 to
+24, each released within 13 cycles of the later of its admission and the
+completion granting it"). Under the mutant u_slice3 never
+releases initiator 8's write of epoch 1, and the run fails at offset 0 in
+lane 0 ("release of epoch 1 handle 00012: not reached within 429 cycles").
+In a scratch build with the lane 0 runs left out, the lane 1 run fails the
+same way. The case ``open_grant_missed`` of
+``tests/cases/bench_area_bad.sh`` applies the mutant and expects this
+failure. At commit 966ec7e the script caught 11 of 11, and
+``scripts/bench_area.sh`` on main's RTL passed 12 runs with the two listed
+misses of ``row_drain`` ("12 passed, 0 failed, 2 listed misses").
+
+The added bench caught the mutant before this case too. Run on a copy of the
+RTL that carries it (``BENCH_AREA_RTL``, same commit), the whole added bench
+fails 8 of its 14 runs. Beside
+``grant_same_cycle``, ``same_cycle_macros`` (both seeds) and
+``empty_grant`` fail the scoreboard's rule that an acknowledgment needs
+every write of its epoch completed ("acknowledgment of initiator 48 epoch 1
+before its writes completed (3 of 4)"), ``count_bound`` and ``close_burst``
+(both seeds) stop on the entry state's count assertion with a count of 255,
+and ``reset_closes`` ends in the watchdog. ``grant_race`` and ``row_drain``
+pass. The sign-off mutants check runs only the locked bench, which cannot
+take new tests, so the mutant still survives there and the slice's sign-off
+figure stays at 28 of 30.
