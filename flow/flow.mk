@@ -4,7 +4,7 @@
 # and the same for poe_top
 
 FLOW_LEVELS := poe_slice poe_top
-FLOW_STAGES := synth area floorplan place cts route eco eco2 eco3 final views check-floorplan check-layout clock-report
+FLOW_STAGES := synth area floorplan place cts route eco eco2 eco3 rename final views check-floorplan check-layout clock-report
 NUM_CORES ?= 4
 export NUM_CORES
 

@@ -58,7 +58,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(1): inputs changed"; fi
 endef
 
-.PHONY: synth floorplan place cts route eco eco2 eco3 final views check-floorplan check-layout clock-report FORCE
+.PHONY: synth floorplan place cts route eco eco2 eco3 rename final views check-floorplan check-layout clock-report FORCE
 
 # Synthesis
 export LIB_FILES := $(call corner_libs,SS,LVT)
@@ -228,13 +228,30 @@ export ECO3_HOLD_MARGIN ?= 0
 $(OUT)/eco3/inputs.hash $(OUT)/eco3/5_eco.odb: private ECO_SETUP_MARGIN := $(ECO3_SETUP_MARGIN)
 $(OUT)/eco3/inputs.hash $(OUT)/eco3/5_eco.odb: private HOLD_MARGIN := $(ECO3_HOLD_MARGIN)
 
+# Nets that share an instance's name are renamed on the last round's
+# database, and its wires extracted again
+export RENAME_SOURCE ?= eco2/5_eco
+RENAME_SETTINGS := RENAME_SOURCE
+
+rename: $(OUT)/rename/5_eco.odb
+
+$(OUT)/rename/inputs.hash: $(OUT)/$(RENAME_SOURCE).odb $(SDC_FUNC) $(BLOCK_VIEWS) $(LAYOUT_SCRIPTS) flow/common/rename.tcl FORCE
+	$(call stamp,rename,$(filter-out FORCE,$^),$(RENAME_SETTINGS))
+
+$(OUT)/rename/5_eco.odb: $(OUT)/rename/inputs.hash
+	STAGE_DIR=$(@D) openroad -exit -no_init -no_splash -threads $(NUM_CORES) \
+		-log $(@D)/rename.log flow/common/rename.tcl > /dev/null
+
+$(OUT)/rename/5_eco.spef: $(OUT)/rename/5_eco.odb
+	@test -f $@
+
 # Fill, final database and the merged GDS. The register files have no layout
 # of their own, so the merge takes their cells empty.
 export FILL_CELLS := FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 export GDS_ALLOW_EMPTY := fakeregfile.*
 GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds $(BLOCK_GDS)
 # FINAL_SOURCE: route (the routed database without an ECO), eco (one round),
-# eco2 (two rounds) or eco3 (three)
+# eco2 (two rounds), eco3 (three) or rename (RENAME_SOURCE with its nets renamed)
 export FINAL_SOURCE ?= eco
 # The source's database and wires, without their suffix; final.tcl reads it
 export FINAL_DB := $(OUT)/$(if $(filter route,$(FINAL_SOURCE)),route/5_route,$(FINAL_SOURCE)/5_eco)

@@ -90,5 +90,8 @@ export ECO2_HOLD_MARGIN := 6
 
 # Final
 # Two ECO rounds: the first one's detailed route moved the worst setup paths'
-# wires (+0.8 ps on the route's wires, -29.5 ps on its own, runs/runs.rst t14-e1)
-export FINAL_SOURCE := eco2
+# wires (+0.8 ps on the route's wires, -29.5 ps on its own, runs/runs.rst t14-e1).
+# The final reads the second round's database once the nets that share an
+# instance's name are renamed.
+export RENAME_SOURCE := eco2/5_eco
+export FINAL_SOURCE := rename
