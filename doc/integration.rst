@@ -23,8 +23,9 @@ slice budget of the grade keeps version 2's minimums and, in ``func``,
 these maximums (ps), set from flat timing as the design plan's Speed grade
 1,000 MHz describes: spine inputs and outputs 556, ``rst_n`` 649,
 ``scan_in`` and ``scan_out`` 709, media inputs 535, media outputs 475. So far
-the slice of that grade is built and passes sign-off at both periods; the
-top is not finished (``runs/speed_grade.rst``).
+the slice of that grade is built and passes sign-off at both periods. The
+top on main is closed at 900 MHz only, so the grade has no top yet
+(``runs/speed_grade.rst``).
 
 Outline and pins
 ----------------

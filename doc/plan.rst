@@ -1018,14 +1018,17 @@ at SS against a mean rise latency of 206 ps (a view of r13's layout). On
 that figure the first 1,000 MHz top (t23) clocked its registers 48 ps after
 the slices' mean, and 57 spine-output hold paths broke the -65 ps minimum in
 flat timing. The top's tree session therefore reads copies of the slice
-views whose clock tree paths are 222 ps (``CTS_BLOCK_LATENCY``), 1.1's
-distance from the slice pins to the top's registers (214.9 and 437.4 ps).
-Only the tree is built on the copies. On the first tree built so (t24, on
-the placement estimate) the two are 221.7 ps apart, at 217.6 and 439.3 ps.
-Routed, 1.1's tree came out about 30 ps below its placement estimate, which
-would put the slice pins near 188 ps, under the band. Where the routed top
-shows that, the whole tree moves later by a delay at its root, which keeps
-the balance.
+views whose clock tree paths are ``CTS_BLOCK_LATENCY``. Only the tree is
+built on the copies. In 1.1 the top's registers sat 222 ps after the slice
+pins (214.9 and 437.4 ps) with a slice insertion of 251.6 ps. The slice of
+main's RTL (r14) has an insertion of 238.9 ps, so the target is 209 ps, to
+keep the top's registers about 10 ps after the slices' mean. On the tree of
+the 900 MHz top t25 (placement estimate) the slice pins were at 205.8 ps
+and the top's registers at 405.3 ps at SS, and on its final wires at
+181.9 and 380.2 ps, 198.3 ps apart. The routed tree is thus about 24 ps
+earlier than its estimate, and its slice pins fall under the band. The
+remedy is a delay at the root, which moves the whole tree later and keeps
+the balance. It has not been built.
 
 Hold
 ~~~~

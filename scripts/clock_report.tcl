@@ -359,9 +359,32 @@ if {![dict exists $means clk SS $group]} {
 set mean [dict get $means clk SS $group]
 set detail [format "%s %.1f ps at SS, bound %.1f to %.1f ps (1.1's %.1f within 10)" \
     $what $mean [expr {$target - 10}] [expr {$target + 10}] $target]
-if {abs($mean - $target) <= 10.0} {
+# A bound that signoff/pending lists (key clock_report/LEVEL) is a known miss
+# only where the row gives the figure measured, and a listed bound that is met
+# fails, since its row must go
+set pending [expr {[info exists ::env(CLOCK_PENDING)] ? $::env(CLOCK_PENDING) : "signoff/pending"}]
+set row ""
+if {![catch {open $pending} handle]} {
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^(\S+)} $line -> key] && $key eq "clock_report/$level"} {
+            set row $line
+        }
+    }
+    close $handle
+}
+set met [expr {abs($mean - $target) <= 10.0}]
+set figure [format "%.1f ps at SS" $mean]
+if {$met && $row eq ""} {
     puts "PASS clock_report: $detail"
-} else {
+} elseif {$met} {
+    puts "FAIL clock_report: $detail, met but listed in $pending"
+    exit 1
+} elseif {$row eq ""} {
     puts "FAIL clock_report: $detail"
+    exit 1
+} elseif {[regexp "(^|\[^0-9.\])[string map {. \\.} $figure]" $row]} {
+    puts "MISS clock_report: $detail (listed in $pending)"
+} else {
+    puts "FAIL clock_report: $detail, not as listed in $pending"
     exit 1
 }

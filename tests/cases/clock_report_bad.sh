@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # The clock report must fail without the FF sequential view, on a missing or
-# clockless SPEF, on a register whose clock pin is left open, and on a slice
-# insertion delay outside 1.1's bound.
+# clockless SPEF, on a register whose clock pin is left open, on a slice
+# insertion delay outside 1.1's bound, and on a pending row that gives another
+# figure than the one measured.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -41,7 +42,7 @@ expect_fail() {
         openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl > "$log" 2>&1
     local status=$?
     local line
-    line=$(grep -m1 "^FAIL clock_report: .*$pattern" "$log")
+    line=$(grep -E -m1 "^FAIL clock_report: .*$pattern" "$log")
     if [ "$status" -ne 0 ] && [ -n "$line" ]; then
         echo "$name: failed as expected (${line:0:160})"
         passed=$((passed + 1))
@@ -76,6 +77,21 @@ expect_fail unclocked "without a propagated arrival" LAYOUT_DB="$scratch/unclock
 # The tree's root at the smallest buffer, which delays every register
 make_bad slow_root slow_root BAD_DB="$scratch/slow_root.odb"
 expect_fail slow_root "slice insertion .* bound" LAYOUT_DB="$scratch/slow_root.odb"
+
+# The slice on estimated wires, out of the bound, listed with another figure
+# or with digits that the measured figure merely ends in
+env LAYOUT_LEVEL=poe_slice LAYOUT_DB="$slice" openroad -exit -no_init -no_splash -threads 4 scripts/clock_report.tcl \
+    > "$scratch/listed.log" 2>&1
+measured=$(sed -n 's/^[A-Z]* clock_report: slice insertion \([0-9.]*\) ps at SS.*/\1/p' "$scratch/listed.log")
+if [ -z "$measured" ]; then
+    echo "listed: no slice insertion in $scratch/listed.log"
+    failed=$((failed + 1))
+else
+    echo "clock_report/poe_slice  insertion $(awk -v m="$measured" 'BEGIN { printf "%.1f", m + 1 }') ps at SS" > "$scratch/other.pending"
+    expect_fail other_figure "(not as listed|met but listed)" LAYOUT_DB="$slice" CLOCK_PENDING="$scratch/other.pending"
+    echo "clock_report/poe_slice  insertion ${measured#?} ps at SS" > "$scratch/tail.pending"
+    expect_fail figure_tail "(not as listed|met but listed)" LAYOUT_DB="$slice" CLOCK_PENDING="$scratch/tail.pending"
+fi
 
 rm -f "$scratch/bare_clock.spef"
 echo "$passed passed, $failed failed"
