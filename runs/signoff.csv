@@ -31,16 +31,16 @@ poe_slice_1000,timed_endpoints,29000
 poe_slice_1000,wire_length_um,294717
 poe_top,bench_admit_per_kcycle,2000
 poe_top,bench_durable_to_release_cycles,10
-poe_top,bench_release_per_kcycle,1000
-poe_top,cell_area_um2,3461.18
+poe_top,bench_release_per_kcycle,999
+poe_top,cell_area_um2,3963.75
 poe_top,core_area_um2,60503.7
 poe_top,die_area_um2,61100.3
 poe_top,excepted_endpoints,0
 poe_top,exceptions,2
-poe_top,hold_slack_ns,0.003188
+poe_top,hold_slack_ns,0.0046
 poe_top,period_ns,1.111
-poe_top,power_mw,237.849
-poe_top,setup_slack_ns,0.018188
-poe_top,synth_cells,23408
-poe_top,timed_endpoints,17818
-poe_top,wire_length_um,202500
+poe_top,power_mw,237.6
+poe_top,setup_slack_ns,0.018584
+poe_top,synth_cells,27528
+poe_top,timed_endpoints,19678
+poe_top,wire_length_um,222771

@@ -8,53 +8,61 @@ epoch, in epoch order. It is built in ASAP7 at 900 MHz (`clk`, 1.111 ns) as
 four hardened channel slices (`poe_slice`, 192 pending entries each) around
 a spine of top logic (`poe_top`).
 
-![poe_top of revision 1.1 after routing (final of run t22-e2b), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](doc/layout_top.png)
+![poe_top of main after routing (final of run t25-e2), M1 to M5: the four slices merged at R0, MY, MX and R180 around the spine's cells; the register files, which have no layout of their own, show only the wires over them, the two ledger files at the centre of the spine](runs/layout_top_t25.png)
 
 ## Status
 
-Two releases stand, and release 1.1 (commit fba8394) is the release. Main is
-building the 1,000 MHz speed grade, release 2.0 to be: the same slice, die,
-top pins and feed points closed at 1.000 ns and signed off at both 1.000 and
-1.111 ns on the same databases (`doc/plan.rst`, Speed grade 1,000 MHz;
-`runs/speed_grade.rst`). Main's flow closes to the 1,000 MHz constraints,
-so main no longer rebuilds release 1.1's layout; that rebuilds from commit
-fba8394 with `make signoff`. The figures below are release 1.1's unless a
-line names the 1,000 MHz grade.
+Two releases stand, and release 1.1 (commit fba8394) is the release. Main
+holds the RTL that meets the throughput targets under the required workload,
+64 initiators each closing a barrier every 16 writes. It is laid out and
+signed off at 900 MHz at both levels, with flat timing against budget
+version 2, but it is not released. Its slice was laid out by the flow of
+commit c308beb and its top by the flow of commit 301132f. Main's flow
+rebuilds both databases unchanged, because no stage's inputs have changed
+since. The 1,000 MHz speed grade (`doc/plan.rst`, Speed grade 1,000 MHz)
+is paused with its slice built and signed off at both periods. Its top is
+not built, so `poe_top_1000` is not signed off and `make signoff` leaves it
+out.
 
-On main so far: release 1.1's layouts miss 1.000 ns by 97.4 ps (slice) and
-92.8 ps (top) at SS (runs sg1-slice, sg1-top). The slice of main's RTL, laid
-out with the 1,000 MHz flow (run r14, final of its third ECO round), is
-signed off in both configurations, SIGNOFF PASS with 28 checks each (runs
-so-r14g and so-r14, `--record`): setup +6.7 ps at SS at 1.000 ns and
-+13.1 ps at 1.111 ns, hold +9.2 ps at FF, clock slew 35.2 ps at TT, drop
-0.86% VDD and 0.94% VSS and 59.0 mW at TT at 1,000 MHz, 57.4% utilization
-and 1.5% SLVT (`scripts/check_layout.tcl`). Its own clock report fails by a
-hair: the slice's insertion is 238.9 ps at SS (mean of 6,617 register pins),
-just under the 238.9 to 258.9 ps band around 1.1's 248.9 ps, against
-248.6 ps for r13.
-The top of main's RTL is not laid out. A trial (run t24, on the slice's views
-before its third ECO round) built the top's tree to the new balance target,
-with its registers 221.7 ps after the slice pins on the placement estimate,
-and then stopped in global routing on congestion after its hold repair. The
-earlier top of release 1.1's RTL (run t23) clocked its registers 48 ps after
-the slices' mean, which broke the spine outputs' hold minimum in flat timing
-(run flat-t23r). Release 2.0 is not signed off.
+Main's RTL differs from release 1.1 in the two units that limit throughput.
+A grant takes a row read in the release picker only for an initiator whose
+writes wait in the slice for a grant, and a row read that finds nothing
+costs no pick. The epoch ledger's close queue holds 33 closes, so two
+barriers a beat no longer stall the link (`runs/throughput.rst`).
 
-Main's RTL also differs from release 1.1 in the two units that limit
-throughput under the required workload, 64 initiators each closing a barrier
-every 16 writes. A grant takes a row read in the release picker only for an
-initiator whose writes wait in the slice for a grant, and a row read that
-finds nothing costs no pick. The epoch ledger's close queue holds 33 closes,
-so two barriers a beat no longer stall the link. On main's RTL the sign-off
-bench, whose workload run now measures that workload, gives 2,000 admissions
-and 999 releases per 1,000 cycles in the lowest slice, with 10 cycles from
-durable to release (run bench-m1). Release 1.1's RTL gives 1,876 and 976
-(run bench-r11), below the targets of 1,990 and 990. On main's RTL the top's
-sign-off mutants check catches 26 of 30 and 19 of 20 in control logic, and
-line and branch coverage are 99.6% and 99.7% (run mut-m1). The new survivor,
-a close queue that keeps its closes through reset, is caught by the added
-bench's `reset_closes` (`runs/mutant_survivors.rst`, `runs/throughput.rst`).
-Its slice is signed off (run r14, above); its top is not laid out yet.
+- Slice (run r14, final of its third ECO round, closed at 1.000 ns): SIGNOFF
+  PASS with 28 checks in `poe_slice` and `poe_slice_1000` (runs so-r14 and
+  so-r14g, `--record`). Setup +13.1 ps at SS at 1.111 ns and +6.7 ps at
+  1.000 ns, hold +28.1 ps at SS and +9.2 ps at FF, shift setup +6.55 ns,
+  clock slew 35.2 ps at TT, static drop 0.77% VDD and 0.85% VSS at 900 MHz,
+  53.2 mW, DRC and LVS clean. 57.4% utilization and 1.5% SLVT
+  (`scripts/check_layout.tcl`).
+- Top (run t25, final of its second ECO round t25-e2, closed at 1.111 ns
+  on r14's views): SIGNOFF PASS with 29 checks, levels passed on so-r14
+  (run so-t25, `--record`). Setup +18.6 ps at SS, hold +21.8 ps at SS and
+  +4.6 ps at FF, shift setup +7.52 ns, clock slew 18.1 ps at TT, static
+  drop 1.68% VDD and 1.60% VSS, DRC and LVS clean, 237.6 mW for the whole
+  block, 27,528 cells synthesized. 48.4% utilization, 0.5% SLVT, the die,
+  pins and feed points of release 1.1 (`scripts/check_layout.tcl`).
+- Flat (run flat-t25, `runs/flat_t25/`): no slice port path of the four
+  instances over budget version 2 in any of the five sessions. Setup WNS
+  +18.6 ps at SS, hold WNS +4.6 ps at FF, worst port margins +20.5 ps setup
+  (`u_slice3` `media_wr_data[30]`) and +16.1 ps hold (`u_slice3`
+  `media_wr_ready`), 1.1: +20.3 and +13.8 ps.
+- Sign-off bench: 2,000 admissions and 999 releases per 1,000 cycles in the
+  lowest slice, 10 cycles from durable to release (so-t25; release 1.1's
+  RTL gives 1,876 and 976, run bench-r11). Top mutants 26 of 30 and 19 of 20
+  in control logic, line and branch coverage 99.6% and 99.7% (so-t25).
+
+The own clock report misses both of release 1.1's clock bounds, and both
+misses are listed in `signoff/pending`. The slice's insertion is 238.9 ps
+at SS, just under its band of 238.9 to 258.9 ps. The top's arrival at the
+slice pins is 181.9 ps, under its band of 195 to 215 ps. The top's tree is
+balanced 209 ps after the slice pins to follow the slice's earlier tree,
+and its registers sit at 380.2 ps. The routed tree is about 24 ps earlier
+than its placement estimate. Flat timing shows that budget version 2 holds
+on these arrivals. The delay at the root that would move the top's tree back
+into the band has not been built.
 
 The added bench lists one miss, `row_drain`. A write admitted while its
 initiator's row is held waits for a fresh row read, so one initiator
@@ -63,6 +71,24 @@ a cycle are released over 225 cycles, and a long stream gives 954 releases
 per 1,000 cycles. At two lanes a cycle, and for sequential lines at an
 interleave granule of 7, the figures are 204 cycles and 982. A held backlog
 of 192 writes of one initiator drains in 195 cycles.
+
+Main against its targets:
+
+| target | limit | main measured | run | state |
+|---|---|---|---|---|
+| slice outline | at most 11,893 um2 | 12,877 um2 (119.232 x 108.000 um) | r14-e3, `scripts/check_layout.tcl` | missed, listed as in 1.1 |
+| die | at most 56,500 um2, 5:4, channels at most 10 um | 61,100 um2, 1.2501, 3.53 um | t25-e2, `scripts/check_layout.tcl` | area missed and listed; shape and channels met |
+| slice utilization after routing | 53 to 59% | 57.4% | r14-e3, `scripts/check_layout.tcl` | met |
+| slice setup SS, hold SS and FF, both modes | 0 | +13.1 ps; +28.1 and +9.2 ps | so-r14 | met |
+| top setup SS, hold SS and FF, both modes | 0 | +18.6 ps; +21.8 and +4.6 ps | so-t25 | met |
+| clock slew at TT | at most 60 ps | slice 35.2 ps, top 18.1 ps | so-r14, so-t25 | met |
+| static drop | slice 1%, top 2% | 0.77% / 0.85%, 1.68% / 1.60% | so-r14, so-t25 | met |
+| DRC and LVS | no violation | clean at both levels | so-r14, so-t25 | met |
+| SLVT share | at most 32% | slice 1.5%, top 0.5% | `scripts/check_layout.tcl` on r14-e3 and t25-e2 | met |
+| bench admission, release, latency (the required workload) | 1,990, 990, 12 cycles | 2,000, 999, 10 | so-t25 | met |
+| budget version 2, every port of four instances | no port over | none over, 16.1 ps or more | flat-t25 | met |
+| slice and top clock arrival at SS | within 10 ps of 248.9 and 205.0 ps | 238.9 and 181.9 ps | r14-e3 and t25-e2, `scripts/clock_report.tcl` | missed, listed |
+| power, reported | none | 53.2 mW a slice, 237.6 mW in all | so-r14, so-t25 | reported |
 
 Release 1.1 is the design at commit fba8394: the same function, budgets and
 targets as 1.0 in a smaller slice and die (`doc/plan.rst`, Revision 1.1,
@@ -263,7 +289,7 @@ KLayout. `make model` also needs the Debian package `rumur`.
     make views-poe_slice              # its abstract and timing views, one corner a session
     make final-poe_top                # the top with the four hardened slices
     make views-poe_top                # its abstract and timing views for the chip
-    make signoff                      # all of the above, sign-off of both levels at 900 and 1,000 MHz, own checks
+    make signoff                      # all of the above, sign-off of both levels at 900 MHz and of the slice at 1,000 MHz, own checks
     make own-checks                   # layout targets, clock reports, scan shift, four-state, flat timing
     make model                        # Murphi models, a few minutes each
     make bench                        # testbench through the sign-off command
@@ -274,11 +300,13 @@ KLayout. `make model` also needs the Debian package `rumur`.
 The build folder is `build/`. Each stage is redone when the hash of its
 inputs changes. The stages are synth, floorplan, place, cts, route, eco,
 eco2 and eco3 (timing repair on the extracted wires, then detailed routing of
-the nets it touched; each later round works on the one before's wires) and
-final (fill, DEF, netlist, GDS). Each level's `FINAL_SOURCE` names the
-database that final takes: the third ECO round at the slice, the second at
-the top. Only SIGNOFF PASS from
-`signoff run` counts as sign-off.
+the nets it touched; each later round works on the one before's wires),
+rename (nets that share an instance's name get their own, and the wires are
+extracted again) and final (fill, DEF, netlist, GDS). Each level's
+`FINAL_SOURCE` names the database that final takes: the third ECO round at
+the slice, the second round renamed at the top. The slice closes to the
+1,000 MHz constraints and the top to the 900 MHz ones (`FLOW_SPEED_GRADE`).
+Only SIGNOFF PASS from `signoff run` counts as sign-off.
 
 ## Test command
 
