@@ -326,10 +326,12 @@ Four failing-input cases need a routed or placed top and are not in
 `tests/cases/check_layout_bad.sh`, `tests/cases/clock_report_bad.sh`,
 `tests/cases/flat_timing_bad.sh` and `tests/cases/check_floorplan_top_bad.sh`
 (a top without rows in an edge strip, and a media port buffer outside it).
-The two newer cases of `tests/cases/flat_timing_bad.sh`, a 100 ps
-spine-output budget and a pending row with the wrong count of paths over
-budget, have not run yet: they need a routed top of main's RTL. `make
-own-checks` runs that script after the flat runs.
+On the finals of t25-e2 and r14-e3, `tests/cases/flat_timing_bad.sh` failed
+flat timing on a missing and a truncated slice SPEF, on a 100 ps
+spine-output budget (5 port paths over it) and on a pending row that gives
+4. `tests/cases/clock_report_bad.sh` caught 7 of 7, among them pending rows
+that give another figure than the one measured. `make own-checks` runs the
+flat script after the flat runs.
 Where the sign-off command is the judge, the project writes no check of its
 own; the own checks cover what it does not measure (utilization band,
 outline, channels, SLVT share, the top's pins against release 1.1's table,
