@@ -33,7 +33,7 @@ expect_failure() {
 expect_failure missing "$scratch/missing.spef" "SLICE_SPEF"
 expect_failure truncated "$scratch/truncated.spef" "read_spef|[0-9]+ nets without parasitics|[0-9]+ drivers are partially annotated"
 
-# A spine output budget of 100 ps at 900 MHz, which every spine output path breaks
+# A spine output budget of 100 ps at 900 MHz, which the slowest spine output paths break
 grade=900
 sed -E "s/^( *$grade +\{spine_in [0-9]+ spine_out )[0-9]+/\1100/" constraints/poe_slice_func.sdc > "$scratch/tight.sdc"
 if cmp -s constraints/poe_slice_func.sdc "$scratch/tight.sdc"; then
@@ -50,4 +50,4 @@ over=$(grep -m 1 '^FLAT FAIL' "$scratch/tight.log" | grep -o '[0-9]* port paths 
 echo "flat_timing/$grade/func-SS  $((over - 1)) port paths over budget" > "$scratch/wrong.pending"
 FLAT_PENDING=$scratch/wrong.pending expect_failure wrong_row "$good_spef" ".*not as listed"
 unset SPEED_GRADE FLAT_SLICE_SDC
-echo "flat timing fails on a missing or truncated slice SPEF, on $over spine paths over a 100 ps budget, and on a pending row that gives $((over - 1)), as it should"
+echo "flat timing fails on a missing or truncated slice SPEF, on $over port paths over a 100 ps spine output budget, and on a pending row that gives $((over - 1)), as it should"

@@ -328,7 +328,7 @@ Four failing-input cases need a routed or placed top and are not in
 (a top without rows in an edge strip, and a media port buffer outside it).
 On the finals of t25-e2 and r14-e3, `tests/cases/flat_timing_bad.sh` failed
 flat timing on a missing and a truncated slice SPEF, on a 100 ps
-spine-output budget (5 port paths over it) and on a pending row that gives
+spine-output budget (5 port paths over it, all `durable_valid`) and on a pending row that gives
 4. `tests/cases/clock_report_bad.sh` caught 7 of 7, among them pending rows
 that give another figure than the one measured. `make own-checks` runs the
 flat script after the flat runs.
