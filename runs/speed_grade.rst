@@ -388,3 +388,14 @@ set from a routed top.
 The top's first ECO round (run t23-e1) reached +11.4 ps setup at SS and
 -0.4 ps hold at FF on its own wires, with no router violation. Its second
 round was not finished.
+
+The grade is paused here. Main's top is now closed at 900 MHz alone (run
+t25, signed off as so-t25 with flat timing against version 2 in flat-t25),
+on the slice of r14, which is signed off at both periods. No top is closed
+at 1.000 ns, so the grade's slice budget is not yet set from a routed
+1,000 MHz top, and ``poe_top_1000`` is not signed off. The tree of t25
+carries the change that this section asks for at the top: its registers are
+balanced 209 ps after the slice pins. On its final wires they sit 198.3 ps
+after them, at 380.2 and 181.9 ps at SS. The slice pins are now under the
+band rather than above it, by the 24 ps that the routed tree lost against
+its placement estimate.
