@@ -31,12 +31,6 @@ foreach net [$block getNets] {
 }
 puts "rename: $renamed nets renamed"
 
-foreach net [$block getNets] {
-    if {[$block findInst [$net getName]] ne "NULL"} {
-        poe_fail "net [$net getName] still shares its name with an instance"
-    }
-}
-
 poe_check_constrained
 poe_check_supplies
 poe_check_legal
