@@ -18,8 +18,9 @@ holds the RTL that meets the throughput targets under the required workload,
 signed off at 900 MHz at both levels, with flat timing against budget
 version 2, but it is not released. Its slice was laid out by the flow of
 commit c308beb and its top by the flow of commit 301132f. Main's flow
-rebuilds both databases unchanged, because no stage's inputs have changed
-since. The 1,000 MHz speed grade (`doc/plan.rst`, Speed grade 1,000 MHz)
+rebuilds both. No slice stage has changed since, and the top's rename stage,
+changed at commit 1fca599, gives the same final database, DEF and netlist
+byte for byte. The 1,000 MHz speed grade (`doc/plan.rst`, Speed grade 1,000 MHz)
 is paused with its slice built and signed off at both periods. Its top is
 not built, so `poe_top_1000` is not signed off and `make signoff` leaves it
 out.
